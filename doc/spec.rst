@@ -1,0 +1,374 @@
+=============================
+Chimaera-PIC specification
+=============================
+
+Chimaera-PIC compresses the index lists of the parameter buffer in the GPU's
+binning path. Each primitive's bounding box is split into tile entries, each
+entry's three vertex indices are coded against the recent history of its
+tile, and the packed 64-bit words are appended to a linked list of 512-byte
+chunks per tile, which is written to memory over AXI4. Configuration and
+status use AHB-Lite on the fabric clock.
+
+This document is the specification. It refines the architecture plan
+("Chimaera-PIC architecture plan") and states where it departs from it. The
+ports, registers and the outcome of colliding requests are in the interface
+specification ("Chimaera-PIC interface"). The reference model in ``model/``
+implements the coding, packing and list rules below and is the authority for
+expected results.
+
+Levels and sizes
+================
+
+===========  ==========  ======================  ==========================================
+level        module      instances               contents
+===========  ==========  ======================  ==========================================
+partition    pic_part    u_part0 to u_part3      ``LANES`` lanes, their bin-state SRAMs and
+                         (west to east)          word FIFOs
+top          pic_top     one                     walker, dispatch, allocator, beat assembly,
+                                                 write queue, AXI master, AHB-Lite
+                                                 registers, sensor interface, stall
+                                                 distribution, four partitions
+===========  ==========  ======================  ==========================================
+
+``LANES`` is the sizing parameter (range 1 to 2). The built configuration is
+``LANES = 2``: eight lanes, 128 bins a lane. The cell counts of the first
+synthesis and the choice of ``LANES`` are recorded under `Sizes from the first
+synthesis`_.
+
+Tiles, lanes and bins
+=====================
+
+The screen is a 32 x 32 grid of tiles. Tile ``t = 32 y + x`` for column
+``x`` and row ``y`` (0 to 31). With ``LANES = 2`` a tile belongs to
+
+- lane ``(x mod 4) + 4 (y mod 2)`` (0 to 7), which is in partition ``lane div 2``,
+- bin ``8 (y div 2) + (x div 4)`` (0 to 127) of that lane.
+
+Any 4 x 2 block of tiles, aligned or not, touches eight different lanes, and
+(lane, bin) maps one to one onto the 1,024 tiles. With ``LANES = 1`` the
+window is 2 x 2, lane ``(x mod 2) + 2 (y mod 2)`` and bin
+``16 (y div 2) + (x div 2)``.
+
+Primitive input
+===============
+
+A primitive is one 160-bit transfer on ``prim_data`` with ``prim_valid`` and
+``prim_ready``. Bits [31:0], [63:32] and [95:64] hold idx0, idx1 and idx2.
+The inclusive tile box is x_min [100:96], y_min [105:101], x_max [110:106]
+and y_max [115:111]. Bits [159:116] are reserved: they are not read, and the
+software should write them as zero.
+
+A box with x_min > x_max or y_min > y_max is empty. It is accepted, produces
+no entries and increments the EMPTY_BOXES counter.
+
+Bin walker
+==========
+
+The walker takes one primitive per cycle while its box fits in a 4 x 2 window
+(width at most 4 and height at most 2). A larger box is covered by windows of
+4 x 2 tiles whose origins are (x_min + 4 i, y_min + 2 j), one window per
+cycle, i fastest, so windows are visited row of windows by row. The walker
+does not accept the next primitive until the last window of the current one
+issues. Each window produces one entry for every tile that lies in both the
+window and the box, and sends it to that tile's lane.
+
+In the window with origin (wx, wy), lane ``l = lx + 4 ly`` sees the tile
+``x = wx + ((lx - wx) mod 4)``, ``y = wy + ((ly - wy) mod 2)``, which belongs
+to the box when x <= x_max and y <= y_max. Entries therefore reach each lane,
+and each bin, in primitive order, and the code stream of a tile depends only
+on the sequence of primitives that cover it.
+
+An entry is 106 bits: valid, a 2-bit kind, a 7-bit bin and the three indices.
+
+=====  =======  ===============================================================
+kind   name     action in the lane
+=====  =======  ===============================================================
+0      code     code idx0, idx1, idx2 against the bin's state
+1      flush    emit the bin's partial word with the end-of-list code, clear
+                the bin
+2      clear    clear the bin without emitting a word
+=====  =======  ===============================================================
+
+Dispatch registers the entries east under the partitions, with one register
+stage before each partition's pins.
+
+Coding
+======
+
+Bin state
+---------
+
+Each bin holds
+
+- a window of 16 indices, ``W[0]`` the newest, and the number ``n`` of valid
+  entries (0 to 16),
+- the last index ``L`` (32 bits),
+- the partial word ``P`` (64 bits) and its fill ``f`` (0 to 62, even).
+
+A clear, whether from the walk after reset or from a flush, sets every field
+to zero. This is the first-frame state: an empty window, ``L = 0``, an empty
+partial word.
+
+Codes
+-----
+
+The indices of a code entry are coded in the order idx0, idx1, idx2. Each
+index sees the state as updated by the indices before it. For index ``v``:
+
+1. Hit: ``v`` equals ``W[k]`` for some ``k < n``. The code is the hit code
+   with position ``k``. Entries of the window are distinct, so at most one
+   ``k`` matches.
+2. Delta: otherwise, when ``d = v - L`` (modulo 2^32, read as a signed
+   32-bit number) lies in -128 to +127, the delta code with ``d[7:0]``.
+3. Escape: otherwise the escape code with ``v``.
+
+After the code, ``L`` becomes ``v`` in all three cases. On a delta or an
+escape ``v`` is inserted at ``W[0]``, the older entries move one place up,
+``W[15]`` is dropped and ``n`` becomes ``min(n + 1, 16)``. A hit leaves the
+window and ``n`` unchanged.
+
+Codes are read LSB first. Bits [1:0] are the prefix.
+
+===========  ======  ======  ==========================================
+code         prefix  length  payload
+===========  ======  ======  ==========================================
+hit          0       6       [5:2] window position k
+delta        1       10      [9:2] d[7:0], two's complement
+escape       2       34      [33:2] the index v
+end of list  3       2       none
+===========  ======  ======  ==========================================
+
+Packing
+-------
+
+A code of length ``len`` is placed at bits ``f`` upwards of ``P``. When
+``f + len < 64`` the fill becomes ``f + len``. Otherwise the low
+``64 - f`` bits of the code complete ``P``, the full word is emitted, and the
+rest of the code starts a new partial word at bit 0 with fill
+``f + len - 64``. Unused bits of ``P`` are zero. All lengths are even, so ``f``
+is even and at most 62, and the end-of-list code always fits in ``P``. An
+entry adds 18 to 102 bits and emits 0, 1 or 2 words.
+
+A flush entry emits ``P`` with the end-of-list code at bit ``f`` and zero
+above it, whatever ``f`` is. A bin with no codes in the frame therefore emits
+one word that holds only the end-of-list code, and every tile's list ends
+with exactly one end-of-list code, in its last word. The lane marks that word
+as the tile's last.
+
+Lists and chunks
+================
+
+A chunk is 512 bytes: 64 words of 8 bytes. Words 0 to 62 hold data and word
+63 (byte offset 504) holds the link. Tile ``t``'s first chunk is at
+``list_base + 512 t``. The n-th data word of a list (from 0) lies in the
+(n div 63)-th chunk of the list at word ``n mod 63``, little-endian.
+
+A link word holds the byte address of the next chunk in bits [39:0] and zero
+in bits [63:40]. The null link is ``0xFFFF_FFFF_FFFF_FFFF``: no chunk
+follows.
+
+Allocation is eager. When data word 62 of a chunk is written, the next chunk
+is taken at once and its address is written as the link in the same beat, so
+the link is written even when the list ends in that chunk. The reader stops at
+the end-of-list code and never follows a link past it.
+
+Later chunks come from the pool: chunk ``k`` is at ``pool_base + 512 k`` for
+``k`` from 0 to ``pool_chunks - 1``, taken in increasing order by one pointer
+that restarts at 0 with every START. Requests from several lanes in one cycle
+are served in lane order. Which tile gets which pool chunk depends on timing
+and is not specified.
+
+Pool exhaustion
+---------------
+
+When a chunk fills and the pool has no chunk left, the null link is written,
+the tile is marked overflowed, and every later word of that tile in the frame
+is discarded, its end-of-list word included. The sticky POOL_OVERFLOW status
+bit is set. The frame goes on, the flush completes and DONE is set as usual.
+A reader that meets the null link before the end-of-list code knows that the
+list was cut. POOL_USED reports the chunks taken, which then equals
+``pool_chunks``.
+
+Beats and the write queue
+=========================
+
+Each lane has an allocator slice that places its words. The slice holds the
+tile's current chunk and word offset in a ``fakeregfile_128x64``, read,
+updated and written back once per word with the same forwarding rule as the
+lanes. The word's 32-byte block and position give one 256-bit beat with one
+strobe bit per word (8 byte strobes each on AXI).
+
+A slice merges consecutive words of one 32-byte block into its open beat. The
+open beat moves to the slice's full-beat register when all four words are
+present, when a word for another block arrives, or when the flush drains the
+slices. A slice stops taking words while its full beat waits. Words of one
+block that arrive apart are written as two beats with disjoint strobes.
+
+A round-robin arbiter pushes at most one beat a cycle into the write queue, a
+FIFO of 128 beats. Even entries are held in one ``fakeram7_64x256``, odd
+entries in the other, with the block address and strobes in flip-flops. Both
+macros are single port. When a push and a pop need the same macro in one
+cycle, the pop goes first and the push waits one cycle in the push register;
+the arbiter then pushes nothing new that cycle.
+
+AXI master
+==========
+
+Each beat becomes one single-beat write: AWLEN 0, AWSIZE 5 (32 bytes), AWBURST
+INCR, AWID 0, WLAST 1, in queue order, with up to 128 writes outstanding. A
+write counts as outstanding from its AW handshake until its B response.
+Nothing is kept for a retry. A response other than OKAY (SLVERR or DECERR)
+sets the sticky AXI_ERROR status bit. The write is not retried and the frame
+goes on.
+
+Frames
+======
+
+The core domain moves through INIT, IDLE, RUN and FLUSH.
+
+- INIT, after the core reset: the walker issues a clear entry to every bin of
+  every lane (128 cycles) and the allocator clears its tile state.
+  ``prim_ready`` is low.
+- IDLE: ``prim_ready`` is low. The core waits for a START command.
+- START: the core copies ``list_base``, ``pool_base`` and ``pool_chunks``
+  from the registers, clears the frame's counters and sticky bits, restarts
+  the pool pointer and enters RUN. A START that arrives during INIT is taken
+  when INIT ends. No primitive is accepted before its frame's configuration
+  has been copied, and register writes during a frame change only the next
+  frame.
+- RUN: primitives are accepted at one a cycle, subject to the walker and to
+  stalls.
+- FLUSH, on the FLUSH command: ``prim_ready`` falls, so only primitives
+  accepted before the core took the command belong to the frame. The walker
+  finishes the current primitive, then issues a flush entry to every bin of
+  every lane. The allocator writes each tile's last word and clears the
+  tile's state on it. When all 1,024 last words are placed, the slices drain
+  their open beats, the queue empties and every B response has arrived; the
+  core then holds its counters, sets DONE and returns to IDLE.
+
+Stalls
+======
+
+Hold
+----
+
+Each lane pushes its words, once per word and only in a cycle in which the
+lane advances, into a word FIFO of 24 entries at the partition's edge. When
+any FIFO holds more than 8 words (fewer than 16 free), the hold freezes the
+walker, the dispatch registers and every lane on one edge. From the FIFO's
+count register to the frozen edge takes at most 6 edges, in which a lane
+pushes at most 12 words, so no FIFO overflows. The FIFOs, the slices, the
+queue and the AXI master keep draining under hold.
+
+Droop stall
+-----------
+
+The sensor launches ``droop_alert`` at edge 0. Edge 1 captures it beside the
+sensor. Edge 2 captures it in the distribution registers under each
+partition and beside the walker, all at the same depth. Edge 3 captures it
+in the stall register inside each partition and at the walker; this register
+drives the enables of the clock gates. At edge 4 no lane register changes and
+no bin-state SRAM is read or written, the walker and dispatch hold, and no
+primitive is accepted. The droop latency is therefore 4 cycles. The stall
+lasts while the alert is high and releases with the same latency. The hold
+uses the same distribution.
+
+A lane that is frozen keeps every entry. A bin-state read that was issued at
+the edge before the freeze is kept at the SRAM's output, which does not
+change while its read enable is low, and is taken when the lane resumes.
+
+Clock domains and resets
+========================
+
+``core_clk`` clocks the datapath and ``hclk`` the AHB-Lite register file.
+They are asynchronous. Each reset is active low and asserted asynchronously;
+its own domain releases it through a two-flop reset synchronizer. All other
+flip-flops use synchronous reset, because no ASAP7 scan flip-flop has an
+asynchronous one.
+
+Crossings
+---------
+
+=======================  ==============  =====================================
+crossing                 direction       scheme
+=======================  ==============  =====================================
+command (START, FLUSH)   hclk to core    request toggle, configuration held
+                                         stable until the acknowledge
+command acknowledge      core to hclk    toggle
+core state bits          core to hclk    two-flop synchronizers on level bits
+                                         that change one at a time
+frame counters           core to hclk    held by the core while DONE is high,
+                                         copied on the hclk side when DONE is
+                                         seen
+temperature              core to hclk    request and acknowledge toggles, code
+                                         held until the acknowledge
+reset indications        both            two-flop synchronizer on the other
+                                         domain's reset pin
+=======================  ==============  =====================================
+
+A toggle is detected after three flip-flops, one more than the reset
+indication, so that a reset of the sending side is always seen before the
+cleared toggle. While a domain sees the other in reset it clears its end of
+every crossing, detects no toggle and starts no request. Both ends of every
+crossing are therefore equal once both resets are released, whatever the
+number of transfers before.
+
+Reset of one domain alone
+-------------------------
+
+- Core reset: ``prim_ready``, ``axi_awvalid``, ``axi_wvalid`` and
+  ``axi_bready`` fall at once, gated by the asynchronously asserted reset.
+  The frame is lost. The fabric's AXI port must be reset with ``core_rst_n``
+  and discard its open writes (integration notes). The hclk side shows
+  CORE_RESET, reads the core's status fields as their reset values, drops an
+  outstanding command and sets REFUSED, and refuses new commands. After
+  release the core runs INIT and waits for START.
+- hclk reset: the register file returns to its reset values and
+  ``ahb_hreadyout`` is low. The core finishes what it is doing: a frame in
+  RUN keeps running and can be flushed after the hclk reset ends, and a flush
+  in progress completes. The sensor keeps running, and the temperature is
+  shown again from the next code after release.
+
+An AHB-Lite access whose address phase arrives while the register file's
+internal reset is still active, in the first cycles after ``hresetn`` rises,
+is captured by flip-flops outside that reset. ``ahb_hreadyout`` stays low for
+it and the access is performed when the internal reset ends.
+
+Clock gating and scan
+=====================
+
+Clock gates sit behind ``pic_clkgate`` (an ASAP7 ICG with its test enable on
+``scan_en``), synchronizers behind ``pic_sync`` and reset synchronizers behind
+``pic_reset_sync``. Every lane's registers are gated by the stall register.
+Scan ports stand in the RTL of both levels with their outputs tied low until
+stitching: each partition has ``scan_in[7:0]`` and ``scan_out[7:0]``, the top
+``scan_in[8:0]`` and ``scan_out[8:0]``. Top chain i (0 to 7) runs through a
+segment of the top's core_clk registers and then chain i of u_part0 to
+u_part3; chain 8 holds the hclk registers. No chain ends on a synchronizer's
+first stage.
+
+Timing
+======
+
+=================  ===========  =========  =============================
+clock              func         shift      uncertainty (setup, hold)
+=================  ===========  =========  =============================
+core_clk           0.8333 ns    5.0 ns     25 ps, 10 ps
+hclk               2.5 ns       5.0 ns     75 ps, 10 ps
+=================  ===========  =========  =============================
+
+Port delays count from the mean clock arrival at the registers: 300 ps for
+the primitive port, 420 ps in and 450 ps out on AXI, 1.0 ns on AHB-Lite.
+Every partition port is registered on both sides of the boundary.
+
+The window match is the critical path. The bin-state SRAM's read data
+(218 ps after the clock, an estimate from a typical-only view, 240 ps with
+the 10% derate) is registered before the match stage, whose loop holds the
+forwarding multiplexer, 48 index-to-window comparisons and the three
+index-to-index ones, the position logic and the window update, about 18 gate
+levels.
+
+Sizes from the first synthesis
+==============================
+
+To be filled from the first synthesis of each level.
