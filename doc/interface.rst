@@ -36,7 +36,7 @@ axi_wlast            out    1          core_clk  always 1
 axi_bvalid           in     1          core_clk
 axi_bready           out    1          core_clk
 axi_bid              in     4          core_clk  not read (one ID)
-axi_bresp            in     2          core_clk  OKAY 0; 2 and 3 set AXI_ERROR
+axi_bresp            in     2          core_clk  SLVERR 2 and DECERR 3 set AXI_ERROR
 ahb_hsel             in     1          hclk
 ahb_haddr            in     32         hclk      bits [7:2] decoded
 ahb_htrans           in     2          hclk      NONSEQ and SEQ start an access
@@ -133,15 +133,20 @@ bit    name            access  meaning
 5      DONE            R       the last FLUSH has completed; cleared by START
 8      REFUSED         W1C     a command was refused or dropped
 9      AXI_ERROR       R       a write response of the last frame was not OKAY
-10     POOL_OVERFLOW   R       a tile of the last frame was cut by exhaustion
+10     POOL_OVERFLOW   R       a chunk request of the last frame found the pool
+                               empty
 =====  ==============  ======  ===================================================
 
-Bits 0 and 2 to 10 come from the core through synchronizers and are seen a
-few hclk cycles late. While CORE_RESET is set, bits 1 to 5, 9 and 10 and the
-registers POOL_USED and EMPTY_BOXES read 0. AXI_ERROR and POOL_OVERFLOW are
-set as soon as the event is seen during a frame and cleared by the next START.
-POOL_USED and EMPTY_BOXES are copied when DONE is seen and keep that value
-until the next DONE.
+Bits 0, 2 to 5, 9 and 10 come from the core through synchronizers and are
+seen a few hclk cycles late. BUSY and REFUSED are kept on the hclk side, and
+bits 6, 7 and 11 to 31 read 0. AXI_ERROR and POOL_OVERFLOW are set as soon
+as the event is seen during a frame and cleared by the next START. POOL_USED
+and EMPTY_BOXES are copied when DONE is seen and keep that value until the
+next DONE.
+
+While CORE_RESET is set, bits 1 to 5, 9 and 10 and the registers POOL_USED
+and EMPTY_BOXES read 0. The copies in POOL_USED and EMPTY_BOXES are cleared
+when the core reset is seen, so they read 0 after it until the next DONE.
 
 Commands
 --------
@@ -157,9 +162,19 @@ START      not CORE_RESET, not BUSY, not FRAME_OPEN
 FLUSH      not CORE_RESET, not BUSY, FRAME_OPEN and not FLUSHING
 =========  =================================================================
 
-A write with both bits set is refused. A START sent during INIT is taken when
-INIT ends. A command outstanding when the core reset is seen is dropped and
-sets REFUSED.
+A write with both bits set is refused, and a write with neither bit set has
+no effect. A START sent during INIT is taken when INIT ends. A command
+outstanding when the core reset is seen is dropped and sets REFUSED.
+
+A START carries a copy of LIST_BASE, POOL_BASE and POOL_CHUNKS taken when
+CONTROL is written, and the copy stays stable until the core acknowledges
+the START. A later write to these registers is performed at once, also while the
+START is outstanding or a frame is open, and is used by the next START.
+
+The core changes FRAME_OPEN (for START) or FLUSHING (for FLUSH) no later than
+it toggles the acknowledge. Those bits cross through two flip-flops and the
+acknowledge through three, so BUSY clears only after the new state is seen,
+and a second START can never be sent into an open frame.
 
 Responses
 ---------
@@ -171,3 +186,165 @@ Every access is zero-wait with an OKAY response, except
 - an access whose address phase is taken while the internal reset of the
   register file is still active, which gets wait states until it ends and is
   then performed.
+
+Requests that meet
+==================
+
+The tables give the outcome wherever two requests can meet on one address
+or resource. Where the order is free, a testbench must accept every order,
+and the lists that it decodes must still match the model tile by tile.
+
+Lanes, lists and writes
+-----------------------
+
+==============================================  ================================================
+requests                                        outcome
+==============================================  ================================================
+back-to-back entries to one bin                 Each entry is coded as if the one before it had
+                                                been written back. Every stage forwards the part
+                                                of the bin state that it updates, so the later
+                                                entry sees the window, ``n``, ``L``, ``P`` and
+                                                ``f`` left by the earlier one. The codes do not
+                                                depend on the spacing of entries.
+two words of one tile in one cycle              Both enter the lane's word FIFO in that cycle,
+                                                the first completed word first, and leave it one
+                                                a cycle in that order. They take consecutive
+                                                word offsets in the tile's list and share a beat
+                                                when they lie in one 32-byte block. When the
+                                                first is data word 62 of a chunk, the second is
+                                                word 0 of the chunk taken with it.
+words of different tiles interleaved            Each word is placed at its own tile's next
+                                                offset. A word for another block closes the
+                                                slice's open beat, so interleaved tiles give
+                                                partly filled beats and more writes, and no word
+                                                is lost or moved. The order of writes between
+                                                lanes is free.
+several lanes taking a chunk in one cycle       Served in lane order. The lowest requesting lane
+                                                takes the next pool chunk, the next lane the one
+                                                after it. Which tile gets which pool chunk is
+                                                free. When fewer chunks are left than requests,
+                                                the lower lanes are served and the others meet
+                                                pool exhaustion.
+pool exhaustion                                 The chunk that filled gets the null link and its
+                                                tile is marked overflowed. Later words of the
+                                                tile in the frame are discarded, its end-of-list
+                                                word included, and the flush counts that word as
+                                                placed. POOL_OVERFLOW is set, also when the list
+                                                ended in data word 62 and nothing was cut. The
+                                                frame goes on, DONE is set and POOL_USED equals
+                                                ``pool_chunks``. With ``pool_chunks`` 0 no list
+                                                goes beyond its first chunk.
+a push and a pop on one queue macro             The pop goes first. The push waits one cycle in
+                                                the push register, and the arbiter pushes
+                                                nothing new in that cycle. The order of beats in
+                                                the queue is unchanged.
+two writes to one 32-byte block                 This happens when words of one block reach the
+                                                slice apart. The two writes have disjoint
+                                                strobes and leave in queue order with one ID, so
+                                                memory holds the same data in whichever order
+                                                the fabric performs them. The link word is
+                                                written in the beat of data word 62, never
+                                                alone.
+a write with 128 outstanding                    The AW handshake waits until a B response frees
+                                                a count.
+an AXI error response                           AXI_ERROR is set. The write is not retried and
+                                                counts as complete for the flush. The frame goes
+                                                on.
+list region and pool overlapping                Not defined. The 1,024 first chunks (512 KiB
+                                                from ``list_base``) and the pool (512 bytes a
+                                                chunk from ``pool_base``) must not overlap.
+a list read before DONE                         Not defined. The lists are complete in memory
+                                                only when DONE is set.
+==============================================  ================================================
+
+Frames and stalls
+-----------------
+
+==============================================  ================================================
+requests                                        outcome
+==============================================  ================================================
+a flush with traffic in flight                  A primitive whose handshake completed belongs to
+                                                the frame, and none is accepted after
+                                                ``prim_ready`` falls. The walker finishes the
+                                                current primitive before the flush entries, so
+                                                in each bin the flush entry follows every code
+                                                entry of the frame. Words in the FIFOs, open
+                                                beats, queued beats and outstanding writes all
+                                                complete before DONE.
+a flush of a frame with no primitive            Each tile's list is one word that holds only the
+                                                end-of-list code.
+a droop alert during a hold                     Hold and droop stall share one distribution, and
+                                                the lanes, walker and dispatch stay frozen while
+                                                either is asserted. No entry is lost or taken
+                                                twice, and the lists are unchanged.
+a droop alert during a flush                    The flush entries freeze with the lanes and
+                                                resume when the stall ends. The FIFOs, slices,
+                                                queue and AXI master keep draining. The lists
+                                                are unchanged and DONE comes later.
+a droop alert during INIT                       The clear walk freezes and INIT ends later.
+                                                ``prim_ready`` stays low.
+a START during INIT                             The START is sent and BUSY is set. The core
+                                                takes it when INIT ends, and BUSY then clears.
+a command right after an acknowledge            BUSY clears only once the new FRAME_OPEN or
+                                                FLUSHING is seen (`Commands`_), so a START is
+                                                refused in the frame that it opened.
+a command while the core is in reset            Refused. REFUSED is set and nothing else
+                                                happens.
+==============================================  ================================================
+
+Register accesses
+-----------------
+
+==============================================  ================================================
+requests                                        outcome
+==============================================  ================================================
+an AHB-Lite write during a frame                Performed at once, and a read returns the new
+                                                value. The open frame keeps the configuration
+                                                copied at its START, and the next START uses the
+                                                new value.
+a configuration write while BUSY                Performed at once and used by the next START.
+                                                The outstanding START carries the values held
+                                                when CONTROL was written.
+W1C of REFUSED as a refusal sets it             REFUSED stays set.
+an access right after a write                   The access sees the write's effect. A read of
+                                                the same register returns the written value, and
+                                                a STATUS read after a CONTROL write shows the
+                                                BUSY or REFUSED that it caused.
+a temperature code during a crossing            The new code is dropped. TEMPERATURE always
+                                                holds one whole code, and a read returns the old
+                                                or the new code, never a mix.
+==============================================  ================================================
+
+Resets
+------
+
+==============================================  ================================================
+requests                                        outcome
+==============================================  ================================================
+an access in the first cycle after hresetn      Its address phase is captured outside the
+                                                internal reset and ``ahb_hreadyout`` stays low.
+                                                The access is performed, on the reset values,
+                                                when the internal reset ends, two or three hclk
+                                                edges after ``hresetn`` rises.
+an access in the first cycle after core_rst_n   Decided by what the hclk side sees. While
+                                                CORE_RESET still reads 1 a command is refused.
+                                                Once it reads 0 a START is sent and taken when
+                                                INIT ends. ``prim_ready`` is low through INIT.
+a handshake as core_rst_n asserts               Not accepted. ``prim_ready``, ``axi_awvalid``,
+                                                ``axi_wvalid`` and ``axi_bready`` are low from
+                                                the moment the reset asserts.
+a core reset in mid-frame                       The frame is lost and the fabric discards the
+                                                open writes (integration notes, Reset of the AXI
+                                                port). The hclk side shows CORE_RESET, and an
+                                                outstanding command is dropped and sets REFUSED.
+                                                After release the core runs INIT and waits for
+                                                START.
+an hclk reset in mid-frame                      The core goes on. A frame in RUN can be flushed
+                                                after the release, and a flush in progress
+                                                completes. After the release STATUS shows the
+                                                core's state, and POOL_USED and EMPTY_BOXES are
+                                                copied when DONE is seen.
+both resets, together or overlapping            Every crossing is cleared. After both are
+                                                released, in either order, the block starts as
+                                                after power-up.
+==============================================  ================================================

@@ -217,8 +217,9 @@ AXI master
 Each beat becomes one single-beat write: AWLEN 0, AWSIZE 5 (32 bytes), AWBURST
 INCR, AWID 0, WLAST 1, in queue order, with up to 128 writes outstanding. A
 write counts as outstanding from its AW handshake until its B response.
-Nothing is kept for a retry. A response other than OKAY (SLVERR or DECERR)
-sets the sticky AXI_ERROR status bit. The write is not retried and the frame
+Nothing is kept for a retry. A SLVERR or DECERR response sets the sticky
+AXI_ERROR status bit. EXOKAY cannot answer these non-exclusive writes and is
+taken as OKAY. The write is not retried and the frame
 goes on.
 
 Frames
@@ -242,7 +243,8 @@ The core domain moves through INIT, IDLE, RUN and FLUSH.
   accepted before the core took the command belong to the frame. The walker
   finishes the current primitive, then issues a flush entry to every bin of
   every lane. The allocator writes each tile's last word and clears the
-  tile's state on it. When all 1,024 last words are placed, the slices drain
+  tile's state on it. When all 1,024 last words are placed (or discarded, for a
+tile cut by pool exhaustion), the slices drain
   their open beats, the queue empties and every B response has arrived; the
   core then holds its counters, sets DONE and returns to IDLE.
 
@@ -367,6 +369,27 @@ the 10% derate) is registered before the match stage, whose loop holds the
 forwarding multiplexer, 48 index-to-window comparisons and the three
 index-to-index ones, the position logic and the window update, about 18 gate
 levels.
+
+Workload and throughput
+=======================
+
+The throughput goal is 8 entries a cycle, measured on this workload: at least
+4,000 primitives with 4 x 2 boxes, each group of 64 primitives on one tile
+window, each primitive sharing two indices with the one before it and taking
+as its third index the previous primitive's largest plus one. The AXI
+responder holds AWREADY and WREADY high and answers each write 64 cycles after
+its data beat. The figure ``entries_per_cycle`` is the number of entries
+issued divided by the cycles from the first to the last primitive handshake,
+both counted. The goal is at least 7.9.
+
+On this workload an entry codes as two hits and one small delta, 22 bits, so
+eight lanes make 176 bits (2.75 words) a cycle. With full merging that is
+0.69 beats a cycle, below the one push a cycle of the arbiter and the one
+write a cycle of the AXI master. At 64 cycles of response latency about 50
+writes are outstanding, well inside the 128 that the counter allows. A cycle in
+which the walker takes no primitive lowers the figure by about 1/4,096 of 8,
+so the goal allows about 50 such cycles on 4,096 primitives. Hold must
+therefore never engage on this workload.
 
 Sizes from the first synthesis
 ==============================
