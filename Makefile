@@ -1,0 +1,48 @@
+LEVELS := pic_part pic_top
+
+json = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))$(2)))')
+
+RTL_pic_part := $(call json,pic_part,["files"])
+RTL_pic_top := $(wildcard $(call json,pic_top,["files"]))
+BENCH_TOP_pic_top := $(call json,pic_top,["bench"]["top"])
+BENCH_TOP_pic_part := $(call json,pic_part,["bench"]["top"])
+BENCH_pic_top := tb/pic_tb_sensor_pkg.sv $(RTL_pic_top) $(wildcard sim/*.sv) $(call json,pic_top,["bench"]["files"])
+BENCH_pic_part := $(RTL_pic_part) $(wildcard sim/fakeregfile_128x64.sv) $(call json,pic_part,["bench"]["files"])
+
+SYNTH_INPUTS_pic_part = $(RTL_pic_part) constraints/pic_part_func.sdc constraints/pic_part_common.sdc
+SYNTH_INPUTS_pic_top = $(RTL_pic_top) constraints/pic_top_func.sdc constraints/pic_top_common.sdc \
+	views/td_sensor_ss.lib $(PART_LIB)
+
+# the top is built against the partition's slow view once the layout has written it
+export PART_LIB ?= $(wildcard build/pic_part/pic_part_ss.lib)
+
+.PHONY: all synth views check FORCE $(addprefix synth-,$(LEVELS))
+
+all: synth
+
+synth: $(addprefix synth-,$(LEVELS))
+
+$(addprefix synth-,$(LEVELS)): synth-%: build/%/synth.v
+
+# make compares dates, so each level's inputs get a hash file that is rewritten only when their
+# content changes. It is refreshed while the Makefile is read, and a touched but unchanged file
+# starts no new synthesis.
+stamp = build/$(1)/inputs.sha256
+refresh = mkdir -p build/$(1) && sha256sum $(SYNTH_INPUTS_$(1)) > $(stamp).new && \
+	(cmp -s $(stamp).new $(stamp) && rm $(stamp).new || mv $(stamp).new $(stamp))
+$(foreach level,$(LEVELS),$(if $(shell $(call refresh,$(level)) || echo failed),$(error cannot hash the inputs of $(level))))
+
+views: views/make_views.py
+	python3 views/make_views.py
+
+include tools/tools.mk
+-include flow/flow.mk
+
+# project checks are added here as they are written
+CHECKS ?=
+
+check: $(CHECKS)
+ifeq ($(strip $(CHECKS)),)
+	@echo "make check: no project checks are listed yet" >&2
+	@exit 1
+endif

@@ -1,0 +1,93 @@
+# clocks
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name hclk -period $fabric_period [get_ports hclk]
+set_clock_uncertainty -setup 25 [get_clocks core_clk]
+set_clock_uncertainty -setup 75 [get_clocks hclk]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM views are typical only, so their delays take twice the margin of the cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+
+# Scan enable selects the mode: 0 is functional capture, 1 is scan shift.
+set_case_analysis $scan_shift [get_ports scan_en]
+
+# port drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5.0 [all_inputs]
+set_load 5.0 [all_outputs]
+
+# port budgets, counted from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set fabric_outside [at_mean_arrival hclk]
+
+proc budget {outside inputs input_max outputs output_max} {
+  if {[llength $inputs]} {
+    set_input_delay {*}$outside -max $input_max [get_ports $inputs]
+    set_input_delay {*}$outside -min 0 [get_ports $inputs]
+  }
+  if {[llength $outputs]} {
+    set_output_delay {*}$outside -max $output_max [get_ports $outputs]
+    set_output_delay {*}$outside -min 0 [get_ports $outputs]
+  }
+}
+
+set prim_inputs {prim_valid prim_data[*]}
+set prim_outputs {prim_ready}
+set axi_inputs {axi_awready axi_wready axi_bvalid axi_bid[*] axi_bresp[*]}
+set axi_outputs {axi_awvalid axi_awaddr[*] axi_awid[*] axi_awlen[*] axi_awsize[*] axi_awburst[*]
+  axi_awcache[*] axi_awprot[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_wlast axi_bready}
+set ahb_inputs {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*]
+  ahb_hprot[*] ahb_hwdata[*] ahb_hready}
+set ahb_outputs {ahb_hreadyout ahb_hresp ahb_hrdata[*]}
+set core_scan_inputs {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}
+set core_scan_outputs {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}
+
+if {$scan_shift} {
+  set core_share [expr {0.4 * $core_period}]
+  set fabric_share [expr {0.4 * $fabric_period}]
+  budget $core_outside [concat $prim_inputs $axi_inputs $core_scan_inputs] $core_share \
+    [concat $prim_outputs $axi_outputs $core_scan_outputs] $core_share
+  budget $fabric_outside [concat $ahb_inputs {scan_in[8]}] $fabric_share \
+    [concat $ahb_outputs {scan_out[8]}] $fabric_share
+} else {
+  budget $core_outside $prim_inputs 300 $prim_outputs 300
+  budget $core_outside $axi_inputs 420 $axi_outputs 450
+  budget $fabric_outside $ahb_inputs 1000 $ahb_outputs 1000
+
+  # Scan ports carry no data in functional mode, but the last flop of each chain still drives its
+  # output, so every scan port keeps the shift share of its own clock.
+  budget $core_outside $core_scan_inputs [expr {0.4 * $core_period}] $core_scan_outputs [expr {0.4 * $core_period}]
+  budget $fabric_outside {scan_in[8]} [expr {0.4 * $fabric_period}] {scan_out[8]} [expr {0.4 * $fabric_period}]
+}
+
+# clock domain crossings
+# core_clk and hclk are asynchronous, and every path between them ends in a two-flop synchronizer or
+# in a register that a synchronized toggle loads. The data delay is bounded to one core period so
+# that the held word settles well before it is taken; hold between unrelated clocks has no meaning.
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk] $core_period
+set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk] $core_period
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
+
+# resets
+# Both resets are asserted asynchronously and reach only the reset synchronizers and the gates of
+# the handshake outputs, so each is bounded to one period of its own domain and has no hold check.
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_period
+set_false_path -hold -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency -from [get_ports hresetn] $fabric_period
+set_false_path -hold -from [get_ports hresetn]
+
+# The handshake outputs fall as soon as their reset asserts, through a gate on the raw reset that
+# bypasses the synchronizer. That path from port to port is bounded to the same period, of which
+# the output budget takes its share.
+set_max_delay -from [get_ports core_rst_n] -to [get_ports {prim_ready axi_awvalid axi_wvalid axi_bready}] $core_period
+set_max_delay -from [get_ports hresetn] -to [get_ports ahb_hreadyout] $fabric_period
+
