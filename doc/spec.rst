@@ -243,9 +243,8 @@ The core domain moves through INIT, IDLE, RUN and FLUSH.
   accepted before the core took the command belong to the frame. The walker
   finishes the current primitive, then issues a flush entry to every bin of
   every lane. The allocator writes each tile's last word and clears the
-  tile's state on it. When all 1,024 last words are placed (or discarded, for a
-tile cut by pool exhaustion), the slices drain
-  their open beats, the queue empties and every B response has arrived; the
+  tile's state on it. When all 1,024 last words are placed (or discarded,
+  for a tile cut by pool exhaustion), the slices drain their open beats, the queue empties and every B response has arrived; the
   core then holds its counters, sets DONE and returns to IDLE.
 
 Stalls
@@ -394,4 +393,105 @@ therefore never engage on this workload.
 Sizes from the first synthesis
 ==============================
 
-To be filled from the first synthesis of each level.
+The first synthesis of each level (SS corner, 833 ps, the project's
+constraints) gave the counts below. The top's figure is its own logic, with
+the four partitions as black boxes.
+
+=========  ==========  =========  ==========  ===============  ==================
+level      planned     counted    registers   cell area (um2)  macros
+=========  ==========  =========  ==========  ===============  ==================
+pic_part   60,000      43,679     9,861       6,488            20 fakeregfile
+pic_top    30,000      54,602     23,931      9,930            8 fakeregfile,
+                                                               2 fakeram7, sensor
+total      270,000     229,318
+=========  ==========  =========  ==========  ===============  ==================
+
+``LANES = 2`` stays. It is the top of its range, and ``LANES = 1`` synthesized
+to 22,114 cells a partition, farther from the planned 60,000 than 43,679 is.
+The planned sizes are corrected to about 44,000 cells a partition and 55,000
+at the top. The top is larger than planned because the write queue's side
+band (block address and strobes of 128 beats), the eight slices' word buffers
+and open and full beats, and the AXI data registers are flip-flops: the output
+path alone is about 47,000 cells and 20,000 registers. The partition is
+smaller because its bin state lives in the SRAMs and the word FIFO is the only
+large register array.
+
+Floorplan
+=========
+
+Partition
+---------
+
+The partition's outline follows from its area at 62% utilization, counting
+cells and macros, with the height 1.5 times the width. At the first synthesis
+that is (6,488 + 5,618) / 0.62 = 19,530 um2, about 114 um by 171 um, where
+5,618 um2 are the twenty 8.36 x 33.6 um macros. The flow recomputes the
+outline from the netlist after the scan flops are swapped in. Each lane's ten
+macros stand in two columns of five along the partition's outer side (5 x
+33.6 = 168 um high), with their pins on M4 turned towards that lane's logic:
+lane 0 on the west side, mirrored, lane 1 on the east side. Every pin is on
+the south edge, lane 0's in the west half and lane 1's in the east half, on M3
+and M5. Routing uses M1 to M6, and the power grid ends in M6 straps that are
+the block's power pins.
+
+Top
+---
+
+The die is a 2:1 rectangle, about 540 um by 270 um. The four partitions stand
+in a row along the north edge, u_part0 in the west, with channels of at most
+12 um. The south band, about 75 um high, holds from west to east the
+primitive pins and the walker, then under each partition its dispatch
+registers, allocator slice and beat slice, the sensor on the vertical
+centerline about 8 um above the south edge with the AHB-Lite registers and the
+crossings on either side, and at the east end the write queue's two
+fakeram7_64x256 and the AXI master. Primitive pins are on the west edge, AXI
+on the east, AHB-Lite on the south, and core_clk and core_rst_n at the
+southwest corner. The sensor has 4 um kept clear of cells and no signal
+routing below M5 over it. Signals use M1 to M7, and M8 and M9 carry power.
+
+Clocking
+--------
+
+core_clk enters at the southwest corner. A trunk of placed buffers runs east
+in the gap between the south band and the partitions, north of the sensor's
+keep-out, to the die's centre, and splits symmetrically to the clock pins at
+the centre of each partition's south edge. The top's own registers hang off
+the same trunk and are balanced to the partitions' internal insertion delay.
+
+====================================================  ========
+budget                                                limit
+====================================================  ========
+trunk to partition clock pin                          300 ps
+partition clock pin to its registers and macros       300 ps
+margin                                                50 ps
+insertion delay, both levels                          650 ps
+skew inside a partition                               50 ps
+skew between partition clock pins                     30 ps
+skew between the top's and the partitions' registers  40 ps
+skew, both levels                                     120 ps
+====================================================  ========
+
+Power
+-----
+
+The static IR drop of each rail is shared between the levels: 1% inside a
+partition and 2% at the top, so that their sum stays within 3%, and the
+sensor's supply pins at most 1% at the top. Power is estimated at SS with
+1.5 mW a fakeregfile_128x64, 3 mW a fakeram7_64x256 and 0.5 mW for the
+sensor, and the grid is fed at the bumps stated in the integration notes.
+
+Partition budgets
+-----------------
+
+Every partition port is registered on both sides, so each boundary path is a
+register, the wire under the partition and a register. The first cut gives
+each side 250 ps of the 833 ps period against the mean clock arrival (the
+partition's port budgets), which leaves about 330 ps for the wire between the
+top's dispatch or slice register and the partition's pin. The budgets are
+taken from the top's placement once it exists.
+
+Vt mix
+------
+
+SLVT is used only where a path needs it, at most 35% of cells. The first
+synthesis gave 8.6% SLVT in the partition and 2.1% at the top.
