@@ -1,0 +1,104 @@
+PNR ?= openroad -no_init -exit
+OPENROAD ?= openroad -no_init -exit
+FLOW_THREADS ?= $(or $(PNR_THREADS),4)
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_ROOT := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+BUILD_DIR ?= build
+
+PLATFORM_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+CELL_LEFS = $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_LIBS_SS = $(foreach vt,LVT SLVT RVT,\
+  $(PLATFORM_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(PLATFORM_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(PLATFORM_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+CELL_LIBS_FF = $(subst _SS_,_FF_,$(CELL_LIBS_SS))
+
+REGFILE_LEF ?= $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+REGFILE_LIB ?= $(PLATFORM_LIB_DIR)/fakeregfile_128x64.lib
+QUEUE_RAM_LEF ?= $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+QUEUE_RAM_LIB ?= $(PLATFORM_LIB_DIR)/fakeram7_64x256.lib
+SENSOR_LEF ?= views/td_sensor.lef
+SENSOR_LIB ?= views/td_sensor_ss.lib
+SENSOR_LIB_FF ?= views/td_sensor_ff.lib
+
+# partition views written from its placed database
+PART_DIR = $(BUILD_DIR)/pic_part
+PART_LEF = $(PART_DIR)/pic_part.lef
+PART_LIB_SS = $(PART_DIR)/pic_part_ss.lib
+PART_LIB_FF = $(PART_DIR)/pic_part_ff.lib
+
+SDC_pic_part ?= constraints/pic_part_func.sdc
+SDC_pic_top ?= constraints/pic_top_func.sdc
+NETLIST_pic_part ?= $(BUILD_DIR)/pic_part/synth.v
+NETLIST_pic_top ?= $(BUILD_DIR)/pic_top/synth.v
+
+LEFS_pic_part = $(CELL_LEFS) $(REGFILE_LEF)
+LIBS_pic_part = $(CELL_LIBS_SS) $(REGFILE_LIB)
+LEFS_pic_top ?= $(CELL_LEFS) $(REGFILE_LEF) $(QUEUE_RAM_LEF) $(SENSOR_LEF) $(PART_LEF)
+LIBS_pic_top ?= $(CELL_LIBS_SS) $(REGFILE_LIB) $(QUEUE_RAM_LIB) $(SENSOR_LIB) $(PART_LIB_SS)
+
+FLOW_SCRIPTS = $(FLOW_ROOT)/scripts
+
+# one stage: $(call flow_stage,LEVEL,SCRIPT,INPUT_DB,LOG,ENVIRONMENT)
+define flow_stage
+mkdir -p $(BUILD_DIR)/$(1)
+FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD_DIR)/$(1) FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) \
+FLOW_LEFS="$(LEFS_$(1))" FLOW_LIBS="$(LIBS_$(1))" FLOW_NETLIST=$(NETLIST_$(1)) FLOW_SDC=$(SDC_$(1)) \
+$(if $(3),FLOW_INPUT_DB=$(3)) $(5) \
+$(PNR) -log $(BUILD_DIR)/$(1)/$(or $(4),$(2)).log $(FLOW_SCRIPTS)/$(2).tcl
+endef
+
+define level_rules
+$(BUILD_DIR)/$(1)/1_floorplan.odb: $(NETLIST_$(1)) $(SDC_$(1)) $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/floorplan.tcl \
+    $(FLOW_ROOT)/$(1)/config.tcl $(FLOW_ROOT)/$(1)/floorplan.tcl $(filter-out $(CELL_LEFS),$(LEFS_$(1)))
+	$$(call flow_stage,$(1),floorplan)
+
+$(BUILD_DIR)/$(1)/2_power_grid.odb: $(BUILD_DIR)/$(1)/1_floorplan.odb $(FLOW_SCRIPTS)/power_grid.tcl $(FLOW_ROOT)/$(1)/power_grid.tcl
+	$$(call flow_stage,$(1),power_grid,$$<)
+
+$(BUILD_DIR)/$(1)/3_scan_swap.odb: $(BUILD_DIR)/$(1)/2_power_grid.odb $(FLOW_SCRIPTS)/scan_swap.tcl
+	$$(call flow_stage,$(1),scan_swap,$$<)
+
+$(BUILD_DIR)/$(1)/4_place.odb $(BUILD_DIR)/$(1)/4_place.def &: $(BUILD_DIR)/$(1)/3_scan_swap.odb $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl \
+    $(FLOW_ROOT)/$(1)/scan.tcl
+	$$(call flow_stage,$(1),place,$$<)
+
+$(BUILD_DIR)/$(1)/4_place.png: $(BUILD_DIR)/$(1)/4_place.odb $(FLOW_SCRIPTS)/picture.tcl
+	FLOW_LEFS="$(LEFS_$(1))" FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_DEF=$(BUILD_DIR)/$(1)/4_place.def \
+	FLOW_IMAGE=$$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) $(FLOW_SCRIPTS)/picture.tcl
+
+floorplan-$(1): $(BUILD_DIR)/$(1)/1_floorplan.odb
+place-$(1): $(BUILD_DIR)/$(1)/4_place.odb $(BUILD_DIR)/$(1)/4_place.png
+
+.PHONY: floorplan-$(1) place-$(1)
+endef
+
+$(eval $(call level_rules,pic_part))
+
+# floorplan and scan targets of a placed level
+define check_rules
+check-floorplan-$(1): $(BUILD_DIR)/$(1)/4_place.def
+	FLOW_LEVEL=$(1) FLOW_LEFS="$$(LEFS_$(1))" FLOW_PLATFORM=$(PLATFORM_DIR) \
+	FLOW_DEF=$(BUILD_DIR)/$(1)/4_place.def $(OPENROAD) $(FLOW_ROOT)/check_floorplan.tcl
+
+.PHONY: check-floorplan-$(1)
+endef
+
+$(foreach level,pic_part pic_top,$(eval $(call check_rules,$(level))))
+
+# the top reads the partition's abstract and a timing view per corner, each view written in a
+# session of its own from the constraints without port drivers
+$(PART_LEF) $(PART_LIB_SS) &: $(PART_DIR)/4_place.odb $(FLOW_SCRIPTS)/abstract.tcl
+	$(call flow_stage,pic_part,abstract,$<,abstract_ss,FLOW_CORNER=ss FLOW_SKIP_PORT_DRIVERS=1)
+
+$(PART_LIB_FF): $(PART_DIR)/4_place.odb $(FLOW_SCRIPTS)/abstract.tcl
+	$(call flow_stage,pic_part,abstract,$<,abstract_ff,FLOW_CORNER=ff FLOW_SKIP_PORT_DRIVERS=1 FLOW_LIBS="$(CELL_LIBS_FF) $(REGFILE_LIB)")
+
+views-pic_part: $(PART_LEF) $(PART_LIB_SS) $(PART_LIB_FF)
+
+.PHONY: views-pic_part
+
+-include $(FLOW_ROOT)/pic_top/top.mk

@@ -1,0 +1,42 @@
+set level $::env(FLOW_LEVEL)
+set build $::env(FLOW_BUILD)
+set platform $::env(FLOW_PLATFORM)
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+
+set_thread_count $::env(FLOW_THREADS)
+
+source $flow_dir/$level/config.tcl
+
+proc checkpoint {name} {
+  global build
+  write_db $build/$name.odb
+}
+
+proc write_view {name} {
+  global build
+  write_def $build/$name.def
+  write_verilog $build/$name.v
+}
+
+# libraries
+if {[info exists ::env(FLOW_INPUT_DB)]} {
+  read_db $::env(FLOW_INPUT_DB)
+} else {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach lef $::env(FLOW_LEFS) {
+    read_lef $lef
+  }
+}
+foreach lib $::env(FLOW_LIBS) {
+  read_liberty $lib
+}
+
+if {![info exists ::env(FLOW_INPUT_DB)]} {
+  read_verilog $::env(FLOW_NETLIST)
+  link_design $level
+}
+
+set ::skip_port_drivers [info exists ::env(FLOW_SKIP_PORT_DRIVERS)]
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
