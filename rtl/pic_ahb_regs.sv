@@ -177,7 +177,7 @@ module pic_ahb_regs (
   end
 
   // checks
-  error_is_two_cycles: assert property (@(posedge hclk) disable iff (!rst_n) error_first |=> (ahb_hresp && ahb_hreadyout));
+  error_is_two_cycles: assert property (@(posedge hclk) disable iff (rst_n !== 1'b1) error_first |=> (ahb_hresp && ahb_hreadyout));
   no_ready_in_reset: assert property (@(posedge hclk) !rst_async_n |-> !ahb_hreadyout);
   bus_idle_in_reset: assert property (@(posedge hclk) !hresetn |-> !(ahb_hsel && ahb_htrans[1]));
 

@@ -338,10 +338,10 @@ module pic_alloc_slice #(
 
   assign idle = buffer_empty && !read_valid && !update_valid && !place_valid;
 
-  link_flag_matches_state: assert property (@(posedge clk) disable iff (!rst_n)
+  link_flag_matches_state: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     update_valid |-> at_link == (!discard && (offset == 6'd62)));
 
-  grant_only_requested: assert property (@(posedge clk) disable iff (!rst_n)
+  grant_only_requested: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     chunk_grant |-> request_pending);
 
 endmodule

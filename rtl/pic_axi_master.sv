@@ -99,16 +99,16 @@ module pic_axi_master (
 
   assign idle = (in_flight == 8'd0) && !address_valid && !data_valid;
 
-  outstanding_within_limit: assert property (@(posedge clk) disable iff (!rst_n)
+  outstanding_within_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     in_flight <= 8'd128);
 
-  response_only_outstanding: assert property (@(posedge clk) disable iff (!rst_n)
+  response_only_outstanding: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     response |-> in_flight != 8'd0);
 
-  address_held: assert property (@(posedge clk) disable iff (!rst_n)
+  address_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     axi_awvalid && !axi_awready |=> axi_awvalid && $stable(axi_awaddr));
 
-  data_held: assert property (@(posedge clk) disable iff (!rst_n)
+  data_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     axi_wvalid && !axi_wready |=> axi_wvalid && $stable(axi_wdata) && $stable(axi_wstrb));
 
 endmodule

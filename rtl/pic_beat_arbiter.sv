@@ -61,10 +61,10 @@ module pic_beat_arbiter (
     end
   end
 
-  one_grant: assert property (@(posedge clk) disable iff (!rst_n)
+  one_grant: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $onehot0(full_taken));
 
-  grant_only_full: assert property (@(posedge clk) disable iff (!rst_n)
+  grant_only_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     push_valid |-> (pick & full_valid) != '0);
 
 endmodule

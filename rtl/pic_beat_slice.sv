@@ -131,14 +131,14 @@ module pic_beat_slice (
 
   assign idle = !open_valid && !full_valid;
 
-  full_not_overwritten: assert property (@(posedge clk) disable iff (!rst_n)
+  full_not_overwritten: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     full_load |-> !full_valid);
 
-  taken_only_full: assert property (@(posedge clk) disable iff (!rst_n)
+  taken_only_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     full_taken |-> full_valid);
 
   // words of one tile reach a block in increasing position
-  block_words_in_order: assert property (@(posedge clk) disable iff (!rst_n)
+  block_words_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     take && same_block |-> open_strobe < (4'b0001 << place_position));
 
 endmodule

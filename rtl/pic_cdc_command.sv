@@ -76,7 +76,7 @@ module pic_cdc_command (
   assign pending = request_seen ^ acknowledge;
 
   // checks
-  send_only_when_free: assert property (@(posedge hclk) disable iff (!hclk_rst_n) send |-> !busy);
-  take_only_when_pending: assert property (@(posedge core_clk) disable iff (!core_rst_n) take |-> pending);
+  send_only_when_free: assert property (@(posedge hclk) disable iff (hclk_rst_n !== 1'b1) send |-> !busy);
+  take_only_when_pending: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) take |-> pending);
 
 endmodule

@@ -83,7 +83,7 @@ module pic_cdc_temperature (
   end
 
   // checks
-  request_only_when_free: assert property (@(posedge core_clk) disable iff (!core_rst_n) send |-> (request == acknowledge_seen));
-  code_held_while_open: assert property (@(posedge core_clk) disable iff (!core_rst_n) (request != acknowledge_seen) |=> $stable(update_code));
+  request_only_when_free: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) send |-> (request == acknowledge_seen));
+  code_held_while_open: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) (request != acknowledge_seen) |=> $stable(update_code));
 
 endmodule

@@ -81,7 +81,7 @@ module pic_chunk_pointer (
     end
   end
 
-  pool_never_exceeded: assert property (@(posedge clk) disable iff (!rst_n)
+  pool_never_exceeded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !frame_start |-> {20'd0, taken} <= remaining);
 
 endmodule

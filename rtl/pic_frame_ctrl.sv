@@ -159,8 +159,8 @@ module pic_frame_ctrl (
   end
 
   // checks
-  walk_only_when_idle: assert property (@(posedge core_clk) disable iff (!rst_n) walk_valid |-> walker_idle);
-  no_accept_outside_run: assert property (@(posedge core_clk) disable iff (!rst_n) accept_enable |-> state[RUN]);
-  state_one_hot: assert property (@(posedge core_clk) disable iff (!rst_n) $onehot(state));
+  walk_only_when_idle: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) walk_valid |-> walker_idle);
+  no_accept_outside_run: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) accept_enable |-> state[RUN]);
+  state_one_hot: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) $onehot(state));
 
 endmodule

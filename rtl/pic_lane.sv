@@ -368,10 +368,10 @@ module pic_lane #(
   assign push_data[0] = {write_last, write_bin, write_word[0]};
   assign push_data[1] = {write_last, write_bin, write_word[1]};
 
-  no_push_while_stalled: assert property (@(posedge clk) disable iff (!reset_n)
+  no_push_while_stalled: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     stall |-> push_count == 2'd0);
 
-  no_access_while_stalled: assert property (@(posedge clk) disable iff (!reset_n)
+  no_access_while_stalled: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     stall |-> bank_read == '0 && bank_write == '0);
 
 endmodule

@@ -90,7 +90,7 @@ module pic_part #(
     assign word_bin[BIN_BITS*lane +: BIN_BITS] = out_data[64 +: BIN_BITS];
     assign word_last[lane] = out_data[WORD_BITS-1];
 
-    permitted_word: assert property (@(posedge core_clk) disable iff (!reset_n)
+    permitted_word: assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1)
       word_valid[lane] |-> $past(word_ready[lane], 2));
   end
 

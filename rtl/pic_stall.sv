@@ -51,6 +51,6 @@ module pic_stall (
   end
 
   // checks
-  walker_matches_partitions: assert property (@(posedge core_clk) disable iff (!rst_n) walker_freeze == dispatch_freeze[0]);
+  walker_matches_partitions: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) walker_freeze == dispatch_freeze[0]);
 
 endmodule

@@ -227,7 +227,7 @@ module pic_walker (
   end
 
   // checks
-  no_accept_when_frozen: assert property (@(posedge core_clk) disable iff (!rst_n) freeze |-> !(prim_valid && prim_ready));
-  entry_held_when_frozen: assert property (@(posedge core_clk) disable iff (!rst_n) freeze |=> $stable(entry));
+  no_accept_when_frozen: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) freeze |-> !(prim_valid && prim_ready));
+  entry_held_when_frozen: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) freeze |=> $stable(entry));
 
 endmodule

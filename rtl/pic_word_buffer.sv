@@ -130,13 +130,13 @@ module pic_word_buffer #(
   assign head_last = head_word[71];
   assign empty = !input_valid && (count == '0);
 
-  word_permitted: assert property (@(posedge clk) disable iff (!rst_n)
+  word_permitted: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     word_valid |-> word_due);
 
-  buffer_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  buffer_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     input_valid |-> (count != COUNT_BITS'(DEPTH)) || head_take);
 
-  take_only_valid: assert property (@(posedge clk) disable iff (!rst_n)
+  take_only_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     head_take |-> head_valid);
 
 endmodule

@@ -84,7 +84,7 @@ module pic_word_fifo #(
     end
   end
 
-  no_overflow: assert property (@(posedge clk) disable iff (!reset_n)
+  no_overflow: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     (COUNT_BITS+1)'(count) + (COUNT_BITS+1)'(push_count) <= (COUNT_BITS+1)'(DEPTH));
 
 endmodule

@@ -189,19 +189,19 @@ module pic_write_queue (
   assign empty = !hold_valid && (count == 8'd0) && !read_pending && (prefetch_count == 2'd0);
 
   // checks
-  queue_within_depth: assert property (@(posedge clk) disable iff (!rst_n)
+  queue_within_depth: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     count <= 8'd128);
 
-  push_only_when_ready: assert property (@(posedge clk) disable iff (!rst_n)
+  push_only_when_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     push_valid |-> push_ready);
 
-  one_access_a_macro: assert property (@(posedge clk) disable iff (!rst_n)
+  one_access_a_macro: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(write_issue && read_issue && (head[0] == tail[0])));
 
-  waiting_push_kept: assert property (@(posedge clk) disable iff (!rst_n)
+  waiting_push_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     hold_valid && !write_issue |=> hold_valid && $stable(hold_data) && $stable(hold_block) && $stable(hold_strobe));
 
-  take_only_valid: assert property (@(posedge clk) disable iff (!rst_n)
+  take_only_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     head_take |-> head_valid);
 
 endmodule

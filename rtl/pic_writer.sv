@@ -239,7 +239,7 @@ module pic_writer (
     end
   end
 
-  last_words_within_frame: assert property (@(posedge core_clk) disable iff (!rst_n)
+  last_words_within_frame: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     last_count <= 11'd1024);
 
 endmodule
