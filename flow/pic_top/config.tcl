@@ -1,0 +1,47 @@
+set site_name asap7sc7p5t
+set core_margin 1.08
+
+set signal_layers M2-M7
+set pin_hor_layers {M4 M6}
+set pin_ver_layers {M3 M5}
+
+# outline: four partitions in a row along the north edge over a band of top logic
+set partition_master pic_part
+set partition_count 4
+set channel_width 10.0
+set channel_limit 12.0
+set band_height 75.0
+set edge_margin 10.0
+set aspect_ratio 2.0
+
+# macros of the band
+set regfile_master fakeregfile_128x64
+set regfile_clearance 6.0
+set slice_room 20.0
+set queue_ram_master fakeram7_64x256
+set queue_gap 24.0
+set sensor_master td_sensor
+set sensor_height_above_edge 8.0
+set sensor_keepout 4.0
+set sensor_corridor 12.0
+
+# rows stop this far from every macro, which also keeps the sensor's ring free of taps
+set macro_halo 4.0
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set row_min_width 6.0
+
+# Regions fence registers found by name together with the logic that feeds only them. The placer
+# closes a region to every other cell, so each box covers only what its cells need at
+# region_density. The beat slices stay free, because fenced as well they left the queue end of the
+# band too little room and timing there got worse.
+set placement_regions 1
+set region_groups {dispatch walker fabric alloc}
+set region_type INCLUSIVE
+set region_density 0.6
+
+# chains 0 to 7 run through the partitions, chain 8 holds the hclk flops
+set scan_chains 9
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+set place_density 0.62
+set tie_cells {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L}

@@ -1,0 +1,30 @@
+# rails and M5/M6 straps for the band's cells, M7 to M9 over the whole die
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.384 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Cut pitches above M6 are set by hand, because the generated via arrays there break the cut
+# spacing of the design rules.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.16 0.16}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.2 0.2}
+
+# partitions join from M7 onto their M6 straps
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells $partition_master
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# sensor supply pins on M5 under the M6 straps
+define_pdn_grid -name sensor -voltage_domains CORE -macro -cells $sensor_master
+add_pdn_connect -grid sensor -layers {M5 M6}
+
+# tile-state and queue macros take their supply on M4 rails
+define_pdn_grid -name memory -voltage_domains CORE -macro -cells [list $regfile_master $queue_ram_master] -halo $macro_halo
+add_pdn_connect -grid memory -layers {M4 M5}
