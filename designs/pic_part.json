@@ -35,10 +35,11 @@
     ],
     "plusargs": [
       "+test=samebin",
-      "+test=random",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=escapes",
       "+test=flush",
-      "+test=stalls"
+      "+test=stalls +seed=3"
     ]
   },
   "spec": "doc/spec.rst",

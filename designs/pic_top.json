@@ -41,7 +41,8 @@
     "plusargs": [
       "+test=workload",
       "+test=droop",
-      "+test=random",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=escapes",
       "+test=evenq",
       "+test=axierr",

@@ -1,0 +1,1645 @@
+module pic_top_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import pic_tb_pkg::*;
+
+  localparam int TILES = 1024;
+  localparam int MAX_PRIMS = 8192;
+  localparam int MAX_EXPECT = 1 << 18;
+  localparam int CHUNK_BYTES = 512;
+  localparam int CHUNK_DATA_WORDS = 63;
+  localparam logic [63:0] NULL_LINK = 64'hffff_ffff_ffff_ffff;
+  localparam logic [39:0] LIST_BASE = 40'h1a_5bc0_0000;
+  localparam logic [39:0] POOL_BASE = 40'h23_4567_8e00;
+  localparam int POOL_CHUNKS_LARGE = 4096;
+
+  // register map
+  localparam logic [7:0] REG_CONTROL = 8'h00;
+  localparam logic [7:0] REG_STATUS = 8'h04;
+  localparam logic [7:0] REG_LIST_BASE_LO = 8'h08;
+  localparam logic [7:0] REG_LIST_BASE_HI = 8'h0c;
+  localparam logic [7:0] REG_POOL_BASE_LO = 8'h10;
+  localparam logic [7:0] REG_POOL_BASE_HI = 8'h14;
+  localparam logic [7:0] REG_POOL_CHUNKS = 8'h18;
+  localparam logic [7:0] REG_POOL_USED = 8'h1c;
+  localparam logic [7:0] REG_EMPTY_BOXES = 8'h20;
+  localparam logic [7:0] REG_TEMPERATURE = 8'h24;
+
+  localparam int STATUS_CORE_RESET = 0;
+  localparam int STATUS_BUSY = 1;
+  localparam int STATUS_READY = 2;
+  localparam int STATUS_FRAME_OPEN = 3;
+  localparam int STATUS_FLUSHING = 4;
+  localparam int STATUS_DONE = 5;
+  localparam int STATUS_REFUSED = 8;
+  localparam int STATUS_AXI_ERROR = 9;
+  localparam int STATUS_POOL_OVERFLOW = 10;
+
+  localparam logic [31:0] COMMAND_START = 32'h1;
+  localparam logic [31:0] COMMAND_FLUSH = 32'h2;
+
+  // clocks and resets
+  real core_period = 0.8333;
+  real hclk_period = 2.5;
+  logic core_clk = 1'b0;
+  logic hclk = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic hresetn = 1'b1;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = 0.8333;
+    end
+    forever begin
+      #(core_period / 2.0) core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #0.3;
+    forever begin
+      #(hclk_period / 2.0) hclk = ~hclk;
+    end
+  end
+
+  // design ports
+  logic prim_valid;
+  logic prim_ready;
+  logic [159:0] prim_data;
+  logic axi_awvalid;
+  logic axi_awready;
+  logic [39:0] axi_awaddr;
+  logic [3:0] axi_awid;
+  logic [7:0] axi_awlen;
+  logic [2:0] axi_awsize;
+  logic [1:0] axi_awburst;
+  logic [3:0] axi_awcache;
+  logic [2:0] axi_awprot;
+  logic axi_wvalid;
+  logic axi_wready;
+  logic [255:0] axi_wdata;
+  logic [31:0] axi_wstrb;
+  logic axi_wlast;
+  logic axi_bvalid;
+  logic axi_bready;
+  logic [3:0] axi_bid;
+  logic [1:0] axi_bresp;
+  logic ahb_hsel;
+  logic [31:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [2:0] ahb_hburst;
+  logic [3:0] ahb_hprot;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic [31:0] ahb_hrdata;
+  logic scan_en;
+  logic [8:0] scan_in;
+  logic [8:0] scan_out;
+
+  assign scan_en = 1'b0;
+  assign scan_in = 9'd0;
+
+  pic_top dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .prim_valid    (prim_valid),
+    .prim_ready    (prim_ready),
+    .prim_data     (prim_data),
+    .axi_awvalid   (axi_awvalid),
+    .axi_awready   (axi_awready),
+    .axi_awaddr    (axi_awaddr),
+    .axi_awid      (axi_awid),
+    .axi_awlen     (axi_awlen),
+    .axi_awsize    (axi_awsize),
+    .axi_awburst   (axi_awburst),
+    .axi_awcache   (axi_awcache),
+    .axi_awprot    (axi_awprot),
+    .axi_wvalid    (axi_wvalid),
+    .axi_wready    (axi_wready),
+    .axi_wdata     (axi_wdata),
+    .axi_wstrb     (axi_wstrb),
+    .axi_wlast     (axi_wlast),
+    .axi_bvalid    (axi_bvalid),
+    .axi_bready    (axi_bready),
+    .axi_bid       (axi_bid),
+    .axi_bresp     (axi_bresp),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // error reporting
+  int unsigned error_count = 0;
+  string test_name;
+
+  function automatic void fail(string message);
+    error_count++;
+    $display("ERROR at %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  bit abort_requested = 1'b0;
+
+  function automatic void abort_run();
+    abort_requested = 1'b1;
+  endfunction
+
+  initial begin
+    wait (error_count >= 30 || abort_requested);
+    if (!abort_requested) begin
+      $display("too many errors, stopping");
+    end
+    finish_bench();
+  end
+
+  function automatic void note(string message);
+    $display("[%0.3f ns] %s", $realtime, message);
+  endfunction
+
+  function automatic void finish_bench();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $error("BENCH FAIL: %0d errors in test %s", error_count, test_name);
+    end
+    $finish;
+  endfunction
+
+  // case files
+  string case_dir;
+  logic [159:0] prim_file [0:MAX_PRIMS];
+  logic [63:0] expect_file [0:MAX_EXPECT-1];
+  int unsigned prim_count;
+  int unsigned tile_start [TILES];
+  int unsigned tile_count [TILES];
+  int unsigned expected_empty_boxes;
+  int unsigned expected_entries;
+  int unsigned expected_pool_chunks;
+
+  function automatic void load_case(string name);
+    string path;
+    int handle;
+    int unsigned position;
+
+    foreach (prim_file[i]) begin
+      prim_file[i] = '0;
+    end
+    foreach (expect_file[i]) begin
+      expect_file[i] = '0;
+    end
+
+    path = {case_dir, "/", name, ".prims.hex"};
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("case file %s cannot be read", path));
+      abort_run();
+      return;
+    end
+    $fclose(handle);
+    $readmemh(path, prim_file);
+    prim_count = prim_file[0][31:0];
+    if (prim_count == 0 || prim_count > MAX_PRIMS) begin
+      fail($sformatf("case %s: primitive count %0d out of range", name, prim_count));
+      abort_run();
+      return;
+    end
+
+    path = {case_dir, "/", name, ".expect.hex"};
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("case file %s cannot be read", path));
+      abort_run();
+      return;
+    end
+    $fclose(handle);
+    $readmemh(path, expect_file);
+
+    position = 0;
+    expected_pool_chunks = 0;
+    for (int tile = 0; tile < TILES; tile++) begin
+      tile_count[tile] = expect_file[position][31:0];
+      tile_start[tile] = position + 1;
+      if (tile_count[tile] == 0 || position + 1 + tile_count[tile] > MAX_EXPECT) begin
+        fail($sformatf("case %s: tile %0d has a word count of %0d", name, tile, tile_count[tile]));
+        abort_run();
+        return;
+      end
+      expected_pool_chunks += tile_count[tile] / CHUNK_DATA_WORDS;
+      position += 1 + tile_count[tile];
+    end
+
+    expected_empty_boxes = 0;
+    expected_entries = 0;
+    for (int index = 1; index <= prim_count; index++) begin
+      if (box_empty(prim_file[index])) begin
+        expected_empty_boxes++;
+      end
+      expected_entries += box_tiles(prim_file[index]);
+    end
+    if (expected_empty_boxes > 16'hffff) begin
+      expected_empty_boxes = 16'hffff;
+    end
+    note($sformatf("case %s: %0d primitives, %0d entries, %0d words, %0d pool chunks needed",
+                   name, prim_count, expected_entries, position - TILES, expected_pool_chunks));
+  endfunction
+
+  // core edge count
+  longint core_edge = 0;
+
+  always @(posedge core_clk) begin
+    core_edge <= core_edge + 1;
+  end
+
+  // primitive source
+  bit feed_enable = 1'b0;
+  bit feed_restart = 1'b0;
+  int unsigned gap_percent = 0;
+  int unsigned gap_max = 1;
+  int unsigned feed_next = 0;
+  int unsigned accepted = 0;
+  int unsigned gap_left = 0;
+  longint first_handshake_edge = 0;
+  longint last_handshake_edge = 0;
+  longint entries_issued = 0;
+  bit start_pending = 1'b1;
+  logic prim_valid_q = 1'b0;
+  logic [159:0] prim_data_q = '0;
+
+  assign prim_valid = prim_valid_q;
+  assign prim_data = prim_data_q;
+
+  always @(posedge core_clk) begin
+    bit handshake;
+
+    handshake = prim_valid && prim_ready && core_rst_n;
+    if (handshake) begin
+      if (start_pending) begin
+        fail($sformatf("primitive %0d accepted before START", feed_next));
+      end
+      if (accepted == 0) begin
+        first_handshake_edge = core_edge;
+      end
+      last_handshake_edge = core_edge;
+      entries_issued += box_tiles(prim_data_q);
+      accepted++;
+      feed_next++;
+      if (gap_percent != 0 && random_chance(gap_percent)) begin
+        gap_left = random_range(1, gap_max);
+      end
+    end
+
+    if (feed_restart) begin
+      feed_next = 0;
+      accepted = 0;
+      entries_issued = 0;
+      gap_left = 0;
+      feed_restart = 1'b0;
+      handshake = 1'b1;
+    end
+
+    if (prim_valid_q && !handshake) begin
+      // hold the offer until it is taken
+    end else if (gap_left != 0) begin
+      gap_left--;
+      prim_valid_q <= 1'b0;
+    end else if (feed_enable && feed_next < prim_count) begin
+      prim_valid_q <= 1'b1;
+      prim_data_q <= prim_file[feed_next + 1];
+    end else begin
+      prim_valid_q <= 1'b0;
+    end
+  end
+
+  task automatic restart_feed();
+    feed_restart = 1'b1;
+    while (feed_restart) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic wait_all_accepted(int unsigned limit_cycles);
+    int unsigned waited;
+    waited = 0;
+    while (accepted < prim_count) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit_cycles) begin
+        fail($sformatf("only %0d of %0d primitives accepted after %0d cycles", accepted, prim_count, limit_cycles));
+        abort_run();
+      end
+    end
+  endtask
+
+  task automatic wait_accepted(int unsigned count);
+    while (accepted < count) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // stall and hold observation at the primitive port
+  bit droop_measure = 1'b0;
+  int droop_latency = -1;
+  int droop_release_latency = -1;
+  longint refused_edges = 0;
+  int unsigned refused_run = 0;
+  int unsigned longest_refused_run = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && prim_valid && !start_pending) begin
+      if (!prim_ready) begin
+        refused_edges++;
+        refused_run++;
+        if (refused_run > longest_refused_run) begin
+          longest_refused_run = refused_run;
+        end
+      end else begin
+        refused_run = 0;
+      end
+    end else begin
+      refused_run = 0;
+    end
+
+    if (droop_measure && core_rst_n && prim_valid) begin
+      if (droop_latency < 0 && pic_tb_sensor_pkg::alert_rises != 0 && !prim_ready
+          && $realtime > pic_tb_sensor_pkg::alert_rise_time + core_period / 4.0) begin
+        droop_latency = int'(($realtime - pic_tb_sensor_pkg::alert_rise_time) / core_period);
+      end
+      if (droop_latency >= 0 && droop_release_latency < 0 && prim_ready
+          && pic_tb_sensor_pkg::alert_fall_time > pic_tb_sensor_pkg::alert_rise_time
+          && $realtime > pic_tb_sensor_pkg::alert_fall_time + core_period / 4.0) begin
+        droop_release_latency = int'(($realtime - pic_tb_sensor_pkg::alert_fall_time) / core_period);
+      end
+    end
+  end
+
+  // primitive ready must stay low until START
+  always @(posedge core_clk) begin
+    if (core_rst_n && start_pending && prim_ready) begin
+      fail("prim_ready high before START was written");
+    end
+  end
+
+  // handshake outputs are held low during the core reset, judged once the reset has reached them
+  int unsigned core_reset_edges = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_reset_edges++;
+      if (core_reset_edges > 2) begin
+        check_reset_outputs("during the core reset");
+      end
+    end else begin
+      core_reset_edges = 0;
+    end
+  end
+
+  function automatic void check_reset_outputs(string when);
+    if (prim_ready !== 1'b0) begin
+      fail($sformatf("prim_ready is %b %s", prim_ready, when));
+    end
+    if (axi_awvalid !== 1'b0) begin
+      fail($sformatf("axi_awvalid is %b %s", axi_awvalid, when));
+    end
+    if (axi_wvalid !== 1'b0) begin
+      fail($sformatf("axi_wvalid is %b %s", axi_wvalid, when));
+    end
+    if (axi_bready !== 1'b0) begin
+      fail($sformatf("axi_bready is %b %s", axi_bready, when));
+    end
+  endfunction
+
+  // axi responder, reset with core_rst_n like the fabric port
+  int unsigned awready_percent = 100;
+  int unsigned wready_percent = 100;
+  bit axi_block = 1'b0;
+  int unsigned ready_pattern = 0;
+  int unsigned pattern_phase = 0;
+  int unsigned response_latency = 64;
+  int unsigned response_jitter = 0;
+  int unsigned error_percent = 0;
+  int unsigned forced_errors = 0;
+
+  logic awready_q = 1'b0;
+  logic wready_q = 1'b0;
+  logic bvalid_q = 1'b0;
+  logic [1:0] bresp_q = 2'd0;
+
+  assign axi_awready = awready_q && core_rst_n;
+  assign axi_wready = wready_q && core_rst_n;
+  assign axi_bvalid = bvalid_q && core_rst_n;
+  assign axi_bresp = bresp_q;
+  assign axi_bid = 4'd0;
+
+  logic [39:0] aw_queue [$];
+  logic [255:0] wdata_queue [$];
+  logic [31:0] wstrb_queue [$];
+  longint w_edge_queue [$];
+  longint response_due [$];
+  int unsigned outstanding = 0;
+  int unsigned max_outstanding = 0;
+  int unsigned writes_accepted = 0;
+  int unsigned error_responses = 0;
+  longint last_due = 0;
+
+  logic aw_wait_q = 1'b0;
+  logic [39:0] aw_wait_addr = '0;
+  logic w_wait_q = 1'b0;
+  logic [255:0] w_wait_data = '0;
+  logic [31:0] w_wait_strb = '0;
+
+  // frame configuration as the bench last started it
+  logic [39:0] frame_list_base = LIST_BASE;
+  logic [39:0] frame_pool_base = POOL_BASE;
+  int unsigned frame_pool_chunks = POOL_CHUNKS_LARGE;
+
+  logic [63:0] memory [logic [36:0]];
+
+  function automatic bit pattern_ready(int unsigned pattern, int unsigned phase);
+    case (pattern)
+      1: return phase % 8 != 7;
+      2: return phase % 8 < 6;
+      3: return phase % 4 != 3;
+      4: return phase % 2 == 0;
+      5: return phase % 6 < 4;
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      aw_queue.delete();
+      wdata_queue.delete();
+      wstrb_queue.delete();
+      w_edge_queue.delete();
+      response_due.delete();
+      outstanding = 0;
+      last_due = 0;
+      awready_q <= 1'b0;
+      wready_q <= 1'b0;
+      bvalid_q <= 1'b0;
+      bresp_q <= 2'd0;
+      aw_wait_q <= 1'b0;
+      w_wait_q <= 1'b0;
+    end else begin
+      // stable payload while waiting
+      if (aw_wait_q && (!axi_awvalid || axi_awaddr !== aw_wait_addr)) begin
+        fail($sformatf("write address %h withdrawn or changed before axi_awready", aw_wait_addr));
+      end
+      if (w_wait_q && (!axi_wvalid || axi_wdata !== w_wait_data || axi_wstrb !== w_wait_strb)) begin
+        fail("write data withdrawn or changed before axi_wready");
+      end
+      aw_wait_q <= axi_awvalid && !axi_awready;
+      aw_wait_addr <= axi_awaddr;
+      w_wait_q <= axi_wvalid && !axi_wready;
+      w_wait_data <= axi_wdata;
+      w_wait_strb <= axi_wstrb;
+
+      // fixed fields
+      if (axi_awvalid) begin
+        if (axi_awid !== 4'd0 || axi_awlen !== 8'd0 || axi_awsize !== 3'd5 || axi_awburst !== 2'd1
+            || axi_awcache !== 4'd0 || axi_awprot !== 3'd0) begin
+          fail($sformatf("write address %h: id %0d len %0d size %0d burst %0d cache %0d prot %0d",
+                         axi_awaddr, axi_awid, axi_awlen, axi_awsize, axi_awburst, axi_awcache, axi_awprot));
+        end
+        if (axi_awaddr[4:0] !== 5'd0) begin
+          fail($sformatf("write address %h is not 32-byte aligned", axi_awaddr));
+        end
+      end
+      if (axi_wvalid) begin
+        if (axi_wlast !== 1'b1) begin
+          fail("axi_wlast low on a single-beat write");
+        end
+        for (int word = 0; word < 4; word++) begin
+          if (axi_wstrb[8*word +: 8] != 8'h00 && axi_wstrb[8*word +: 8] != 8'hff) begin
+            fail($sformatf("write strobes %h do not cover whole words", axi_wstrb));
+          end
+        end
+        if (axi_wstrb == 32'd0) begin
+          fail("write beat with no strobe set");
+        end
+      end
+
+      // address and data handshakes
+      if (axi_awvalid && axi_awready) begin
+        aw_queue.push_back(axi_awaddr);
+        outstanding++;
+        if (outstanding > max_outstanding) begin
+          max_outstanding = outstanding;
+        end
+        if (outstanding > 128) begin
+          fail($sformatf("%0d writes outstanding, more than 128", outstanding));
+        end
+        check_write_address(axi_awaddr);
+      end
+      if (axi_wvalid && axi_wready) begin
+        wdata_queue.push_back(axi_wdata);
+        wstrb_queue.push_back(axi_wstrb);
+        w_edge_queue.push_back(core_edge);
+      end
+
+      // response handshake
+      if (axi_bvalid && axi_bready) begin
+        void'(response_due.pop_front());
+        if (outstanding == 0) begin
+          fail("write response with no write outstanding");
+        end else begin
+          outstanding--;
+        end
+      end
+
+      // pair address and data, store, schedule the response
+      while (aw_queue.size() != 0 && wdata_queue.size() != 0) begin
+        logic [39:0] address;
+        logic [255:0] data;
+        logic [31:0] strobes;
+        longint due;
+        address = aw_queue.pop_front();
+        data = wdata_queue.pop_front();
+        strobes = wstrb_queue.pop_front();
+        due = w_edge_queue.pop_front();
+        if (due < core_edge) begin
+          due = core_edge;
+        end
+        due += response_latency;
+        if (response_jitter != 0) begin
+          due += random_range(0, response_jitter);
+        end
+        if (due < last_due) begin
+          due = last_due;
+        end
+        last_due = due;
+        response_due.push_back(due);
+        store_beat(address, data, strobes);
+        writes_accepted++;
+      end
+
+      // response channel
+      if (bvalid_q && !axi_bready) begin
+        // hold the response until it is taken
+      end else if (response_due.size() != 0 && response_due[0] <= core_edge) begin
+        bvalid_q <= 1'b1;
+        if (forced_errors != 0) begin
+          bresp_q <= forced_errors % 2 == 1 ? 2'd2 : 2'd3;
+          forced_errors--;
+          error_responses++;
+        end else if (error_percent != 0 && random_chance(error_percent)) begin
+          bresp_q <= random_chance(50) ? 2'd2 : 2'd3;
+          error_responses++;
+        end else begin
+          bresp_q <= 2'd0;
+        end
+      end else begin
+        bvalid_q <= 1'b0;
+      end
+
+      // ready policy
+      pattern_phase++;
+      if (axi_block) begin
+        awready_q <= 1'b0;
+        wready_q <= 1'b0;
+      end else if (ready_pattern != 0) begin
+        awready_q <= pattern_ready(ready_pattern, pattern_phase);
+        wready_q <= pattern_ready(ready_pattern, pattern_phase);
+      end else begin
+        awready_q <= awready_percent >= 100 || random_chance(awready_percent);
+        wready_q <= wready_percent >= 100 || random_chance(wready_percent);
+      end
+    end
+  end
+
+  function automatic void check_write_address(logic [39:0] address);
+    logic [39:0] list_end;
+    logic [39:0] pool_end;
+    list_end = frame_list_base + 40'(TILES * CHUNK_BYTES);
+    pool_end = frame_pool_base + 40'(frame_pool_chunks) * 40'(CHUNK_BYTES);
+    if (!((address >= frame_list_base && address < list_end) || (address >= frame_pool_base && address < pool_end))) begin
+      fail($sformatf("write to %h lies outside the tile lists and the pool", address));
+    end
+  endfunction
+
+  function automatic void store_beat(logic [39:0] address, logic [255:0] data, logic [31:0] strobes);
+    for (int word = 0; word < 4; word++) begin
+      logic [36:0] key;
+      if (strobes[8*word +: 8] == 8'h00) begin
+        continue;
+      end
+      key = address[39:3] + 37'(word);
+      if (memory.exists(key)) begin
+        fail($sformatf("word at %h written twice in one frame", {key, 3'b000}));
+      end
+      memory[key] = data[64*word +: 64];
+    end
+  endfunction
+
+  // ahb-lite master
+  logic hsel_q = 1'b0;
+  logic [31:0] haddr_q = '0;
+  logic [1:0] htrans_q = 2'd0;
+  logic hwrite_q = 1'b0;
+  logic [2:0] hsize_q = 3'd2;
+  logic [31:0] hwdata_q = '0;
+  bit hready_default = 1'b0;
+
+  assign ahb_hsel = hsel_q;
+  assign ahb_haddr = haddr_q;
+  assign ahb_htrans = htrans_q;
+  assign ahb_hwrite = hwrite_q;
+  assign ahb_hsize = hsize_q;
+  assign ahb_hburst = 3'd0;
+  assign ahb_hprot = 4'b0011;
+  assign ahb_hwdata = hwdata_q;
+  assign ahb_hready = hready_default ? 1'b1 : ahb_hreadyout;
+
+  // the ready output is low during the fabric reset
+  int unsigned hclk_reset_edges = 0;
+
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      hclk_reset_edges++;
+      if (hclk_reset_edges > 2 && ahb_hreadyout !== 1'b0) begin
+        fail($sformatf("ahb_hreadyout %b during hresetn", ahb_hreadyout));
+      end
+    end else begin
+      hclk_reset_edges = 0;
+    end
+  end
+
+  task automatic hclk_step();
+    @(posedge hclk);
+    #(hclk_period * 0.2);
+  endtask
+
+  // one transfer at a time, served by a single process
+  bit ahb_busy = 1'b0;
+  bit request_write;
+  logic [7:0] request_offset;
+  logic [31:0] request_data;
+  logic [2:0] request_size;
+  bit request_first;
+  bit request_checked;
+  logic [31:0] response_data;
+  bit response_error;
+  int unsigned response_waits;
+
+  initial begin
+    forever begin
+      int unsigned guard;
+      logic [31:0] upper;
+
+      wait (ahb_busy);
+      if (!request_first) begin
+        hclk_step();
+      end
+
+      // address phase, with random undecoded upper bits
+      upper = random_word();
+      hsel_q = 1'b1;
+      haddr_q = {upper[23:0], request_offset};
+      htrans_q = 2'd2;
+      hwrite_q = request_write;
+      hsize_q = request_size;
+      hready_default = request_first;
+      guard = 0;
+      // the bus's ready is read from its drivers, since the net itself updates only after this step
+      while (!(hready_default || ahb_hreadyout)) begin
+        hclk_step();
+        guard++;
+        if (guard > 1000) begin
+          fail("AHB-Lite address phase never accepted");
+          abort_run();
+        end
+      end
+      hclk_step();
+
+      // data phase
+      hready_default = 1'b0;
+      hsel_q = 1'b0;
+      htrans_q = 2'd0;
+      hwrite_q = 1'b0;
+      hsize_q = 3'd2;
+      hwdata_q = request_data;
+      response_waits = 0;
+      response_error = 1'b0;
+      while (!ahb_hreadyout) begin
+        if (ahb_hresp) begin
+          response_error = 1'b1;
+        end
+        hclk_step();
+        response_waits++;
+        if (response_waits > 1000) begin
+          fail($sformatf("AHB-Lite access to %h never completed", request_offset));
+          abort_run();
+        end
+      end
+      if (ahb_hresp && !response_error) begin
+        fail($sformatf("AHB-Lite ERROR on %h without its first cycle", request_offset));
+      end
+      if (response_error && !ahb_hresp) begin
+        fail($sformatf("AHB-Lite ERROR on %h without its second cycle", request_offset));
+      end
+      response_error = response_error || ahb_hresp;
+      response_data = ahb_hrdata;
+      if (request_checked && response_error) begin
+        fail($sformatf("%s of register %h got ERROR", request_write ? "write" : "read", request_offset));
+      end
+      if (request_checked && response_waits != 0) begin
+        fail($sformatf("%s of register %h took %0d wait states", request_write ? "write" : "read", request_offset, response_waits));
+      end
+      hclk_step();
+      ahb_busy = 1'b0;
+    end
+  end
+
+  task automatic ahb_transfer(input bit write, input logic [7:0] offset, input logic [31:0] write_data,
+                              input logic [2:0] size, input bit first_after_reset,
+                              output logic [31:0] read_data, output bit error, output int unsigned waits);
+    request_write = write;
+    request_offset = offset;
+    request_data = write_data;
+    request_size = size;
+    request_first = first_after_reset;
+    request_checked = 1'b0;
+    ahb_busy = 1'b1;
+    wait (!ahb_busy);
+    read_data = response_data;
+    error = response_error;
+    waits = response_waits;
+  endtask
+
+  task automatic ahb_write(logic [7:0] offset, logic [31:0] data);
+    request_write = 1'b1;
+    request_offset = offset;
+    request_data = data;
+    request_size = 3'd2;
+    request_first = 1'b0;
+    request_checked = 1'b1;
+    ahb_busy = 1'b1;
+    wait (!ahb_busy);
+  endtask
+
+  task automatic ahb_read(input logic [7:0] offset, output logic [31:0] data);
+    request_write = 1'b0;
+    request_offset = offset;
+    request_data = 32'd0;
+    request_size = 3'd2;
+    request_first = 1'b0;
+    request_checked = 1'b1;
+    ahb_busy = 1'b1;
+    wait (!ahb_busy);
+    data = response_data;
+  endtask
+
+  task automatic ahb_expect(logic [7:0] offset, logic [31:0] mask, logic [31:0] value, string what);
+    logic [31:0] data;
+    ahb_read(offset, data);
+    if ((data & mask) !== (value & mask)) begin
+      fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, offset, data, value, mask));
+    end
+  endtask
+
+  function automatic logic [31:0] status_bit(int position);
+    return 32'(1) << position;
+  endfunction
+
+  task automatic read_status(output logic [31:0] status);
+    ahb_read(REG_STATUS, status);
+  endtask
+
+  task automatic wait_status(int position, bit value, int unsigned limit_polls, string what);
+    logic [31:0] status;
+    int unsigned waited;
+    waited = 0;
+    read_status(status);
+    while (status[position] !== value) begin
+      waited++;
+      if (waited > limit_polls) begin
+        fail($sformatf("%s: STATUS bit %0d not %0d after %0d polls (STATUS %h)", what, position, value, limit_polls, status));
+        abort_run();
+      end
+      repeat (4) hclk_step();
+      read_status(status);
+    end
+  endtask
+
+  task automatic clear_refused();
+    ahb_write(REG_STATUS, status_bit(STATUS_REFUSED));
+    ahb_expect(REG_STATUS, status_bit(STATUS_REFUSED), 32'd0, "REFUSED after its W1C write");
+  endtask
+
+  // configuration and commands
+  task automatic configure_body(logic [39:0] list_base, logic [39:0] pool_base, int unsigned pool_chunks);
+    ahb_write(REG_LIST_BASE_LO, list_base[31:0] | 32'h1ff);
+    ahb_write(REG_LIST_BASE_HI, {24'hffffff, list_base[39:32]});
+    ahb_write(REG_POOL_BASE_LO, pool_base[31:0] | 32'h0a5);
+    ahb_write(REG_POOL_BASE_HI, {24'ha5a5a5, pool_base[39:32]});
+    ahb_write(REG_POOL_CHUNKS, {8'hff, 24'(pool_chunks)});
+    ahb_expect(REG_LIST_BASE_LO, 32'hffff_ffff, {list_base[31:9], 9'd0}, "LIST_BASE_LO");
+    ahb_expect(REG_LIST_BASE_HI, 32'hffff_ffff, {24'd0, list_base[39:32]}, "LIST_BASE_HI");
+    ahb_expect(REG_POOL_BASE_LO, 32'hffff_ffff, {pool_base[31:9], 9'd0}, "POOL_BASE_LO");
+    ahb_expect(REG_POOL_BASE_HI, 32'hffff_ffff, {24'd0, pool_base[39:32]}, "POOL_BASE_HI");
+    ahb_expect(REG_POOL_CHUNKS, 32'hffff_ffff, {8'd0, 24'(pool_chunks)}, "POOL_CHUNKS");
+  endtask
+
+  bit busy_probe = 1'b0;
+
+  task automatic start_frame(logic [39:0] list_base, logic [39:0] pool_base, int unsigned pool_chunks);
+    wait_status(STATUS_CORE_RESET, 1'b0, 200, "before START");
+    memory.delete();
+    frame_list_base = list_base;
+    frame_pool_base = pool_base;
+    frame_pool_chunks = pool_chunks;
+    ahb_write(REG_CONTROL, COMMAND_START);
+    start_pending = 1'b0;
+
+    // the acknowledge takes at least three flip-flops on each side, so BUSY is still set here
+    if (busy_probe) begin
+      ahb_expect(REG_STATUS, status_bit(STATUS_BUSY) | status_bit(STATUS_REFUSED), status_bit(STATUS_BUSY), "STATUS right after START");
+      wait_status(STATUS_BUSY, 1'b0, 50, "acknowledge of START");
+      ahb_expect(REG_STATUS, status_bit(STATUS_FRAME_OPEN) | status_bit(STATUS_READY) | status_bit(STATUS_DONE),
+                 status_bit(STATUS_FRAME_OPEN), "STATUS after START was taken");
+    end
+  endtask
+
+  task automatic flush_frame();
+    ahb_write(REG_CONTROL, COMMAND_FLUSH);
+
+    // the core has taken the command well within 16 cycles, so prim_ready must be low from then on
+    fork
+      begin
+        repeat (16) @(posedge core_clk);
+        start_pending = 1'b1;
+      end
+    join_none
+  endtask
+
+  task automatic wait_done_body(int unsigned limit_polls);
+    logic [31:0] status;
+    wait_status(STATUS_DONE, 1'b1, limit_polls, "waiting for DONE");
+    start_pending = 1'b1;
+    read_status(status);
+    if (status[STATUS_FRAME_OPEN] || status[STATUS_FLUSHING] || status[STATUS_BUSY] || !status[STATUS_READY]) begin
+      fail($sformatf("STATUS %h after DONE: FRAME_OPEN, FLUSHING and BUSY must be low, READY high", status));
+    end
+    if (outstanding != 0 || aw_queue.size() != 0 || wdata_queue.size() != 0) begin
+      fail($sformatf("DONE with %0d writes outstanding, %0d addresses and %0d data beats unpaired",
+                     outstanding, aw_queue.size(), wdata_queue.size()));
+    end
+  endtask
+
+  task automatic expect_refused(logic [31:0] command, string what);
+    ahb_write(REG_CONTROL, command);
+    repeat (2) hclk_step();
+    ahb_expect(REG_STATUS, status_bit(STATUS_REFUSED), status_bit(STATUS_REFUSED), what);
+    clear_refused();
+  endtask
+
+  // list walk and compare
+  int unsigned cut_tiles;
+  int unsigned links_found;
+
+  function automatic void check_lists(bit allow_cut);
+    bit chunk_taken [logic [39:0]];
+    int unsigned mismatches;
+    int unsigned words_read;
+
+    cut_tiles = 0;
+    links_found = 0;
+    mismatches = 0;
+    words_read = 0;
+    for (int tile = 0; tile < TILES; tile++) begin
+      logic [39:0] chunk;
+      int unsigned count;
+      bit stop;
+      chunk = frame_list_base + 40'(tile * CHUNK_BYTES);
+      count = tile_count[tile];
+      stop = 1'b0;
+      for (int unsigned position = 0; position <= count && !stop; position++) begin
+        if (position % CHUNK_DATA_WORDS == 0 && position != 0) begin
+          logic [36:0] link_key;
+          logic [63:0] link;
+          link_key = chunk[39:3] + 37'(CHUNK_DATA_WORDS);
+          if (!memory.exists(link_key)) begin
+            fail($sformatf("tile %0d: link of chunk %h after word %0d not written", tile, chunk, position - 1));
+            mismatches++;
+            break;
+          end
+          words_read++;
+          link = memory[link_key];
+          if (link == NULL_LINK) begin
+            if (!allow_cut) begin
+              fail($sformatf("tile %0d: null link after word %0d with a pool of %0d chunks", tile, position - 1, frame_pool_chunks));
+              mismatches++;
+            end else if (position < count) begin
+              cut_tiles++;
+            end
+            break;
+          end
+          if (link[63:40] != 24'd0 || link[8:0] != 9'd0 || link[39:0] < frame_pool_base
+              || link[39:0] >= frame_pool_base + 40'(frame_pool_chunks) * 40'(CHUNK_BYTES)) begin
+            fail($sformatf("tile %0d: link %h after word %0d is not a pool chunk", tile, link, position - 1));
+            mismatches++;
+            break;
+          end
+          if (chunk_taken.exists(link[39:0])) begin
+            fail($sformatf("tile %0d: pool chunk %h is linked twice", tile, link[39:0]));
+            mismatches++;
+            break;
+          end
+          chunk_taken[link[39:0]] = 1'b1;
+          links_found++;
+          chunk = link[39:0];
+        end
+        if (position == count) begin
+          break;
+        end
+        begin
+          logic [36:0] key;
+          logic [63:0] expected;
+          key = chunk[39:3] + 37'(position % CHUNK_DATA_WORDS);
+          expected = expect_file[tile_start[tile] + position];
+          if (!memory.exists(key)) begin
+            fail($sformatf("tile %0d word %0d: expected %h, not written", tile, position, expected));
+            mismatches++;
+            stop = 1'b1;
+          end else begin
+            words_read++;
+            if (memory[key] !== expected) begin
+              fail($sformatf("tile %0d word %0d: expected %h, got %h", tile, position, expected, memory[key]));
+              mismatches++;
+              stop = 1'b1;
+            end
+          end
+        end
+      end
+    end
+    if (memory.num() != words_read && mismatches == 0) begin
+      fail($sformatf("%0d words written, %0d of them found in the tile lists", memory.num(), words_read));
+    end
+    note($sformatf("lists checked: %0d words read, %0d pool links, %0d cut lists, %0d tiles with a mismatch",
+                   words_read, links_found, cut_tiles, mismatches));
+  endfunction
+
+  task automatic check_counters_body(bit overflow_expected, bit error_expected);
+    logic [31:0] status;
+    read_status(status);
+    if (status[STATUS_POOL_OVERFLOW] !== overflow_expected) begin
+      fail($sformatf("STATUS.POOL_OVERFLOW is %b, expected %b", status[STATUS_POOL_OVERFLOW], overflow_expected));
+    end
+    if (status[STATUS_AXI_ERROR] !== error_expected) begin
+      fail($sformatf("STATUS.AXI_ERROR is %b, expected %b", status[STATUS_AXI_ERROR], error_expected));
+    end
+    ahb_expect(REG_POOL_USED, 32'hffff_ffff, overflow_expected ? frame_pool_chunks : links_found, "POOL_USED");
+    ahb_expect(REG_EMPTY_BOXES, 32'hffff_ffff, expected_empty_boxes, "EMPTY_BOXES");
+  endtask
+
+  // one frame from configuration to compare
+  task automatic run_frame_body(logic [39:0] list_base, logic [39:0] pool_base, int unsigned pool_chunks,
+                                bit allow_cut, bit error_expected);
+    restart_feed();
+    feed_enable = 1'b1;
+    configure_body(list_base, pool_base, pool_chunks);
+    start_frame(list_base, pool_base, pool_chunks);
+    wait_all_accepted(prim_count * 300 + 20000);
+    flush_frame();
+    wait_done_body(8000);
+    feed_enable = 1'b0;
+    check_lists(allow_cut);
+    check_counters_body(allow_cut, error_expected);
+  endtask
+
+  // the longer steps run in one process each, so that each is built once
+  localparam int SERVICE_NONE = 0;
+  localparam int SERVICE_CONFIGURE = 1;
+  localparam int SERVICE_WAIT_DONE = 2;
+  localparam int SERVICE_CHECK = 3;
+  localparam int SERVICE_RUN_FRAME = 4;
+
+  int service = SERVICE_NONE;
+  logic [39:0] service_list_base;
+  logic [39:0] service_pool_base;
+  int unsigned service_pool_chunks;
+  bit service_allow_cut;
+  bit service_error_expected;
+  int unsigned service_limit;
+
+  initial begin
+    forever begin
+      wait (service != SERVICE_NONE);
+      case (service)
+        SERVICE_CONFIGURE: configure_body(service_list_base, service_pool_base, service_pool_chunks);
+        SERVICE_WAIT_DONE: wait_done_body(service_limit);
+        SERVICE_CHECK: begin
+          check_lists(service_allow_cut);
+          check_counters_body(service_allow_cut, service_error_expected);
+        end
+        SERVICE_RUN_FRAME: run_frame_body(service_list_base, service_pool_base, service_pool_chunks,
+                                          service_allow_cut, service_error_expected);
+        default: fail($sformatf("unknown service %0d", service));
+      endcase
+      service = SERVICE_NONE;
+    end
+  end
+
+  task automatic call_service(int which);
+    service = which;
+    wait (service == SERVICE_NONE);
+  endtask
+
+  task automatic configure(logic [39:0] list_base, logic [39:0] pool_base, int unsigned pool_chunks);
+    service_list_base = list_base;
+    service_pool_base = pool_base;
+    service_pool_chunks = pool_chunks;
+    call_service(SERVICE_CONFIGURE);
+  endtask
+
+  task automatic wait_done(int unsigned limit_polls);
+    service_limit = limit_polls;
+    call_service(SERVICE_WAIT_DONE);
+  endtask
+
+  task automatic check_frame(bit allow_cut, bit error_expected);
+    service_allow_cut = allow_cut;
+    service_error_expected = error_expected;
+    call_service(SERVICE_CHECK);
+  endtask
+
+  task automatic run_frame(logic [39:0] list_base, logic [39:0] pool_base, int unsigned pool_chunks,
+                           bit allow_cut, bit error_expected);
+    service_list_base = list_base;
+    service_pool_base = pool_base;
+    service_pool_chunks = pool_chunks;
+    service_allow_cut = allow_cut;
+    service_error_expected = error_expected;
+    call_service(SERVICE_RUN_FRAME);
+  endtask
+
+  // resets
+  task automatic reset_both();
+    #0.05;
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (8) hclk_step();
+    hresetn = 1'b1;
+    @(posedge core_clk);
+    #(core_period * 0.25);
+    core_rst_n = 1'b1;
+    start_pending = 1'b1;
+  endtask
+
+  task automatic assert_core_reset(string when);
+    core_rst_n = 1'b0;
+    start_pending = 1'b1;
+    #0.01;
+    check_reset_outputs(when);
+  endtask
+
+  task automatic release_core_reset();
+    @(posedge core_clk);
+    #(core_period * 0.25);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic temperature_transfer(logic [9:0] value);
+    logic [31:0] data;
+    int unsigned polls;
+    pic_tb_sensor_pkg::temp_value = value;
+    pic_tb_sensor_pkg::temp_requests++;
+    polls = 0;
+    do begin
+      repeat (2) hclk_step();
+      ahb_read(REG_TEMPERATURE, data);
+      polls++;
+      if (polls > 200) begin
+        fail($sformatf("TEMPERATURE reads %h, expected code %h with VALID", data, value));
+        break;
+      end
+    end while (data !== {15'd0, 1'b1, 6'd0, value});
+  endtask
+
+  task automatic droop_pulse(int unsigned cycles);
+    @(negedge core_clk);
+    pic_tb_sensor_pkg::droop_request = 1'b1;
+    repeat (cycles) @(negedge core_clk);
+    pic_tb_sensor_pkg::droop_request = 1'b0;
+  endtask
+
+  // tests
+  task automatic test_workload();
+    load_case("workload");
+    reset_both();
+    run_frame(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE, 1'b0, 1'b0);
+    begin
+      real rate;
+      longint cycles;
+      cycles = last_handshake_edge - first_handshake_edge + 1;
+      rate = real'(entries_issued) / real'(cycles);
+      note($sformatf("%0d entries from %0d primitives in %0d cycles, %0d refused edges, %0d writes, at most %0d outstanding",
+                     entries_issued, accepted, cycles, refused_edges, writes_accepted, max_outstanding));
+      $display("FIGURE entries_per_cycle %0.3f", rate);
+      if (rate < 7.9) begin
+        fail($sformatf("entries_per_cycle %0.3f is below the goal of 7.9", rate));
+      end
+    end
+    expect_refused(COMMAND_FLUSH, "FLUSH with no frame open");
+    restart_feed();
+    feed_enable = 1'b1;
+    repeat (64) @(posedge core_clk);
+  endtask
+
+  task automatic test_droop();
+    load_case("droop");
+    reset_both();
+    restart_feed();
+    feed_enable = 1'b1;
+    configure(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
+    start_frame(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
+    temperature_transfer(10'h2a5);
+
+    // mid-traffic, measured
+    wait_accepted(prim_count / 5);
+    droop_measure = 1'b1;
+    droop_pulse(24);
+    repeat (12) @(posedge core_clk);
+    droop_measure = 1'b0;
+    $display("FIGURE droop_latency_cycles %0d", droop_latency);
+    note($sformatf("stall released %0d edges after the alert fell", droop_release_latency));
+    if (droop_latency != 4) begin
+      fail($sformatf("droop latency %0d cycles, expected 4", droop_latency));
+    end
+    if (droop_release_latency != 4) begin
+      fail($sformatf("stall release latency %0d cycles, expected 4", droop_release_latency));
+    end
+
+    // short alerts
+    for (int pulse = 1; pulse <= 6; pulse++) begin
+      repeat (random_range(5, 40)) @(posedge core_clk);
+      droop_pulse(pulse);
+    end
+
+    // during a hold forced by write back-pressure
+    wait_accepted(prim_count / 2);
+    axi_block = 1'b1;
+    begin
+      int unsigned waited;
+      waited = 0;
+      while (refused_run < 32) begin
+        @(posedge core_clk);
+        waited++;
+        if (waited > 20000) begin
+          fail("no hold while the write channels were blocked");
+          break;
+        end
+      end
+    end
+    note($sformatf("hold engaged, %0d writes outstanding", outstanding));
+    fork
+      droop_pulse(60);
+      begin
+        repeat (30) @(posedge core_clk);
+        axi_block = 1'b0;
+      end
+    join
+
+    // during the flush
+    wait_all_accepted(prim_count * 160 + 20000);
+    flush_frame();
+    fork
+      droop_pulse(80);
+      begin
+        repeat (2) hclk_step();
+        ahb_expect(REG_STATUS, status_bit(STATUS_FLUSHING) | status_bit(STATUS_DONE),
+                   status_bit(STATUS_FLUSHING), "STATUS during the flush");
+      end
+    join
+    wait_done(4000);
+    feed_enable = 1'b0;
+    check_frame(1'b0, 1'b0);
+  endtask
+
+  task automatic test_random(int unsigned seed);
+    load_case(seed % 2 == 1 ? "random_a" : "random_b");
+    reset_both();
+    gap_percent = 30;
+    gap_max = 6;
+    awready_percent = 70;
+    wready_percent = 65;
+    response_latency = 8;
+    response_jitter = 120;
+    restart_feed();
+    feed_enable = 1'b1;
+    configure(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
+    start_frame(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
+
+    // register writes during the frame change only the next frame
+    wait_accepted(prim_count / 3);
+    ahb_write(REG_LIST_BASE_LO, 32'h0000_2000);
+    ahb_write(REG_LIST_BASE_HI, 32'h0000_0001);
+    ahb_write(REG_POOL_BASE_LO, 32'h0004_0000);
+    ahb_write(REG_POOL_CHUNKS, 32'h0000_0001);
+    expect_refused(COMMAND_START, "START with a frame open");
+
+    // blocked write channels for a while
+    wait_accepted(prim_count * 2 / 3);
+    axi_block = 1'b1;
+    repeat (random_range(200, 600)) @(posedge core_clk);
+    axi_block = 1'b0;
+
+    wait_all_accepted(prim_count * 300 + 20000);
+    flush_frame();
+    wait_done(8000);
+    feed_enable = 1'b0;
+    check_frame(1'b0, 1'b0);
+    ahb_expect(REG_LIST_BASE_LO, 32'hffff_ffff, 32'h0000_2000, "LIST_BASE_LO written during the frame");
+  endtask
+
+  task automatic test_escapes();
+    load_case("escapes");
+    reset_both();
+    restart_feed();
+    feed_enable = 1'b1;
+    configure(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
+    start_frame(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
+    while (accepted < prim_count) begin
+      axi_block = 1'b1;
+      repeat (random_range(100, 300)) @(posedge core_clk);
+      axi_block = 1'b0;
+      awready_percent = random_range(40, 100);
+      wready_percent = awready_percent;
+      repeat (random_range(50, 200)) @(posedge core_clk);
+    end
+    awready_percent = 100;
+    wready_percent = 100;
+    flush_frame();
+    wait_done(8000);
+    feed_enable = 1'b0;
+    check_frame(1'b0, 1'b0);
+    note($sformatf("%0d refused edges, longest run %0d", refused_edges, longest_refused_run));
+    if (longest_refused_run < 16) begin
+      fail("the hold never engaged under write back-pressure");
+    end
+  endtask
+
+  task automatic test_evenq();
+    load_case("evenq");
+    reset_both();
+    restart_feed();
+    feed_enable = 1'b1;
+    configure(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
+    start_frame(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
+    while (accepted < prim_count) begin
+      ready_pattern = random_range(0, 5);
+      repeat (random_range(40, 120)) @(posedge core_clk);
+    end
+    ready_pattern = 0;
+    flush_frame();
+    wait_done(8000);
+    feed_enable = 1'b0;
+    check_frame(1'b0, 1'b0);
+  endtask
+
+  task automatic test_axierr();
+    load_case("reset");
+    reset_both();
+    forced_errors = 2;
+    error_percent = 3;
+    run_frame(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE, 1'b0, 1'b1);
+    note($sformatf("%0d error responses given", error_responses));
+
+    // the next START clears the error
+    error_percent = 0;
+    restart_feed();
+    feed_enable = 1'b1;
+    start_frame(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
+    repeat (20) hclk_step();
+    ahb_expect(REG_STATUS, status_bit(STATUS_AXI_ERROR) | status_bit(STATUS_DONE), 32'd0, "AXI_ERROR and DONE after START");
+    wait_all_accepted(prim_count * 300 + 20000);
+    flush_frame();
+    wait_done(8000);
+    feed_enable = 1'b0;
+    check_frame(1'b0, 1'b0);
+  endtask
+
+  task automatic test_flush();
+    load_case("flush");
+    reset_both();
+    restart_feed();
+    feed_enable = 1'b1;
+    configure(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
+    start_frame(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
+    while (accepted < prim_count) begin
+      #(hclk_period * 0.1);
+    end
+    hclk_step();
+    flush_frame();
+    expect_refused(COMMAND_FLUSH, "FLUSH during the flush");
+    expect_refused(COMMAND_START, "START during the flush");
+    wait_done(8000);
+    feed_enable = 1'b0;
+    check_frame(1'b0, 1'b0);
+  endtask
+
+  task automatic test_pool();
+    int unsigned small_pool;
+    load_case("pool");
+    reset_both();
+    small_pool = expected_pool_chunks / 2;
+    if (small_pool == 0) begin
+      fail("case pool needs no pool chunks");
+      small_pool = 1;
+    end
+    run_frame(LIST_BASE, POOL_BASE, small_pool, 1'b1, 1'b0);
+    if (cut_tiles == 0) begin
+      fail($sformatf("no list was cut with a pool of %0d of the %0d chunks needed", small_pool, expected_pool_chunks));
+    end
+    if (links_found != small_pool) begin
+      fail($sformatf("%0d pool links written, expected %0d", links_found, small_pool));
+    end
+
+    // the next frame with a full pool is not cut
+    run_frame(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE, 1'b0, 1'b0);
+  endtask
+
+  task automatic core_reset_in_traffic();
+    int unsigned tries;
+    bit with_write;
+    tries = 0;
+    with_write = 1'b0;
+    forever begin
+      @(posedge core_clk);
+      #(core_period - 0.3);
+      tries++;
+      if (prim_valid && prim_ready && axi_awvalid && axi_awready) begin
+        with_write = 1'b1;
+        break;
+      end
+      if (tries > 3000 && prim_valid && prim_ready) begin
+        break;
+      end
+    end
+    assert_core_reset("right after core_rst_n fell");
+    note($sformatf("core reset asserted with a primitive handshake pending%s", with_write ? ", and a write address handshake" : ", but no write address"));
+  endtask
+
+  task automatic check_core_reset_view();
+    logic [31:0] status;
+    wait_status(STATUS_CORE_RESET, 1'b1, 100, "during the core reset");
+    read_status(status);
+    if ((status & 32'h0000_063e) != 0) begin
+      fail($sformatf("STATUS %h during the core reset: bits 1 to 5, 9 and 10 must read 0", status));
+    end
+    ahb_expect(REG_POOL_USED, 32'hffff_ffff, 32'd0, "POOL_USED during the core reset");
+    ahb_expect(REG_EMPTY_BOXES, 32'hffff_ffff, 32'd0, "EMPTY_BOXES during the core reset");
+  endtask
+
+  task automatic test_core_reset();
+    load_case("reset");
+    reset_both();
+    gap_percent = 10;
+    gap_max = 3;
+    restart_feed();
+    feed_enable = 1'b1;
+    configure(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
+    start_frame(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
+    temperature_transfer(10'h155);
+
+    // mid-traffic after one command and one temperature code
+    wait_accepted(prim_count * 2 / 5);
+    core_reset_in_traffic();
+    restart_feed();
+    check_core_reset_view();
+    expect_refused(COMMAND_START, "START during the core reset");
+    ahb_expect(REG_TEMPERATURE, 32'hffff_ffff, {15'd0, 1'b1, 6'd0, 10'h155}, "TEMPERATURE during the core reset");
+    release_core_reset();
+    wait_status(STATUS_READY, 1'b1, 400, "after the core reset");
+    ahb_expect(REG_TEMPERATURE, 32'hffff_ffff, {15'd0, 1'b1, 6'd0, 10'h155}, "TEMPERATURE after the core reset");
+    ahb_expect(REG_LIST_BASE_LO, 32'hffff_ffff, {LIST_BASE[31:9], 9'd0}, "LIST_BASE_LO after the core reset");
+    run_frame(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE, 1'b0, 1'b0);
+    temperature_transfer(10'h0f0);
+
+    // idle after two commands and two codes, with a START still outstanding
+    feed_enable = 1'b0;
+    start_pending = 1'b0;
+    ahb_write(REG_CONTROL, COMMAND_START);
+    assert_core_reset("right after core_rst_n fell in IDLE");
+    restart_feed();
+    feed_enable = 1'b1;
+    check_core_reset_view();
+    repeat (10) @(posedge core_clk);
+    release_core_reset();
+    wait_status(STATUS_READY, 1'b1, 400, "after the second core reset");
+    ahb_expect(REG_STATUS, status_bit(STATUS_REFUSED) | status_bit(STATUS_FRAME_OPEN),
+               status_bit(STATUS_REFUSED), "START dropped by the core reset");
+    clear_refused();
+    repeat (100) @(posedge core_clk);
+    run_frame(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE, 1'b0, 1'b0);
+    temperature_transfer(10'h3c3);
+  endtask
+
+  task automatic hreset_pulse(string when, bit running);
+    int unsigned accepted_before;
+    hclk_step();
+    #(hclk_period * 0.3);
+    hresetn = 1'b0;
+    #0.01;
+    if (ahb_hreadyout !== 1'b0) begin
+      fail($sformatf("ahb_hreadyout high right after hresetn fell %s", when));
+    end
+    accepted_before = accepted;
+    repeat (12) hclk_step();
+    note($sformatf("%0d primitives accepted during the fabric reset %s", accepted - accepted_before, when));
+    if (running && accepted == accepted_before) begin
+      fail("no primitive accepted during the fabric reset in RUN");
+    end
+  endtask
+
+  task automatic release_hreset_with_write(logic [7:0] offset, logic [31:0] data, logic [31:0] mask);
+    logic [31:0] unused;
+    bit error;
+    int unsigned waits;
+    hresetn = 1'b1;
+    ahb_transfer(1'b1, offset, data, 3'd2, 1'b1, unused, error, waits);
+    if (error) begin
+      fail("write in the first cycle after hresetn got ERROR");
+    end
+    note($sformatf("write in the first cycle after hresetn took %0d wait states", waits));
+    if (waits == 0) begin
+      fail("write in the first cycle after hresetn got no wait state while the register file was still in reset");
+    end
+    ahb_expect(offset, 32'hffff_ffff, data & mask, "register written in the first cycle after hresetn");
+  endtask
+
+  task automatic test_hreset();
+    load_case("reset");
+    reset_both();
+    gap_percent = 10;
+    gap_max = 3;
+    restart_feed();
+    feed_enable = 1'b1;
+    configure(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
+    start_frame(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
+    temperature_transfer(10'h1e1);
+
+    // during RUN after one command and one code
+    wait_accepted(prim_count / 3);
+    hreset_pulse("during RUN", 1'b1);
+    release_hreset_with_write(REG_LIST_BASE_LO, 32'h7654_3210, 32'hffff_fe00);
+    ahb_expect(REG_LIST_BASE_HI, 32'hffff_ffff, 32'd0, "LIST_BASE_HI after hresetn");
+    ahb_expect(REG_POOL_CHUNKS, 32'hffff_ffff, 32'd0, "POOL_CHUNKS after hresetn");
+    ahb_expect(REG_TEMPERATURE, 32'hffff_ffff, 32'd0, "TEMPERATURE after hresetn");
+    ahb_expect(REG_STATUS, 32'hffff_ffff, status_bit(STATUS_FRAME_OPEN), "STATUS after hresetn during RUN");
+    temperature_transfer(10'h2d2);
+    wait_all_accepted(prim_count * 300 + 20000);
+    flush_frame();
+    wait_done(8000);
+    feed_enable = 1'b0;
+    check_frame(1'b0, 1'b0);
+
+    // idle after two commands and two codes
+    hreset_pulse("in IDLE", 1'b0);
+    release_hreset_with_write(REG_POOL_CHUNKS, 32'h00ab_cdef, 32'h00ff_ffff);
+    ahb_expect(REG_STATUS, 32'hffff_ffff, status_bit(STATUS_READY) | status_bit(STATUS_DONE), "STATUS after hresetn in IDLE");
+
+    // a flush in progress completes across the fabric reset
+    restart_feed();
+    feed_enable = 1'b1;
+    configure(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
+    start_frame(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
+    wait_all_accepted(prim_count * 300 + 20000);
+    flush_frame();
+    hreset_pulse("during the flush", 1'b0);
+    release_hreset_with_write(REG_LIST_BASE_HI, 32'h0000_00c3, 32'h0000_00ff);
+    wait_done(8000);
+    feed_enable = 1'b0;
+    check_frame(1'b0, 1'b0);
+    temperature_transfer(10'h0a0);
+  endtask
+
+  task automatic test_samebin();
+    logic [31:0] data;
+    bit error;
+    int unsigned waits;
+    load_case("samebin");
+    reset_both();
+    wait_status(STATUS_CORE_RESET, 1'b0, 200, "after reset");
+
+    // reset values and unmapped offsets
+    ahb_expect(REG_STATUS, 32'hffff_fffb, 32'd0, "STATUS after reset");
+    ahb_expect(REG_LIST_BASE_LO, 32'hffff_ffff, 32'd0, "LIST_BASE_LO after reset");
+    ahb_expect(REG_POOL_CHUNKS, 32'hffff_ffff, 32'd0, "POOL_CHUNKS after reset");
+    ahb_expect(REG_TEMPERATURE, 32'hffff_ffff, 32'd0, "TEMPERATURE after reset");
+    ahb_write(8'h40, 32'hdead_beef);
+    ahb_expect(8'h40, 32'hffff_ffff, 32'd0, "unmapped offset 0x40");
+    ahb_write(8'hfc, 32'hdead_beef);
+    ahb_expect(8'hfc, 32'hffff_ffff, 32'd0, "unmapped offset 0xfc");
+    ahb_write(REG_POOL_USED, 32'h1234);
+    ahb_expect(REG_POOL_USED, 32'hffff_ffff, 32'd0, "POOL_USED after a write");
+    ahb_expect(REG_CONTROL, 32'hffff_ffff, 32'd0, "CONTROL read");
+
+    // non-word accesses get ERROR and have no effect
+    ahb_write(REG_POOL_CHUNKS, 32'h0000_0100);
+    for (int size = 0; size < 2; size++) begin
+      ahb_transfer(1'b1, REG_POOL_CHUNKS, 32'h00ff_ffff, 3'(size), 1'b0, data, error, waits);
+      if (!error) begin
+        fail($sformatf("write of size %0d got no ERROR", size));
+      end
+      ahb_transfer(1'b0, REG_POOL_CHUNKS, 32'd0, 3'(size), 1'b0, data, error, waits);
+      if (!error) begin
+        fail($sformatf("read of size %0d got no ERROR", size));
+      end
+    end
+    ahb_expect(REG_POOL_CHUNKS, 32'hffff_ffff, 32'h0000_0100, "POOL_CHUNKS after non-word writes");
+    ahb_transfer(1'b1, REG_CONTROL, COMMAND_START, 3'd1, 1'b0, data, error, waits);
+    repeat (20) hclk_step();
+    ahb_expect(REG_STATUS, status_bit(STATUS_FRAME_OPEN) | status_bit(STATUS_REFUSED), 32'd0, "STATUS after a halfword START");
+
+    // commands that are not allowed
+    expect_refused(COMMAND_FLUSH, "FLUSH in IDLE");
+    expect_refused(COMMAND_START | COMMAND_FLUSH, "START and FLUSH together");
+
+    // register writes during the frame change only the next frame
+    restart_feed();
+    feed_enable = 1'b1;
+    configure(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
+    busy_probe = 1'b1;
+    start_frame(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
+    busy_probe = 1'b0;
+    wait_accepted(prim_count / 4);
+    ahb_write(REG_POOL_CHUNKS, 32'h0000_0001);
+    ahb_write(REG_POOL_BASE_LO, 32'h0000_4000);
+    ahb_write(REG_POOL_BASE_HI, 32'h0000_0007);
+    ahb_write(REG_LIST_BASE_HI, 32'h0000_0031);
+    expect_refused(COMMAND_START, "START with a frame open");
+    wait_all_accepted(prim_count * 300 + 20000);
+    flush_frame();
+    wait_done(8000);
+    feed_enable = 1'b0;
+    check_frame(1'b0, 1'b0);
+    ahb_expect(REG_POOL_CHUNKS, 32'hffff_ffff, 32'h0000_0001, "POOL_CHUNKS written during the frame");
+    expect_refused(COMMAND_FLUSH, "FLUSH after DONE");
+  endtask
+
+  // run selection
+  initial begin
+    int unsigned seed;
+    real watchdog_us;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("case_dir=%s", case_dir)) begin
+      case_dir = "tests/cases";
+    end
+    if (!$value$plusargs("watchdog_us=%f", watchdog_us)) begin
+      watchdog_us = 200.0;
+    end
+    random_seed(seed);
+    note($sformatf("test %s, seed %0d, core_clk %0.4f ns, hclk %0.4f ns", test_name, seed, core_period, hclk_period));
+
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog: test %s still running after %0.1f us", test_name, watchdog_us));
+        abort_run();
+      end
+    join_none
+
+    case (test_name)
+      "workload": test_workload();
+      "droop": test_droop();
+      "random": test_random(seed);
+      "escapes": test_escapes();
+      "evenq": test_evenq();
+      "axierr": test_axierr();
+      "flush": test_flush();
+      "pool": test_pool();
+      "core_reset": test_core_reset();
+      "hreset": test_hreset();
+      "samebin": test_samebin();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_bench();
+  end
+
+endmodule
