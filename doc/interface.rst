@@ -92,9 +92,10 @@ the top's dispatch registers freeze on the same edge as the lanes.
 
 Word transfer: when word_ready is high in cycle n (driven by a top register
 updated at edge n), the partition may drive word_valid with one word in cycle
-n + 2. Each cycle with word_valid high is one transfer. The top asserts
-word_ready only while it has room for every word that its earlier
-permissions can still bring.
+n + 2. Each cycle with word_valid high is one transfer. While word_valid is
+low, word_data, word_bin and word_last hold the values of the last transfer.
+The top asserts word_ready only while it has room for every word that its
+earlier permissions can still bring.
 
 Registers
 =========
