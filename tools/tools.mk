@@ -7,6 +7,8 @@ SYNTH = gatesyn tools/synth.tcl
 PNR = laypnr -no_init -threads $(PNR_THREADS) -exit
 SIM = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 EQUIV = eqcheck --config
+SIM_BENCH = $(SIM) --top
+SIM_GATE = $(SIM) -nospecify --top
 
 build/%/synth.v: build/%/inputs.sha256 tools/synth.tcl
 	@mkdir -p $(@D)
