@@ -37,6 +37,7 @@ views: views/make_views.py
 
 include tools/tools.mk
 -include flow/flow.mk
+include scripts/checks.mk
 
 # project checks are added here as they are written
 CHECKS ?=

@@ -1,0 +1,52 @@
+# Flat setup and hold of both levels in one mode and corner, and the worst boundary paths.
+
+source [file join [file dirname [info script]] flat_load.tcl]
+require_env {CHECK_MODE CHECK_CHECKS CHECK_LOG_DIR}
+set mode $::env(CHECK_MODE)
+set failed 0
+
+set boundary {}
+foreach partition $partitions {
+  lappend boundary {*}[get_pins $partition/*]
+}
+if {[llength $boundary] == 0} {
+  puts "ERROR no partition pins found"
+  exit 1
+}
+
+foreach check $::env(CHECK_CHECKS) {
+  switch -- $check {
+    setup { set delay max }
+    hold { set delay min }
+    default {
+      puts "ERROR unknown check $check"
+      exit 1
+    }
+  }
+  set worst [worst_slack -$delay]
+  set tns [total_negative_slack -$delay]
+  if {![string is double -strict $worst] || ![string is double -strict $tns]} {
+    puts "ERROR no $check slack in mode $mode at $corner"
+    exit 1
+  }
+  set verdict [expr {$worst >= 0 ? "PASS" : "FAIL"}]
+  incr failed [expr {$worst < 0}]
+  puts [format "%s %s %s: worst slack %.1f ps, TNS %.1f ps %s" $mode $corner $check $worst $tns $verdict]
+
+  puts "worst $check path ($mode, $corner):"
+  report_checks -path_delay $delay -format full_clock -digits 1
+
+  puts "worst $check paths across the partition boundary ($mode, $corner):"
+  report_checks -path_delay $delay -through $boundary -group_path_count 10 -endpoint_path_count 1 \
+    -format end -digits 1
+  report_checks -path_delay $delay -through $boundary -format full_clock -fields {fanout cap slew} -digits 1
+}
+
+# nets without parasitics, which a placed level has on its unbuffered clock nets
+report_parasitic_annotation -report_unannotated > $::env(CHECK_LOG_DIR)/unannotated_${mode}_${corner}.txt
+report_parasitic_annotation
+
+puts "flat timing $mode $corner: $failed failed"
+if {$failed} {
+  exit 1
+}

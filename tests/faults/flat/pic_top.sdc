@@ -1,0 +1,5 @@
+create_clock -name core_clk -period 833.3 [get_ports core_clk]
+set_clock_uncertainty -setup 25 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+set_input_delay -clock core_clk 0 [get_ports data_in]
+set_output_delay -clock core_clk 0 [get_ports data_out]
