@@ -15,6 +15,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 
+# The sensor's three views carry the same timing figures, so it is treated as typical only too.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */td_sensor]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */td_sensor]
+
 # Scan enable selects the mode: 0 is functional capture, 1 is scan shift.
 set_case_analysis $scan_shift [get_ports scan_en]
 
@@ -78,16 +82,17 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 
 # resets
-# Both resets are asserted asynchronously and reach only the reset synchronizers and the gates of
-# the handshake outputs, so each is bounded to one period of its own domain and has no hold check.
+# Both resets are asserted asynchronously. Each reaches its own reset synchronizers and the other
+# domain's two-flop reset indication, and hresetn also clears the AHB-Lite address-phase registers,
+# whose inputs are equal on either side of its edges because the bus is idle in reset. Each is
+# bounded to one period of its own domain and has no hold check.
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_period
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports hresetn] $fabric_period
 set_false_path -hold -from [get_ports hresetn]
 
-# The handshake outputs fall as soon as their reset asserts, through a gate on the raw reset that
-# bypasses the synchronizer. That path from port to port is bounded to the same period, of which
-# the output budget takes its share.
-set_max_delay -from [get_ports core_rst_n] -to [get_ports {prim_ready axi_awvalid axi_wvalid axi_bready}] $core_period
-set_max_delay -from [get_ports hresetn] -to [get_ports ahb_hreadyout] $fabric_period
+# The handshake outputs fall as soon as their reset asserts, through a gate driven by a reset
+# synchronizer of their own whose clear follows the pin. The pin to that clear is bounded above, and
+# the timer does not trace on through the clear, so the assertion itself has no timed path; the
+# synchronizer's release to the outputs is an ordinary path held to the output budget.
 
