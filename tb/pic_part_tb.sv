@@ -364,6 +364,32 @@ module pic_part_tb;
   // outputs are judged once the synchronous reset has acted
   int unsigned reset_edges = 0;
 
+  // the word outputs keep the last transfer while word_valid is low
+  bit [LANES-1:0] transfer_seen = '0;
+  logic [63:0] held_data [LANES];
+  logic [6:0] held_bin [LANES];
+  logic held_last [LANES];
+  longint hold_checks = 0;
+
+  always @(posedge core_clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (word_valid[lane] === 1'b1) begin
+        transfer_seen[lane] = 1'b1;
+        held_data[lane] = word_data[64*lane +: 64];
+        held_bin[lane] = word_bin[7*lane +: 7];
+        held_last[lane] = word_last[lane];
+      end else if (transfer_seen[lane]) begin
+        hold_checks++;
+        if (word_data[64*lane +: 64] !== held_data[lane] || word_bin[7*lane +: 7] !== held_bin[lane]
+            || word_last[lane] !== held_last[lane]) begin
+          fail($sformatf("lane %0d: word outputs changed to %h bin %0d last %b with word_valid low, last transfer %h bin %0d last %b",
+                         lane, word_data[64*lane +: 64], word_bin[7*lane +: 7], word_last[lane],
+                         held_data[lane], held_bin[lane], held_last[lane]));
+        end
+      end
+    end
+  end
+
   always @(posedge core_clk) begin
     if (!rst_n) begin
       word_ready_q <= '0;
@@ -465,8 +491,11 @@ module pic_part_tb;
         end
       end
     end
-    note($sformatf("%0d cycles, %0d stalled edges, %0d edges with hold_req, largest inferred backlog %0d",
-                   waited, stalled_edges, hold_edges, max_backlog));
+    note($sformatf("%0d cycles, %0d stalled edges, %0d edges with hold_req, largest inferred backlog %0d, %0d idle word cycles checked",
+                   waited, stalled_edges, hold_edges, max_backlog, hold_checks));
+    if (hold_checks == 0) begin
+      fail("no cycle with word_valid low after a transfer, so the held word outputs went unchecked");
+    end
   endtask
 
   // back-pressure phases, with stretches of no permission at all

@@ -200,6 +200,7 @@ module pic_top_tb;
     int handle;
     int unsigned position;
 
+    synthetic_empty = 1'b0;
     foreach (prim_file[i]) begin
       prim_file[i] = '0;
     end
@@ -262,6 +263,24 @@ module pic_top_tb;
                    name, prim_count, expected_entries, position - TILES, expected_pool_chunks));
   endfunction
 
+  // a frame of empty boxes only, made by the bench, in which every tile's list is one end-of-list word
+  localparam logic [63:0] END_OF_LIST_WORD = 64'h3;
+
+  function automatic void load_empty_frame(int unsigned empty_boxes);
+    prim_count = empty_boxes;
+    synthetic_empty = 1'b1;
+    for (int tile = 0; tile < TILES; tile++) begin
+      tile_count[tile] = 1;
+      tile_start[tile] = 2 * tile + 1;
+      expect_file[2 * tile] = 64'd1;
+      expect_file[2 * tile + 1] = END_OF_LIST_WORD;
+    end
+    expected_entries = 0;
+    expected_pool_chunks = 0;
+    expected_empty_boxes = empty_boxes > 16'hffff ? 16'hffff : empty_boxes;
+    note($sformatf("empty frame: %0d empty boxes, EMPTY_BOXES to read %0d", empty_boxes, expected_empty_boxes));
+  endfunction
+
   // core edge count
   longint core_edge = 0;
 
@@ -281,11 +300,16 @@ module pic_top_tb;
   longint last_handshake_edge = 0;
   longint entries_issued = 0;
   bit start_pending = 1'b1;
+  bit synthetic_empty = 1'b0;
   logic prim_valid_q = 1'b0;
   logic [159:0] prim_data_q = '0;
 
   assign prim_valid = prim_valid_q;
   assign prim_data = prim_data_q;
+
+  // INIT walks 128 bins with prim_ready low, so no handshake comes sooner after the core reset
+  longint core_release_edge = 0;
+  localparam int INIT_CYCLES = 128;
 
   always @(posedge core_clk) begin
     bit handshake;
@@ -294,6 +318,9 @@ module pic_top_tb;
     if (handshake) begin
       if (start_pending) begin
         fail($sformatf("primitive %0d accepted before START", feed_next));
+      end
+      if (core_edge < core_release_edge + INIT_CYCLES) begin
+        fail($sformatf("primitive accepted %0d cycles after the core reset, inside INIT", core_edge - core_release_edge));
       end
       if (accepted == 0) begin
         first_handshake_edge = core_edge;
@@ -323,11 +350,34 @@ module pic_top_tb;
       prim_valid_q <= 1'b0;
     end else if (feed_enable && feed_next < prim_count) begin
       prim_valid_q <= 1'b1;
-      prim_data_q <= prim_file[feed_next + 1];
+      prim_data_q <= synthetic_empty ? empty_primitive(feed_next) : prim_file[feed_next + 1];
+    end else if (start_pending && prim_count != 0) begin
+      // offered outside a frame and never to be taken
+      prim_valid_q <= 1'b1;
+      prim_data_q <= synthetic_empty ? empty_primitive(0) : prim_file[1];
     end else begin
       prim_valid_q <= 1'b0;
     end
   end
+
+  // x_min > x_max, y_min > y_max or both, with indices that must never be coded
+  function automatic logic [159:0] empty_primitive(int unsigned number);
+    logic [159:0] prim;
+    logic [4:0] low;
+    logic [4:0] high;
+    prim = '0;
+    prim[31:0] = 32'(number);
+    prim[63:32] = ~32'(number);
+    prim[95:64] = 32'(number) ^ 32'h5a5a_5a5a;
+    low = 5'(number % 31);
+    high = low + 5'd1 + 5'(number % (31 - low));
+    case (number % 3)
+      0: prim[115:96] = {low, low, low, high};
+      1: prim[115:96] = {low, high, high, low};
+      default: prim[115:96] = {low, low, high, high};
+    endcase
+    return prim;
+  endfunction
 
   task automatic restart_feed();
     feed_restart = 1'b1;
@@ -387,6 +437,23 @@ module pic_top_tb;
           && pic_tb_sensor_pkg::alert_fall_time > pic_tb_sensor_pkg::alert_rise_time
           && $realtime > pic_tb_sensor_pkg::alert_fall_time + core_period / 4.0) begin
         droop_release_latency = int'(($realtime - pic_tb_sensor_pkg::alert_fall_time) / core_period);
+      end
+    end
+  end
+
+  // the core takes START or FLUSH on the edge where prim_ready rises or falls, so a change seen
+  // with core_rst_n still high shows that the command was taken
+  bit command_watch = 1'b0;
+  bit command_taken = 1'b0;
+  logic [31:0] watched_command = '0;
+
+  always @(prim_ready) begin
+    if (command_watch && core_rst_n === 1'b1) begin
+      if (watched_command == COMMAND_START && prim_ready === 1'b1) begin
+        command_taken = 1'b1;
+      end
+      if (watched_command == COMMAND_FLUSH && prim_ready === 1'b0) begin
+        command_taken = 1'b1;
       end
     end
   end
@@ -859,27 +926,47 @@ module pic_top_tb;
     ahb_expect(REG_POOL_CHUNKS, 32'hffff_ffff, {8'd0, 24'(pool_chunks)}, "POOL_CHUNKS");
   endtask
 
-  bit busy_probe = 1'b0;
+  // POOL_USED and EMPTY_BOXES as the bench expects them to read until the next DONE
+  bit shown_known = 1'b0;
+  int unsigned shown_pool_used = 0;
+  int unsigned shown_empty_boxes = 0;
 
-  task automatic start_frame(logic [39:0] list_base, logic [39:0] pool_base, int unsigned pool_chunks);
-    wait_status(STATUS_CORE_RESET, 1'b0, 200, "before START");
+  task automatic expect_shown_counters(string when);
+    if (shown_known) begin
+      ahb_expect(REG_POOL_USED, 32'hffff_ffff, shown_pool_used, {"POOL_USED ", when});
+      ahb_expect(REG_EMPTY_BOXES, 32'hffff_ffff, shown_empty_boxes, {"EMPTY_BOXES ", when});
+    end
+  endtask
+
+  task automatic begin_frame(logic [39:0] list_base, logic [39:0] pool_base, int unsigned pool_chunks);
     memory.delete();
     frame_list_base = list_base;
     frame_pool_base = pool_base;
     frame_pool_chunks = pool_chunks;
-    ahb_write(REG_CONTROL, COMMAND_START);
-    start_pending = 1'b0;
-
-    // the acknowledge takes at least three flip-flops on each side, so BUSY is still set here
-    if (busy_probe) begin
-      ahb_expect(REG_STATUS, status_bit(STATUS_BUSY) | status_bit(STATUS_REFUSED), status_bit(STATUS_BUSY), "STATUS right after START");
-      wait_status(STATUS_BUSY, 1'b0, 50, "acknowledge of START");
-      ahb_expect(REG_STATUS, status_bit(STATUS_FRAME_OPEN) | status_bit(STATUS_READY) | status_bit(STATUS_DONE),
-                 status_bit(STATUS_FRAME_OPEN), "STATUS after START was taken");
-    end
   endtask
 
-  task automatic flush_frame();
+  task automatic start_frame(logic [39:0] list_base, logic [39:0] pool_base, int unsigned pool_chunks);
+    wait_status(STATUS_CORE_RESET, 1'b0, 200, "before START");
+    ahb_expect(REG_STATUS, status_bit(STATUS_BUSY) | status_bit(STATUS_FRAME_OPEN), 32'd0, "STATUS before START");
+    begin_frame(list_base, pool_base, pool_chunks);
+    ahb_write(REG_CONTROL, COMMAND_START);
+    start_pending = 1'b0;
+    start_taken_check();
+  endtask
+
+  // the acknowledge takes at least three flip-flops on each side, so BUSY is still set at the first read
+  task automatic start_taken_check();
+    ahb_expect(REG_STATUS, status_bit(STATUS_BUSY) | status_bit(STATUS_REFUSED), status_bit(STATUS_BUSY), "STATUS right after START");
+    wait_status(STATUS_BUSY, 1'b0, 100, "acknowledge of START");
+    ahb_expect(REG_STATUS, status_bit(STATUS_FRAME_OPEN) | status_bit(STATUS_READY) | status_bit(STATUS_DONE)
+               | status_bit(STATUS_AXI_ERROR) | status_bit(STATUS_POOL_OVERFLOW) | status_bit(STATUS_REFUSED),
+               status_bit(STATUS_FRAME_OPEN), "STATUS after START was taken");
+    expect_shown_counters("in the next frame");
+  endtask
+
+  task automatic send_flush();
+    ahb_expect(REG_STATUS, status_bit(STATUS_BUSY) | status_bit(STATUS_FRAME_OPEN) | status_bit(STATUS_FLUSHING),
+               status_bit(STATUS_FRAME_OPEN), "STATUS before FLUSH");
     ahb_write(REG_CONTROL, COMMAND_FLUSH);
 
     // the core has taken the command well within 16 cycles, so prim_ready must be low from then on
@@ -889,6 +976,21 @@ module pic_top_tb;
         start_pending = 1'b1;
       end
     join_none
+    ahb_expect(REG_STATUS, status_bit(STATUS_BUSY) | status_bit(STATUS_REFUSED), status_bit(STATUS_BUSY), "STATUS right after FLUSH");
+  endtask
+
+  task automatic flush_taken_check();
+    logic [31:0] status;
+    wait_status(STATUS_BUSY, 1'b0, 100, "acknowledge of FLUSH");
+    read_status(status);
+    if (!(status[STATUS_FLUSHING] || status[STATUS_DONE])) begin
+      fail($sformatf("STATUS %h after FLUSH was taken: FLUSHING or DONE must be set", status));
+    end
+  endtask
+
+  task automatic flush_frame();
+    send_flush();
+    flush_taken_check();
   endtask
 
   task automatic wait_done_body(int unsigned limit_polls);
@@ -905,10 +1007,19 @@ module pic_top_tb;
     end
   endtask
 
+  // a refused command sets REFUSED at once and sends nothing, so BUSY stays as it was
   task automatic expect_refused(logic [31:0] command, string what);
+    logic [31:0] earlier;
+    logic [31:0] later;
+    read_status(earlier);
     ahb_write(REG_CONTROL, command);
-    repeat (2) hclk_step();
-    ahb_expect(REG_STATUS, status_bit(STATUS_REFUSED), status_bit(STATUS_REFUSED), what);
+    read_status(later);
+    if (!later[STATUS_REFUSED]) begin
+      fail($sformatf("%s: STATUS %h right after the command, REFUSED not set", what, later));
+    end
+    if (!earlier[STATUS_BUSY] && later[STATUS_BUSY]) begin
+      fail($sformatf("%s: STATUS %h right after the command, BUSY set by a refused command", what, later));
+    end
     clear_refused();
   endtask
 
@@ -1009,6 +1120,9 @@ module pic_top_tb;
     end
     ahb_expect(REG_POOL_USED, 32'hffff_ffff, overflow_expected ? frame_pool_chunks : links_found, "POOL_USED");
     ahb_expect(REG_EMPTY_BOXES, 32'hffff_ffff, expected_empty_boxes, "EMPTY_BOXES");
+    shown_known = 1'b1;
+    shown_pool_used = overflow_expected ? frame_pool_chunks : links_found;
+    shown_empty_boxes = expected_empty_boxes;
   endtask
 
   // one frame from configuration to compare
@@ -1102,12 +1216,20 @@ module pic_top_tb;
     @(posedge core_clk);
     #(core_period * 0.25);
     core_rst_n = 1'b1;
+    core_release_edge = core_edge;
     start_pending = 1'b1;
+    shown_known = 1'b1;
+    shown_pool_used = 0;
+    shown_empty_boxes = 0;
   endtask
 
   task automatic assert_core_reset(string when);
     core_rst_n = 1'b0;
     start_pending = 1'b1;
+    command_watch = 1'b0;
+    shown_known = 1'b1;
+    shown_pool_used = 0;
+    shown_empty_boxes = 0;
     #0.01;
     check_reset_outputs(when);
   endtask
@@ -1116,6 +1238,7 @@ module pic_top_tb;
     @(posedge core_clk);
     #(core_period * 0.25);
     core_rst_n = 1'b1;
+    core_release_edge = core_edge;
   endtask
 
   task automatic temperature_transfer(logic [9:0] value);
@@ -1140,6 +1263,188 @@ module pic_top_tb;
     pic_tb_sensor_pkg::droop_request = 1'b1;
     repeat (cycles) @(negedge core_clk);
     pic_tb_sensor_pkg::droop_request = 1'b0;
+  endtask
+
+  // pipelined AHB-Lite transfers, each address phase in the data phase of the one before
+  bit pipe_write [$];
+  logic [7:0] pipe_offset [$];
+  logic [31:0] pipe_data [$];
+  logic [31:0] pipe_mask [$];
+  logic [2:0] pipe_size [$];
+
+  task automatic pipe_add(bit write, logic [7:0] offset, logic [31:0] data, logic [31:0] mask, logic [2:0] size = 3'd2);
+    pipe_write.push_back(write);
+    pipe_offset.push_back(offset);
+    pipe_data.push_back(data);
+    pipe_mask.push_back(mask);
+    pipe_size.push_back(size);
+  endtask
+
+  task automatic ahb_pipeline(string what);
+    int count;
+    int next;
+    int data_index;
+    int cycles;
+    int errors;
+    bit ready;
+    count = pipe_offset.size();
+    next = 0;
+    data_index = -1;
+    cycles = 0;
+    errors = 0;
+    foreach (pipe_size[i]) begin
+      errors += pipe_size[i] != 3'd2;
+    end
+    hclk_step();
+    while (next < count || data_index >= 0) begin
+      logic [31:0] upper;
+      upper = random_word();
+      if (next < count) begin
+        hsel_q = 1'b1;
+        haddr_q = {upper[23:0], pipe_offset[next]};
+        htrans_q = (next != 0 && upper[31]) ? 2'd3 : 2'd2;
+        hwrite_q = pipe_write[next];
+        hsize_q = pipe_size[next];
+      end else begin
+        hsel_q = upper[30];
+        haddr_q = {upper[23:0], 8'h08};
+        htrans_q = 2'd0;
+        hwrite_q = upper[29];
+        hsize_q = 3'd2;
+      end
+      hwdata_q = (data_index >= 0 && pipe_write[data_index]) ? pipe_data[data_index] : random_word();
+      #(hclk_period * 0.4);
+      ready = ahb_hreadyout;
+      if (data_index >= 0 && ready) begin
+        if (ahb_hresp !== (pipe_size[data_index] != 3'd2)) begin
+          fail($sformatf("%s: transfer %0d to %h of size %0d ended with HRESP %b", what, data_index,
+                         pipe_offset[data_index], pipe_size[data_index], ahb_hresp));
+        end
+        if (!pipe_write[data_index] && pipe_size[data_index] == 3'd2
+            && (ahb_hrdata & pipe_mask[data_index]) !== (pipe_data[data_index] & pipe_mask[data_index])) begin
+          fail($sformatf("%s: transfer %0d reads %h from %h, expected %h under mask %h", what, data_index,
+                         ahb_hrdata, pipe_offset[data_index], pipe_data[data_index], pipe_mask[data_index]));
+        end
+      end
+      @(posedge hclk);
+      #(hclk_period * 0.2);
+      cycles++;
+      if (data_index < 0 || ready) begin
+        data_index = next < count ? next : -1;
+        next++;
+      end
+      if (cycles > 4 * count + 8) begin
+        fail($sformatf("%s: %0d transfers not done after %0d cycles", what, count, cycles));
+        break;
+      end
+    end
+    hsel_q = 1'b0;
+    htrans_q = 2'd0;
+    hwrite_q = 1'b0;
+    // a non-word access takes the two-cycle ERROR response, every other one no wait state
+    if (cycles != count + errors + 1) begin
+      fail($sformatf("%s: %0d transfers took %0d cycles, expected %0d", what, count, cycles, count + errors + 1));
+    end
+    note($sformatf("%s: %0d pipelined transfers in %0d cycles", what, count, cycles));
+    pipe_write.delete();
+    pipe_offset.delete();
+    pipe_data.delete();
+    pipe_mask.delete();
+    pipe_size.delete();
+  endtask
+
+  int unsigned sweep_refused = 0;
+  int unsigned sweep_taken = 0;
+  string sweep_map = "";
+
+  // a command written at one offset from the core reset's assertion; afterwards BUSY is clear, the
+  // command was either taken or refused, and after INIT a frame of empty lists completes
+  task automatic command_at_core_reset(logic [31:0] command, real offset);
+    logic [31:0] status;
+    string what;
+    what = $sformatf("%s with core_rst_n falling %0.2f ns from its write", command == COMMAND_START ? "START" : "FLUSH", offset);
+    restart_feed();
+    if (command == COMMAND_FLUSH) begin
+      start_frame(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
+    end
+    command_taken = 1'b0;
+    watched_command = command;
+    command_watch = 1'b1;
+    start_pending = 1'b0;
+    fork
+      ahb_write(REG_CONTROL, command);
+      begin
+        // the write acts at the edge that ends its data phase, one period after its address phase is taken
+        do begin
+          @(posedge hclk);
+        end while (!(ahb_hsel && ahb_htrans[1] && ahb_hwrite && ahb_haddr[7:0] == REG_CONTROL && ahb_hready));
+        #(hclk_period + offset);
+        assert_core_reset(what);
+      end
+    join
+    wait_status(STATUS_CORE_RESET, 1'b1, 100, what);
+    repeat (4) @(posedge core_clk);
+    release_core_reset();
+    wait_status(STATUS_READY, 1'b1, 400, what);
+    read_status(status);
+    if (status[STATUS_BUSY] || status[STATUS_FRAME_OPEN]) begin
+      fail($sformatf("%s: STATUS %h after INIT, BUSY and FRAME_OPEN must be clear", what, status));
+    end
+    if (!status[STATUS_REFUSED] && !command_taken) begin
+      fail($sformatf("%s: neither taken by the core nor refused", what));
+    end
+    sweep_refused += status[STATUS_REFUSED];
+    sweep_taken += command_taken;
+    sweep_map = {sweep_map, status[STATUS_REFUSED] ? (command_taken ? "B" : "R") : "T"};
+    if (status[STATUS_REFUSED]) begin
+      clear_refused();
+    end
+    start_frame(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
+    flush_frame();
+    wait_done(2000);
+    check_frame(1'b0, 1'b0);
+  endtask
+
+  // the fall is swept from half an hclk period before the write to well past the core's acknowledge
+  localparam int SWEEP_STEPS = 40;
+
+  task automatic command_sweep();
+    load_empty_frame(0);
+    configure(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
+    for (int command = 0; command < 2; command++) begin
+      sweep_map = "";
+      for (int step = 0; step < SWEEP_STEPS; step++) begin
+        command_at_core_reset(command == 0 ? COMMAND_START : COMMAND_FLUSH, -1.25 + 0.25 * step);
+      end
+      note($sformatf("%s at core_rst_n falls from -1.25 ns in 0.25 ns steps (R refused, T taken, B both): %s",
+                     command == 0 ? "START" : "FLUSH", sweep_map));
+    end
+    note($sformatf("command sweep across the core reset: %0d refused, %0d taken by the core", sweep_refused, sweep_taken));
+  endtask
+
+  // the core reset is held while the registers are written, and START is written during INIT
+  task automatic start_during_init(logic [39:0] list_base, logic [39:0] pool_base, int unsigned pool_chunks);
+    logic [31:0] status;
+    #0.05;
+    assert_core_reset("at the start of the INIT test");
+    hresetn = 1'b0;
+    repeat (8) hclk_step();
+    hresetn = 1'b1;
+    repeat (4) hclk_step();
+    configure(list_base, pool_base, pool_chunks);
+    ahb_expect(REG_STATUS, 32'hffff_ffff, status_bit(STATUS_CORE_RESET), "STATUS with the core reset held");
+    release_core_reset();
+    wait_status(STATUS_CORE_RESET, 1'b0, 200, "after the core reset");
+    read_status(status);
+    if (status[STATUS_READY]) begin
+      fail("INIT had ended before START could be written");
+    end
+    begin_frame(list_base, pool_base, pool_chunks);
+    ahb_write(REG_CONTROL, COMMAND_START);
+    start_pending = 1'b0;
+    note($sformatf("START written during INIT, %0d cycles after the core reset", core_edge - core_release_edge));
+    start_taken_check();
+    note($sformatf("START seen taken %0d cycles after the core reset", core_edge - core_release_edge));
   endtask
 
   // tests
@@ -1300,14 +1605,17 @@ module pic_top_tb;
 
   task automatic test_evenq();
     load_case("evenq");
-    reset_both();
     restart_feed();
     feed_enable = 1'b1;
-    configure(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
-    start_frame(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
+    start_during_init(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
+    // ready on every other cycle pops half a beat a cycle, less than this workload pushes, so beats
+    // stay queued while pops go on and at an even occupancy the pop and the waiting push need one
+    // macro; short spells of other patterns drain the queue, so low even occupancies recur
     while (accepted < prim_count) begin
-      ready_pattern = random_range(0, 5);
-      repeat (random_range(40, 120)) @(posedge core_clk);
+      ready_pattern = 4;
+      repeat (random_range(60, 200)) @(posedge core_clk);
+      ready_pattern = random_chance(50) ? 0 : random_range(1, 5);
+      repeat (random_range(20, 60)) @(posedge core_clk);
     end
     ready_pattern = 0;
     flush_frame();
@@ -1349,7 +1657,10 @@ module pic_top_tb;
       #(hclk_period * 0.1);
     end
     hclk_step();
-    flush_frame();
+    send_flush();
+    expect_refused(COMMAND_FLUSH, "FLUSH while the FLUSH is outstanding");
+    expect_refused(COMMAND_START, "START while the FLUSH is outstanding");
+    flush_taken_check();
     expect_refused(COMMAND_FLUSH, "FLUSH during the flush");
     expect_refused(COMMAND_START, "START during the flush");
     wait_done(8000);
@@ -1376,6 +1687,12 @@ module pic_top_tb;
 
     // the next frame with a full pool is not cut
     run_frame(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE, 1'b0, 1'b0);
+
+    // with no pool chunk no list goes beyond its first chunk
+    run_frame(LIST_BASE, POOL_BASE, 0, 1'b1, 1'b0);
+    if (links_found != 0 || cut_tiles == 0) begin
+      fail($sformatf("pool of 0 chunks: %0d pool links and %0d cut lists", links_found, cut_tiles));
+    end
   endtask
 
   task automatic core_reset_in_traffic();
@@ -1395,8 +1712,16 @@ module pic_top_tb;
         break;
       end
     end
-    assert_core_reset("right after core_rst_n fell");
-    note($sformatf("core reset asserted with a primitive handshake pending%s", with_write ? ", and a write address handshake" : ", but no write address"));
+    begin
+      int unsigned open_writes;
+      open_writes = outstanding;
+      assert_core_reset("right after core_rst_n fell");
+      note($sformatf("core reset asserted with a primitive handshake pending%s, %0d writes open",
+                     with_write ? ", and a write address handshake" : ", but no write address", open_writes));
+      if (!with_write || open_writes == 0) begin
+        fail("the core reset in traffic found no write open");
+      end
+    end
   endtask
 
   task automatic check_core_reset_view();
@@ -1452,6 +1777,8 @@ module pic_top_tb;
     repeat (100) @(posedge core_clk);
     run_frame(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE, 1'b0, 1'b0);
     temperature_transfer(10'h3c3);
+
+    command_sweep();
   endtask
 
   task automatic hreset_pulse(string when, bit running);
@@ -1459,6 +1786,7 @@ module pic_top_tb;
     hclk_step();
     #(hclk_period * 0.3);
     hresetn = 1'b0;
+    shown_known = 1'b0;
     #0.01;
     if (ahb_hreadyout !== 1'b0) begin
       fail($sformatf("ahb_hreadyout high right after hresetn fell %s", when));
@@ -1485,6 +1813,71 @@ module pic_top_tb;
       fail("write in the first cycle after hresetn got no wait state while the register file was still in reset");
     end
     ahb_expect(offset, 32'hffff_ffff, data & mask, "register written in the first cycle after hresetn");
+  endtask
+
+  int unsigned first_writes = 0;
+
+  function automatic string access_name(bit write);
+    string name;
+    name = "read";
+    if (write) begin
+      name = "write";
+    end
+    return name;
+  endfunction
+
+  // an access in the first cycle after hresetn rises, at a given point of the hclk period, is
+  // performed on the reset values once the internal reset ends
+  task automatic first_cycle_access(int kind, real offset);
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [7:0] offset_register;
+    bit write;
+    bit error;
+    int unsigned waits;
+    string what;
+    hclk_step();
+    hresetn = 1'b0;
+    shown_known = 1'b0;
+    repeat (4) hclk_step();
+    @(posedge hclk);
+    #(offset);
+    hresetn = 1'b1;
+    write = 1'b0;
+    case (kind)
+      0: begin
+        write = 1'b1;
+        offset_register = REG_LIST_BASE_LO;
+        first_writes++;
+        expected = 32'h8642_0000 + 32'(first_writes) * 32'h200;
+      end
+      1: begin
+        offset_register = REG_POOL_CHUNKS;
+        expected = 32'd0;
+      end
+      2: begin
+        offset_register = REG_EMPTY_BOXES;
+        expected = 32'd0;
+      end
+      default: begin
+        offset_register = REG_STATUS;
+        expected = status_bit(STATUS_READY) | status_bit(STATUS_DONE);
+      end
+    endcase
+    what = $sformatf("%s of %h in the first cycle after hresetn rose %0.3f ns after hclk", access_name(write), offset_register, offset);
+    ahb_transfer(write, offset_register, expected, 3'd2, 1'b1, data, error, waits);
+    if (error || waits < 1 || waits > 2) begin
+      fail($sformatf("%s: ERROR %b, %0d wait states, expected OKAY after 1 or 2", what, error, waits));
+    end
+    if (write) begin
+      ahb_expect(offset_register, 32'hffff_ffff, expected, what);
+    end else if (data !== expected) begin
+      fail($sformatf("%s: read %h, expected %h", what, data, expected));
+    end
+
+    // the counters are copied again once DONE is seen
+    ahb_expect(REG_EMPTY_BOXES, 32'hffff_ffff, expected_empty_boxes, {"EMPTY_BOXES after ", what});
+    ahb_expect(REG_POOL_USED, 32'hffff_ffff, links_found, {"POOL_USED after ", what});
   endtask
 
   task automatic test_hreset();
@@ -1531,6 +1924,10 @@ module pic_top_tb;
     feed_enable = 1'b0;
     check_frame(1'b0, 1'b0);
     temperature_transfer(10'h0a0);
+
+    for (int step = 0; step < 8; step++) begin
+      first_cycle_access(step % 4, hclk_period * (0.05 + 0.125 * step));
+    end
   endtask
 
   task automatic test_samebin();
@@ -1544,8 +1941,36 @@ module pic_top_tb;
     // reset values and unmapped offsets
     ahb_expect(REG_STATUS, 32'hffff_fffb, 32'd0, "STATUS after reset");
     ahb_expect(REG_LIST_BASE_LO, 32'hffff_ffff, 32'd0, "LIST_BASE_LO after reset");
+    ahb_expect(REG_LIST_BASE_HI, 32'hffff_ffff, 32'd0, "LIST_BASE_HI after reset");
+    ahb_expect(REG_POOL_BASE_LO, 32'hffff_ffff, 32'd0, "POOL_BASE_LO after reset");
+    ahb_expect(REG_POOL_BASE_HI, 32'hffff_ffff, 32'd0, "POOL_BASE_HI after reset");
     ahb_expect(REG_POOL_CHUNKS, 32'hffff_ffff, 32'd0, "POOL_CHUNKS after reset");
+    ahb_expect(REG_POOL_USED, 32'hffff_ffff, 32'd0, "POOL_USED after reset");
+    ahb_expect(REG_EMPTY_BOXES, 32'hffff_ffff, 32'd0, "EMPTY_BOXES after reset");
     ahb_expect(REG_TEMPERATURE, 32'hffff_ffff, 32'd0, "TEMPERATURE after reset");
+
+    // back to back, each read right after the write it must see
+    pipe_add(1'b1, REG_LIST_BASE_LO, 32'h1234_5fff, 32'd0);
+    pipe_add(1'b0, REG_LIST_BASE_LO, 32'h1234_5e00, 32'hffff_ffff);
+    pipe_add(1'b1, REG_POOL_CHUNKS, 32'hffab_cdef, 32'd0);
+    pipe_add(1'b1, REG_POOL_BASE_HI, 32'h0000_015a, 32'd0);
+    pipe_add(1'b0, REG_POOL_CHUNKS, 32'h00ab_cdef, 32'hffff_ffff);
+    pipe_add(1'b0, REG_POOL_BASE_HI, 32'h0000_005a, 32'hffff_ffff);
+    pipe_add(1'b1, REG_CONTROL, COMMAND_FLUSH, 32'd0);
+    pipe_add(1'b0, REG_STATUS, status_bit(STATUS_REFUSED), status_bit(STATUS_REFUSED) | status_bit(STATUS_BUSY));
+    pipe_add(1'b1, REG_STATUS, status_bit(STATUS_REFUSED), 32'd0);
+    pipe_add(1'b0, REG_STATUS, 32'd0, status_bit(STATUS_REFUSED) | status_bit(STATUS_BUSY));
+    pipe_add(1'b1, 8'h44, 32'hffff_ffff, 32'd0);
+    pipe_add(1'b0, 8'h44, 32'd0, 32'hffff_ffff);
+    pipe_add(1'b1, REG_POOL_CHUNKS, 32'h0000_0077, 32'd0, 3'd1);
+    pipe_add(1'b0, REG_POOL_CHUNKS, 32'h00ab_cdef, 32'hffff_ffff);
+    pipe_add(1'b0, REG_POOL_CHUNKS, 32'h0, 32'hffff_ffff, 3'd0);
+    pipe_add(1'b1, REG_POOL_CHUNKS, 32'h0000_0066, 32'd0, 3'd2);
+    pipe_add(1'b0, REG_POOL_CHUNKS, 32'h0000_0066, 32'hffff_ffff);
+    pipe_add(1'b0, REG_EMPTY_BOXES, 32'd0, 32'hffff_ffff);
+    pipe_add(1'b0, REG_LIST_BASE_LO, 32'h1234_5e00, 32'hffff_ffff);
+    ahb_pipeline("register transfers back to back");
+
     ahb_write(8'h40, 32'hdead_beef);
     ahb_expect(8'h40, 32'hffff_ffff, 32'd0, "unmapped offset 0x40");
     ahb_write(8'hfc, 32'hdead_beef);
@@ -1575,13 +2000,24 @@ module pic_top_tb;
     expect_refused(COMMAND_FLUSH, "FLUSH in IDLE");
     expect_refused(COMMAND_START | COMMAND_FLUSH, "START and FLUSH together");
 
-    // register writes during the frame change only the next frame
+    // START with the accesses after it back to back
     restart_feed();
     feed_enable = 1'b1;
     configure(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
-    busy_probe = 1'b1;
-    start_frame(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
-    busy_probe = 1'b0;
+    begin_frame(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
+    start_pending = 1'b0;
+    pipe_add(1'b1, REG_CONTROL, COMMAND_START, 32'd0);
+    pipe_add(1'b0, REG_STATUS, status_bit(STATUS_BUSY), status_bit(STATUS_BUSY) | status_bit(STATUS_REFUSED));
+    pipe_add(1'b1, REG_CONTROL, COMMAND_START, 32'd0);
+    pipe_add(1'b0, REG_STATUS, status_bit(STATUS_REFUSED), status_bit(STATUS_REFUSED));
+    pipe_add(1'b1, REG_STATUS, status_bit(STATUS_REFUSED), 32'd0);
+    pipe_add(1'b0, REG_STATUS, 32'd0, status_bit(STATUS_REFUSED));
+    ahb_pipeline("START and STATUS back to back");
+    wait_status(STATUS_BUSY, 1'b0, 100, "acknowledge of START");
+    ahb_expect(REG_STATUS, status_bit(STATUS_FRAME_OPEN) | status_bit(STATUS_READY) | status_bit(STATUS_DONE),
+               status_bit(STATUS_FRAME_OPEN), "STATUS after START was taken");
+
+    // register writes during the frame change only the next frame
     wait_accepted(prim_count / 4);
     ahb_write(REG_POOL_CHUNKS, 32'h0000_0001);
     ahb_write(REG_POOL_BASE_LO, 32'h0000_4000);
@@ -1595,6 +2031,18 @@ module pic_top_tb;
     check_frame(1'b0, 1'b0);
     ahb_expect(REG_POOL_CHUNKS, 32'hffff_ffff, 32'h0000_0001, "POOL_CHUNKS written during the frame");
     expect_refused(COMMAND_FLUSH, "FLUSH after DONE");
+
+    // EMPTY_BOXES saturates, which takes more than 65,535 empty boxes at one a cycle
+    load_empty_frame(65540);
+    restart_feed();
+    feed_enable = 1'b1;
+    configure(LIST_BASE, POOL_BASE, 64);
+    start_frame(LIST_BASE, POOL_BASE, 64);
+    wait_all_accepted(80000);
+    flush_frame();
+    wait_done(8000);
+    feed_enable = 1'b0;
+    check_frame(1'b0, 1'b0);
   endtask
 
   // run selection
@@ -1615,6 +2063,15 @@ module pic_top_tb;
       watchdog_us = 200.0;
     end
     random_seed(seed);
+
+    // some runs take hclk off the 3:1 ratio, so that the crossings meet every phase of core_clk
+    case (test_name)
+      "core_reset": hclk_period = 2.53;
+      "hreset": hclk_period = 2.47;
+      "random": hclk_period = seed % 2 == 0 ? 2.515 : 2.5;
+      default: begin
+      end
+    endcase
     note($sformatf("test %s, seed %0d, core_clk %0.4f ns, hclk %0.4f ns", test_name, seed, core_period, hclk_period));
 
     fork
