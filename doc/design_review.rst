@@ -11,87 +11,88 @@ reading of the architecture against its frame and reset rules, and were
 resolved by rules of the specification. No requirement was relaxed.
 
 Top-level testbench runs are named by their ``+test`` value and partition
-runs by their own name. No run has been made yet, so the coverage of every
-finding is planned.
+runs by their own name. The state is that of the sign-off command's function
+checks (bench, coverage and mutants) at both levels on commit ec17077, where
+every run passed, and of the first synthesis for R10.
 
 ====  ============================================  ===========  ==========================================  ==============================  =======
 id    failing case                                  severity     fix                                         covered by                      state
 ====  ============================================  ===========  ==========================================  ==============================  =======
-R1    Back-to-back entries to one bin, with fill    data loss    Each stage forwards the part of the bin     samebin, random, workload,      planned
+R1    Back-to-back entries to one bin, with fill    data loss    Each stage forwards the part of the bin     samebin, random, workload,      passed
       10. The second entry takes the packing state               state that it updates: the match stage the  part_samebin, part_random,
       from the match stage, which does not hold                  window, ``n`` and ``L``, the packing stage  part_flush
       the first entry's codes yet, so it packs                   ``P`` and ``f``.
       over bits 10 to 31 and the first entry's
       codes are lost.
-R2    A lane keeps presenting its output word       data         Each word is pushed once, in a cycle in     droop, escapes, stalls (each    planned
+R2    A lane keeps presenting its output word       data         Each word is pushed once, in a cycle in     droop, escapes, stalls (each    passed
       while a droop stall freezes it for ten        corruption   which the lane advances, into a word FIFO   word taken once, by assertion)
       cycles, and the top keeps taking it, so the                at the partition edge. The top pulls from
       word appears eleven times in the tile's                    it with valid and ready.
       list.
-R3    With 16 writes outstanding and a 40-cycle     throughput   Up to 128 writes outstanding, counted from  workload (entries_per_cycle     planned
+R3    With 16 writes outstanding and a 40-cycle     throughput   Up to 128 writes outstanding, counted from  workload (entries_per_cycle     passed
       write response the master sends at most 0.4                AW handshake to B response. The response    with 64-cycle responses)
       beats a cycle. The workload needs about 0.8,               latency assumed is stated in the
       so the block falls to about 4 entries a                    integration notes.
       cycle.
-R4    Both write-queue macros are single port.      data loss    The pop goes first and the push waits one   evenq (low even occupancy,      planned
+R4    Both write-queue macros are single port.      data loss    The pop goes first and the push waits one   evenq (low even occupancy,      passed
       With an even number of beats queued, the pop               cycle in the push register, and the         queue order by assertion)
       and the next push need the same macro in one               arbiter pushes nothing new in that cycle.
       cycle and one access is lost, in every cycle
       while the occupancy stays even.
-R5    The workload left the new index and the       false        The workload is fixed: 4 x 2 boxes, 64      workload                        planned
+R5    The workload left the new index and the       false        The workload is fixed: 4 x 2 boxes, 64      workload                        passed
       response latency open. Random indices cap     result       primitives a window, two indices shared
       any design well below 8 entries a cycle,                   with the previous primitive and the third
       one-cycle responses hide R3, and a short run               the previous largest plus one, at least
       lets the queue hide a deficit and still read               4,000 primitives, 64-cycle responses,
       8.0.                                                       first and last handshake both counted.
-R6    Three escapes an entry on moving tiles. No    data loss,   A 24-entry word FIFO a lane in the          escapes, part_escapes (no FIFO  planned
+R6    Three escapes an entry on moving tiles. No    data loss,   A 24-entry word FIFO a lane in the          escapes, part_escapes (no FIFO  passed
       words merge, eight lanes give up to 16 words  size         partition, with the hold raised above 8     overflow, by assertion)
       a cycle against one push a cycle, and a hold               words. The slices hold one open and one
       that acts about 8 cycles late needs room for               full beat and take no word while the full
       16 words a lane, which one-beat slices did                 one waits.
       not have.
-R7    Toggle handshakes keep their parity across a  hang, wrong  Either domain's reset clears both ends of   core_reset, hreset              planned
+R7    Toggle handshakes keep their parity across a  hang, wrong  Either domain's reset clears both ends of   core_reset, hreset              passed
       reset of one side. An hclk reset during the   data         every crossing, each domain seeing the      (mid-traffic, after odd and
       configuration handshake after an odd number                other's reset through its own               even transfer counts)
       of frames makes the core see a transfer and                synchronizer, and no request starts while
       copy zero addresses. A core reset after an                 the other side is in reset.
       odd number of temperature codes loads the
       reset value as a code.
-R8    The core reset asserts 0.3 ns before an edge  data loss    The handshake outputs are gated by their    core_reset (primitive and       planned
+R8    The core reset asserts 0.3 ns before an edge  data loss    The handshake outputs are gated by their    core_reset (primitive and       passed
       at which ``prim_valid`` and ``prim_ready``                 domain's asynchronously asserted reset,     write in flight at the reset
       are high. ``prim_ready`` comes from a                      with a written timing exception.            edge, port assertions)
       synchronous-reset flop and stays high, so
       the source counts a primitive that the reset
       discards. An AW handshake whose W never
       follows is the same case.
-R9    With about 600 ps of insertion delay, an AXI  sign-off     Port delays count from the mean clock       sign-off sdc and clocks         planned
+R9    With about 600 ps of insertion delay, an AXI  sign-off     Port delays count from the mean clock       sign-off sdc and clocks         open
       output launched at the port edge plus 600 ps  failure      arrival at the registers, and the port      checks, slack at SS and FF,
       cannot meet a 450 ps output delay, and a                   registers stay within 30 ps of that mean.   both levels
       zero minimum input delay fails hold at FF.
-R10   The top's queue side band, beat and port      estimate     The word FIFOs move into the partitions     first synthesis cell counts of  planned
+R10   The top's queue side band, beat and port      estimate     The word FIFOs move into the partitions     first synthesis cell counts of  done
       registers, dispatch, walker, allocator,                    and strobes are one bit a word. The top is  both levels, sign-off size
       arbiter, AXI master, AHB-Lite registers and                estimated near 40,000 cells, and both       check
       crossings come to about 35,000 cells before                sizes are corrected from the first
       any word buffer, against 30,000 estimated.                 synthesis.
-S1    Nothing marked the start of a frame, so a     wrong data   The START command copies the                flush, core_reset               planned
+S1    Nothing marked the start of a frame, so a     wrong data   The START command copies the                flush, core_reset               passed
       frame could run with the list and pool                     configuration. ``prim_ready`` is low after
       addresses of the previous frame or with the                reset and after each flush until START has
       reset values.                                              been taken (specification, Frames).
-S2    One domain's reset, asserted asynchronously,  wrong data   Each domain sees the other's reset only     core_reset, hreset, sign-off    planned
+S2    One domain's reset, asserted asynchronously,  wrong data   Each domain sees the other's reset only     core_reset, hreset, sign-off    passed
       reaches synchronous-reset flops of the other               through a two-flop synchronizer, on         crossings check
       domain while they are clocked, so they can                 assertion and release. A toggle is
       go metastable and leave a crossing half                    detected after three flops, so the reset
       cleared.                                                   is seen first (specification, Crossings).
-S3    An AHB-Lite access in the first cycle after   data loss    The address phase is captured by flops      hreset                          planned
+S3    An AHB-Lite access in the first cycle after   data loss    The address phase is captured by flops      hreset                          passed
       ``hresetn`` rises, while the register file's               outside the internal reset, and
       internal reset is still active, completes                  ``ahb_hreadyout`` stays low until the
       with OKAY and is lost.                                     access is performed (specification, Reset
                                                                  of one domain alone).
-S4    A core reset in mid-traffic leaves AXI        wrong data,  The fabric's AXI port must be reset with    core_reset (the responder is    planned
+S4    A core reset in mid-traffic leaves AXI        wrong data,  The fabric's AXI port must be reset with    core_reset (the responder is    passed
       writes open in the fabric. Their B responses  hang         ``core_rst_n`` and discard its open writes  reset with ``core_rst_n``)
       reach the restarted master, which counts                   (integration notes, Reset of the AXI
       them against its new writes.                               port).
-S5    A chunk fills when the pool is empty. No      hang         The null link is written, the tile's later  pool                            planned
+S5    A chunk fills when the pool is empty. No      hang         The null link is written, the tile's later  pool                            passed
       outcome was stated, and waiting for a chunk                words are discarded, the sticky
       stops the lane, then the hold, then the                    POOL_OVERFLOW is set and the flush
       flush, so DONE never comes.                                completes (specification, Pool
