@@ -47,3 +47,30 @@ ifeq ($(strip $(CHECKS)),)
 	@echo "make check: no project checks are listed yet" >&2
 	@exit 1
 endif
+
+# continuous integration, the README's test command: the function checks of both levels run beside
+# the layout, then the early sign-off checks and the floorplan checks run on the placed levels
+SIGNOFF_JOBS ?= 4
+SIGNOFF_OUT = build/signoff
+
+ci:
+	$(MAKE) -j 2 ci-function ci-layout
+	$(MAKE) -j 2 ci-early-pic_part ci-early-pic_top
+	$(MAKE) ci-checks
+
+ci-function:
+	signoff run signoff/pic_part.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_pic_part -j $(SIGNOFF_JOBS)
+	signoff run signoff/pic_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_pic_top -j $(SIGNOFF_JOBS)
+
+ci-layout:
+	$(MAKE) place-pic_part
+	$(MAKE) views-pic_part
+	$(MAKE) place-pic_top
+
+ci-early-%:
+	signoff run signoff/$*.toml --early build/$*/4_place.def --out $(SIGNOFF_OUT)/ci_$*_early -j $(SIGNOFF_JOBS)
+
+ci-checks:
+	$(MAKE) check-floorplan-pic_part check-floorplan-pic_top
+
+.PHONY: ci ci-function ci-layout ci-checks
