@@ -15,6 +15,7 @@ CELL_LIBS_SS = $(foreach vt,LVT SLVT RVT,\
   $(PLATFORM_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
   $(PLATFORM_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
 CELL_LIBS_FF = $(subst _SS_,_FF_,$(CELL_LIBS_SS))
+CELL_LIBS_TT = $(subst _SS_,_TT_,$(CELL_LIBS_SS))
 
 REGFILE_LEF ?= $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 REGFILE_LIB ?= $(PLATFORM_LIB_DIR)/fakeregfile_128x64.lib
@@ -37,6 +38,7 @@ NETLIST_pic_top ?= $(BUILD_DIR)/pic_top/synth.v
 
 LEFS_pic_part = $(CELL_LEFS) $(REGFILE_LEF)
 LIBS_pic_part = $(CELL_LIBS_SS) $(REGFILE_LIB)
+FAST_LIBS_pic_part = $(CELL_LIBS_FF) $(REGFILE_LIB)
 LEFS_pic_top ?= $(CELL_LEFS) $(REGFILE_LEF) $(QUEUE_RAM_LEF) $(SENSOR_LEF) $(PART_LEF)
 LIBS_pic_top ?= $(CELL_LIBS_SS) $(REGFILE_LIB) $(QUEUE_RAM_LIB) $(SENSOR_LIB) $(PART_LIB_SS)
 
@@ -70,10 +72,41 @@ $(BUILD_DIR)/$(1)/4_place.png: $(BUILD_DIR)/$(1)/4_place.odb $(FLOW_SCRIPTS)/pic
 	FLOW_LEFS="$(LEFS_$(1))" FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_DEF=$(BUILD_DIR)/$(1)/4_place.def \
 	FLOW_IMAGE=$$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) $(FLOW_SCRIPTS)/picture.tcl
 
+$(BUILD_DIR)/$(1)/5_cts.odb: $(BUILD_DIR)/$(1)/4_place.odb $(FLOW_SCRIPTS)/cts.tcl $(FLOW_ROOT)/$(1)/cts.tcl
+	$$(call flow_stage,$(1),cts,$$<)
+
+$(BUILD_DIR)/$(1)/5_2_hold.odb: $(BUILD_DIR)/$(1)/5_cts.odb $(FLOW_SCRIPTS)/hold.tcl $(FLOW_ROOT)/$(1)/hold.tcl
+	$$(call flow_stage,$(1),hold,$$<,hold,FLOW_LIBS="$$(FAST_LIBS_$(1))")
+
+$(BUILD_DIR)/$(1)/6_route.odb: $(BUILD_DIR)/$(1)/5_2_hold.odb $(FLOW_SCRIPTS)/route.tcl $(FLOW_ROOT)/$(1)/route.tcl
+	$$(call flow_stage,$(1),route,$$<)
+
+# ECO on the routed layout, one corner a session: slew, setup and hold at the slow corner, then hold
+# at the fast one
+$(BUILD_DIR)/$(1)/7_1_eco_slow.odb: $(BUILD_DIR)/$(1)/6_route.odb $(FLOW_SCRIPTS)/eco.tcl $(FLOW_ROOT)/$(1)/eco.tcl
+	$$(call flow_stage,$(1),eco,$$<,eco_slow,FLOW_CORNER=ss FLOW_ECO_OUTPUT=7_1_eco_slow \
+	  FLOW_ECO_DRC=$(BUILD_DIR)/$(1)/6_route_drc.rpt)
+
+$(BUILD_DIR)/$(1)/7_eco.odb: $(BUILD_DIR)/$(1)/7_1_eco_slow.odb
+	$$(call flow_stage,$(1),eco,$$<,eco_fast,FLOW_CORNER=ff FLOW_ECO_OUTPUT=7_eco \
+	  FLOW_ECO_DRC=$(BUILD_DIR)/$(1)/7_1_eco_slow_drc.rpt FLOW_LIBS="$$(FAST_LIBS_$(1))")
+
+$(BUILD_DIR)/$(1)/final.odb $(BUILD_DIR)/$(1)/final.def $(BUILD_DIR)/$(1)/final.v $(BUILD_DIR)/$(1)/final.gds &: \
+    $(BUILD_DIR)/$(1)/7_eco.odb $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/gds_merge.py $(FLOW_ROOT)/$(1)/finish.tcl
+	$$(call flow_stage,$(1),finish,$$<)
+
+$(BUILD_DIR)/$(1)/final.png: $(BUILD_DIR)/$(1)/final.def $(FLOW_SCRIPTS)/picture.tcl
+	FLOW_LEFS="$(LEFS_$(1))" FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_DEF=$(BUILD_DIR)/$(1)/final.def \
+	FLOW_IMAGE=$$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) $(FLOW_SCRIPTS)/picture.tcl
+
 floorplan-$(1): $(BUILD_DIR)/$(1)/1_floorplan.odb
 place-$(1): $(BUILD_DIR)/$(1)/4_place.odb $(BUILD_DIR)/$(1)/4_place.png
+cts-$(1): $(BUILD_DIR)/$(1)/5_2_hold.odb
+route-$(1): $(BUILD_DIR)/$(1)/6_route.odb
+eco-$(1): $(BUILD_DIR)/$(1)/7_eco.odb
+finish-$(1): $(BUILD_DIR)/$(1)/final.gds $(BUILD_DIR)/$(1)/final.png
 
-.PHONY: floorplan-$(1) place-$(1)
+.PHONY: floorplan-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1) finish-$(1)
 endef
 
 $(eval $(call level_rules,pic_part))
@@ -89,15 +122,20 @@ endef
 
 $(foreach level,pic_part pic_top,$(eval $(call check_rules,$(level))))
 
-# the top reads the partition's abstract and a timing view per corner, each view written in a
-# session of its own from the constraints without port drivers
-$(PART_LEF) $(PART_LIB_SS) &: $(PART_DIR)/4_place.odb $(FLOW_SCRIPTS)/abstract.tcl
+# the top reads the partition's abstract and a timing view per corner, each view written from the
+# final layout in a session of its own, from the constraints without port drivers
+PART_LIB_TT = $(PART_DIR)/pic_part_tt.lib
+
+$(PART_LEF) $(PART_LIB_SS) &: $(PART_DIR)/final.odb $(FLOW_SCRIPTS)/abstract.tcl
 	$(call flow_stage,pic_part,abstract,$<,abstract_ss,FLOW_CORNER=ss FLOW_SKIP_PORT_DRIVERS=1)
 
-$(PART_LIB_FF): $(PART_DIR)/4_place.odb $(FLOW_SCRIPTS)/abstract.tcl
+$(PART_LIB_TT): $(PART_DIR)/final.odb $(FLOW_SCRIPTS)/abstract.tcl
+	$(call flow_stage,pic_part,abstract,$<,abstract_tt,FLOW_CORNER=tt FLOW_SKIP_PORT_DRIVERS=1 FLOW_LIBS="$(CELL_LIBS_TT) $(REGFILE_LIB)")
+
+$(PART_LIB_FF): $(PART_DIR)/final.odb $(FLOW_SCRIPTS)/abstract.tcl
 	$(call flow_stage,pic_part,abstract,$<,abstract_ff,FLOW_CORNER=ff FLOW_SKIP_PORT_DRIVERS=1 FLOW_LIBS="$(CELL_LIBS_FF) $(REGFILE_LIB)")
 
-views-pic_part: $(PART_LEF) $(PART_LIB_SS) $(PART_LIB_FF)
+views-pic_part: $(PART_LEF) $(PART_LIB_SS) $(PART_LIB_TT) $(PART_LIB_FF)
 
 .PHONY: views-pic_part
 

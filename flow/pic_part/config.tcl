@@ -11,6 +11,9 @@ set macro_master fakeregfile_128x64
 set macro_halo 2.0
 set macro_column_gap 4.32
 set macro_row_gap 1.35
+set macro_pin_layer M4
+set macro_via_layer M5
+set macro_track_pin {rdata_out[0]}
 set lane_pattern {lane\W*(\d+)}
 
 set tap_master TAPCELL_ASAP7_75t_L

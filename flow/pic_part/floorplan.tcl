@@ -62,6 +62,11 @@ if {$spare < 0} {
 set row_gap [expr {floor(min($macro_row_gap, $spare) / $row_height) * $row_height}]
 puts [format "macro columns: %.3f um between macros" $row_gap]
 
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer $macro_pin_layer]] getGridPatternY 0] \
+  track_origin track_count track_step
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer $macro_via_layer]] getGridPatternX 0] \
+  via_track_origin via_track_count via_track_step
+
 set lane_macros [dict create]
 foreach inst $macros {
   if {![regexp $lane_pattern [$inst getName] -> lane]} {
@@ -93,6 +98,19 @@ foreach lane [lsort -integer [dict keys $lane_macros]] {
     set y [expr {$core_ly + floor(($y - $core_ly) / $row_height) * $row_height}]
     set x [expr {$core_lx + round(($column - $core_lx) / $site_width) * $site_width}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+
+    # The router reaches a memory pin only on a track of its layer, so the macro moves down onto one.
+    # It also moves towards the logic until the pins lie midway between two tracks of the layer above.
+    # With a track on or at the edge of the pins, the vias beside them broke spacing by the thousand.
+    lassign [[$inst findITerm $macro_track_pin] getAvgXY] found pin_x pin_y
+    set shift_y [expr {($pin_y - $track_origin) % $track_step}]
+    set shift_x [expr {($pin_x - $via_track_origin - $via_track_step / 2) % $via_track_step}]
+    if {$lane == 0 && $shift_x} {
+      set shift_x [expr {$shift_x - $via_track_step}]
+    }
+    lassign [$inst getLocation] macro_x macro_y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$macro_x - $shift_x}] [expr {$macro_y - $shift_y}]
     $inst setPlacementStatus FIRM
     incr index
   }

@@ -1,0 +1,5 @@
+# fillers of every threshold, so that each gap takes its neighbours' implant
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set cell_gds asap7sc7p5t_28_*_220121a.gds
+set gds_allow_empty {fake.*}
