@@ -74,3 +74,10 @@ ci-checks:
 	$(MAKE) check-floorplan-pic_part check-floorplan-pic_top
 
 .PHONY: ci ci-function ci-layout ci-checks
+
+# the README's pictures, reduced from the flow's full-size ones; run after the flow, which this
+# rule does not start
+pictures:
+	for level in pic_part pic_top; do convert build/$$level/final.png -resize 640x -strip -colors 64 doc/images/$$level.png; done
+
+.PHONY: pictures

@@ -25,6 +25,12 @@ set sensor_height_above_edge 8.0
 set sensor_keepout 4.0
 set sensor_corridor 12.0
 
+# memory pins go on tracks of their layer, midway between tracks of the layer above
+set memory_pin_layer M4
+set memory_via_layer M5
+set regfile_pin {rdata_out[0]}
+set queue_ram_pin {rd_out[0]}
+
 # rows stop this far from every macro, which also keeps the sensor's ring free of taps
 set macro_halo 4.0
 set tap_master TAPCELL_ASAP7_75t_L
@@ -43,5 +49,10 @@ set region_density 0.6
 # chains 0 to 7 run through the partitions, chain 8 holds the hclk flops
 set scan_chains 9
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
-set place_density 0.62
+set place_density 0.5
 set tie_cells {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L}
+
+# bumps of the integration notes, VDD and VSS on one 50 um pitch, with an M9 strap under each column
+set bump_pitch 50.0
+set bump_first {VDD 25.0 VSS 50.0}
+set bump_strap_width 3.2

@@ -31,6 +31,25 @@ proc place_block {inst x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
+# The router reaches a memory pin only on a track of its layer, so the macro moves down onto one. It
+# also moves towards the logic until its pins lie midway between two tracks of the layer above,
+# because a track on the pin's edge gave vias that broke spacing.
+proc snap_pins {inst pin facing_east} {
+  set tech [ord::get_db_tech]
+  lassign [[$::block findTrackGrid [$tech findLayer $::memory_pin_layer]] getGridPatternY 0] origin count step
+  lassign [[$::block findTrackGrid [$tech findLayer $::memory_via_layer]] getGridPatternX 0] via_origin count via_step
+  lassign [[$inst findITerm $pin] getAvgXY] found pin_x pin_y
+  set shift_y [expr {($pin_y - $origin) % $step}]
+  set shift_x [expr {($pin_x - $via_origin - $via_step / 2) % $via_step}]
+  if {$facing_east && $shift_x} {
+    set shift_x [expr {$shift_x - $via_step}]
+  }
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x - $shift_x}] [expr {$y - $shift_y}]
+  $inst setPlacementStatus FIRM
+}
+
 proc lcm {a b} {
   set x $a
   set y $b
@@ -130,6 +149,7 @@ foreach inst $queue_macros {
   } else {
     place_block $inst $queue_east_x $core_ly R0
   }
+  snap_pins $inst $queue_ram_pin [expr {$bank == 0}]
 }
 set queue_top [expr {$core_ly + $queue_height}]
 
@@ -203,6 +223,7 @@ for {set lane 1} {$lane < 2 * $partition_count} {incr lane} {
 }
 for {set lane 0} {$lane < 2 * $partition_count} {incr lane} {
   place_block [dict get $lane_macros $lane] [site_x [lindex $lane_x $lane]] $regfile_y MY
+  snap_pins [dict get $lane_macros $lane] $regfile_pin 1
 }
 puts [format "tile-state macros at y %.3f, x %s" $regfile_y [lmap x $lane_x {format %.3f $x}]]
 

@@ -38,3 +38,48 @@ place-pic_top: $(TOP_BUILD)/4_place.odb $(TOP_BUILD)/4_place.png
 report-pic_top: $(TOP_BUILD)/4_place_report.txt $(TOP_BUILD)/4_place.png
 
 .PHONY: floorplan-pic_top place-pic_top report-pic_top
+
+# The top builds its own clock trunk ahead of the register trees, balanced to the insertion that the
+# partition's slow view gives, and then routes and repairs with the shared stages.
+$(TOP_BUILD)/5_cts.odb $(TOP_BUILD)/5_cts.def &: $(TOP_BUILD)/4_place.odb $(FLOW_SCRIPTS)/load.tcl $(TOP_FLOW)/clock_tree.tcl \
+    $(TOP_FLOW)/cts.tcl $(PART_LIB_SS)
+	FLOW_LEVEL=pic_top FLOW_BUILD=$(TOP_BUILD) FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) \
+	FLOW_LIBS="$(LIBS_pic_top)" FLOW_SDC=$(SDC_pic_top) FLOW_INPUT_DB=$< \
+	$(PNR) -log $(TOP_BUILD)/cts.log $(TOP_FLOW)/clock_tree.tcl
+
+# hold at the fast corner, in a session of its own
+FAST_LIBS_pic_top = $(CELL_LIBS_FF) $(REGFILE_LIB) $(QUEUE_RAM_LIB) $(SENSOR_LIB_FF) $(PART_LIB_FF)
+
+$(TOP_BUILD)/5_2_hold.odb: $(TOP_BUILD)/5_cts.odb $(FLOW_SCRIPTS)/hold.tcl $(TOP_FLOW)/hold.tcl
+	$(call flow_stage,pic_top,hold,$<,hold,FLOW_LIBS="$(FAST_LIBS_pic_top)")
+
+$(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/5_2_hold.odb $(FLOW_SCRIPTS)/route.tcl $(TOP_FLOW)/route.tcl
+	$(call flow_stage,pic_top,route,$<)
+
+# ECO on the routed layout, one corner a session, as for the partition
+$(TOP_BUILD)/7_1_eco_slow.odb: $(TOP_BUILD)/6_route.odb $(FLOW_SCRIPTS)/eco.tcl $(TOP_FLOW)/eco.tcl
+	$(call flow_stage,pic_top,eco,$<,eco_slow,FLOW_CORNER=ss FLOW_ECO_OUTPUT=7_1_eco_slow \
+	  FLOW_ECO_DRC=$(TOP_BUILD)/6_route_drc.rpt)
+
+$(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/7_1_eco_slow.odb
+	$(call flow_stage,pic_top,eco,$<,eco_fast,FLOW_CORNER=ff FLOW_ECO_OUTPUT=7_eco \
+	  FLOW_ECO_DRC=$(TOP_BUILD)/7_1_eco_slow_drc.rpt FLOW_LIBS="$(FAST_LIBS_pic_top)")
+
+# fill, views and the GDS, with the partition's own layout merged in
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.gds &: \
+    $(TOP_BUILD)/7_eco.odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/finish.tcl $(FLOW_SCRIPTS)/gds_merge.py $(PART_DIR)/final.gds
+	FLOW_LEVEL=pic_top FLOW_BUILD=$(TOP_BUILD) FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) \
+	FLOW_LEFS="$(LEFS_pic_top)" FLOW_LIBS="$(LIBS_pic_top)" FLOW_SDC=$(SDC_pic_top) FLOW_INPUT_DB=$< \
+	FLOW_BLOCK_GDS=$(PART_DIR)/final.gds $(PNR) -log $(TOP_BUILD)/finish.log $(TOP_FLOW)/final.tcl
+
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def $(TOP_FLOW)/picture.tcl
+	FLOW_LEFS="$(LEFS_pic_top)" FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_DEF=$< \
+	FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) $(TOP_FLOW)/picture.tcl
+
+cts-pic_top: $(TOP_BUILD)/5_cts.odb
+hold-pic_top: $(TOP_BUILD)/5_2_hold.odb
+route-pic_top: $(TOP_BUILD)/6_route.odb
+eco-pic_top: $(TOP_BUILD)/7_eco.odb
+finish-pic_top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.png
+
+.PHONY: cts-pic_top hold-pic_top route-pic_top eco-pic_top finish-pic_top
