@@ -1,0 +1,27 @@
+====
+Runs
+====
+
+Each row is one run of the layout flow or of the sign-off command, with its
+record. Setup figures (WNS, TNS) are at SS and hold at FF unless a record
+says otherwise, in ps. Overflow is the global router's, in tracks, and DRC
+counts the detailed router's or the sign-off routing check's markers.
+
+=====================  =======  ========  =========  ========  =======  =======  ========  ======  ===============
+record                 commit   level     stage      WNS       TNS      hold     overflow  DRC     area (um2)
+=====================  =======  ========  =========  ========  =======  =======  ========  ======  ===============
+synthesis-1            cd569a9  pic_part  synthesis  +8        0        -        -         -       11,991.5
+synthesis-1            cd569a9  pic_top   synthesis  -7        -        -        -         -       15,886.1
+placement-1            92106c4  pic_part  placement  +50.5     0        -        0         -       12,773 (cells)
+placement-top-1        94cac53  pic_top   placement  -5.8      -8.0     -        0         -       12,523 (cells)
+backend-part-1 run 1   ce06483  pic_part  sign-off   -         -        -        -         0       ir 1.27%
+backend-part-1 run 2   ce06483  pic_part  sign-off   +68.2     0        +8.3     2         0       7,939 (cells)
+backend-top-1 v6       2a6befb  pic_top   route      -         -        -        -         1,352   -
+backend-top-1 v7       2a6befb  pic_top   route      -71.5     -        -5.9     190       3,411   106,897 (design)
+=====================  =======  ========  =========  ========  =======  =======  ========  ======  ===============
+
+The synthesis slacks are the synthesis tool's layout estimates. The runs were
+made on working files that were committed afterwards under the commit named,
+together with the fixes that each record describes, so a row's figures come
+from the state just before that commit's last fix. The first placements ran
+on netlists and views older than their commits, as their records say.
