@@ -3,7 +3,9 @@
 
 Bump sites follow the integration notes: VDD at (25 + 50 i, 25 + 50 j) um and VSS at
 (50 + 50 i, 50 + 50 j) um, each a 16 um square pad, used where the pad lies wholly inside the
-die. A pad feeds every M9 strap of its net that runs under it, at three points along the strap.
+die. A pad touches every M9 strap of its net that lies wholly under it. Each such strap is fed
+over the pad's height by points one strap width apart, so that the squares around them tile the
+strap under the pad.
 """
 
 import re
@@ -48,7 +50,7 @@ def read_def(path):
                 y2 = y1 if y2 == "*" else float(y2)
                 if x1 != x2:
                     continue
-                straps[net].append((x1 / units, min(y1, y2) / units, max(y1, y2) / units))
+                straps[net].append((x1 / units, float(width) / units, min(y1, y2) / units, max(y1, y2) / units))
     if die is None:
         sys.exit(f"{path}: no DIEAREA")
     return die, straps
@@ -66,13 +68,15 @@ def main():
         while x + PAD / 2 <= ux:
             y = FIRST[net]
             while y + PAD / 2 <= uy:
-                under = [s for s in straps[net] if abs(s[0] - x) <= PAD / 2]
+                under = [s for s in straps[net] if s[0] - s[1] / 2 >= x - PAD / 2 and s[0] + s[1] / 2 <= x + PAD / 2]
                 if not under:
                     missed.append((x, y))
-                for strap_x, bottom, top in under:
-                    for dy in (-PAD * 3 / 8, 0.0, PAD * 3 / 8):
-                        if bottom <= y + dy <= top:
-                            points.append((strap_x, y + dy))
+                for strap_x, width, bottom, top in under:
+                    count = int(PAD / width + 1e-6)
+                    for k in range(count):
+                        point_y = y + (k - (count - 1) / 2) * width
+                        if bottom <= point_y <= top:
+                            points.append((strap_x, point_y))
                 y += PITCH
             x += PITCH
         if not points:

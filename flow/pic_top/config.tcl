@@ -52,7 +52,10 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 set place_density 0.5
 set tie_cells {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L}
 
-# bumps of the integration notes, VDD and VSS on one 50 um pitch, with an M9 strap under each column
+# bumps of the integration notes, VDD and VSS on one 50 um pitch, with a group of M9 straps of
+# the bump's net under each column (M8 and M9 allow no wire wider than 2 um)
 set bump_pitch 50.0
 set bump_first {VDD 25.0 VSS 50.0}
-set bump_strap_width 3.2
+set bump_strap_width 1.6
+set bump_strap_spacing 1.0
+set bump_strap_count 8

@@ -39,7 +39,11 @@ proc snap_pins {inst pin facing_east} {
   lassign [[$::block findTrackGrid [$tech findLayer $::memory_pin_layer]] getGridPatternY 0] origin count step
   lassign [[$::block findTrackGrid [$tech findLayer $::memory_via_layer]] getGridPatternX 0] via_origin count via_step
   lassign [[$inst findITerm $pin] getAvgXY] found pin_x pin_y
+  # snap upwards, so that a macro placed on the core's south edge stays inside the core
   set shift_y [expr {($pin_y - $origin) % $step}]
+  if {$shift_y} {
+    set shift_y [expr {$shift_y - $step}]
+  }
   set shift_x [expr {($pin_x - $via_origin - $via_step / 2) % $via_step}]
   if {$facing_east && $shift_x} {
     set shift_x [expr {$shift_x - $via_step}]
@@ -153,7 +157,7 @@ foreach inst $queue_macros {
 }
 set queue_top [expr {$core_ly + $queue_height}]
 
-# sensor on the vertical centerline near the south edge, its ring free of cells and of wires below M5
+# sensor on the vertical centerline near the south edge, its ring free of cells
 lassign [master_size $sensor_master] sensor_width sensor_height
 set sensor [lindex [insts_of $sensor_master] 0]
 set middle_x [expr {$die_width / 2.0}]
@@ -167,8 +171,13 @@ set keepout [list [expr {$sensor_x - $sensor_keepout}] [expr {$sensor_y - $senso
   [expr {$sensor_x + $sensor_width + $sensor_keepout}] [expr {$sensor_y + $sensor_height + $sensor_keepout}]]
 lassign [lmap value $keepout {expr {round($value * $dbu)}}] keep_lx keep_ly keep_ux keep_uy
 odb::dbBlockage_create $block $keep_lx $keep_ly $keep_ux $keep_uy
+
+# M1 to M4 are barred over the macro only, as in its LEF. The ring stays open to wires, because
+# the band's routes crowd around the sensor.
+set sensor_box [$sensor getBBox]
 foreach name {M1 M2 M3 M4} {
-  odb::dbObstruction_create $block [[$db getTech] findLayer $name] $keep_lx $keep_ly $keep_ux $keep_uy
+  odb::dbObstruction_create $block [[$db getTech] findLayer $name] \
+    [$sensor_box xMin] [$sensor_box yMin] [$sensor_box xMax] [$sensor_box yMax]
 }
 puts [format "sensor at %.3f %.3f, keep-out %.3f %.3f %.3f %.3f" $sensor_x $sensor_y {*}$keepout]
 set sensor_west [expr {$sensor_x - $sensor_keepout}]

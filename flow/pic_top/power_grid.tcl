@@ -4,15 +4,17 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.384 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.384 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 2.0
 
-# M9 straps of each net run under its column of bumps, so that every bump lands on a strap of its
-# own net. The bump arrays share one pitch and are offset by half of it in x.
+# Each bump column gets a group of M9 straps of its own net, centred on the column, so that a pad
+# lands on several straps and feeds them over its whole height. The straps of a group go into one
+# stripe command, because pdngen drops a strap that another command puts at minimum spacing.
 set core_lx [expr {[[[ord::get_db_block] getCoreArea] xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set group_width [expr {$bump_strap_count * $bump_strap_width + ($bump_strap_count - 1) * $bump_strap_spacing}]
 foreach {net first} $bump_first {
-  add_pdn_stripe -grid core -layer M9 -width $bump_strap_width -pitch $bump_pitch \
-    -offset [expr {$first - $core_lx}] -nets $net
+  add_pdn_stripe -grid core -layer M9 -width $bump_strap_width -spacing $bump_strap_spacing -pitch $bump_pitch \
+    -offset [expr {$first - ($group_width - $bump_strap_width) / 2.0 - $core_lx}] -nets [lrepeat $bump_strap_count $net]
 }
 
 add_pdn_connect -grid core -layers {M1 M2}
