@@ -11,10 +11,10 @@ $(TOP_BUILD)/1_floorplan.odb: $(NETLIST_pic_top) $(SDC_pic_top) $(FLOW_SCRIPTS)/
 $(TOP_BUILD)/2_power_grid.odb: $(TOP_BUILD)/1_floorplan.odb $(FLOW_SCRIPTS)/power_grid.tcl $(TOP_FLOW)/power_grid.tcl
 	$(call flow_stage,pic_top,power_grid,$<)
 
-$(TOP_BUILD)/3_scan_swap.odb: $(TOP_BUILD)/2_power_grid.odb $(FLOW_SCRIPTS)/load.tcl $(TOP_FLOW)/scan_swap.tcl
+$(TOP_BUILD)/3_scan_swap.odb: $(TOP_BUILD)/2_power_grid.odb $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/scan_swap.tcl
 	FLOW_LEVEL=pic_top FLOW_BUILD=$(TOP_BUILD) FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) \
 	FLOW_LIBS="$(LIBS_pic_top)" FLOW_SDC=$(SDC_pic_top) FLOW_INPUT_DB=$< \
-	$(PNR) -log $(TOP_BUILD)/scan_swap.log $(TOP_FLOW)/scan_swap.tcl
+	$(PNR) -log $(TOP_BUILD)/scan_swap.log $(FLOW_SCRIPTS)/scan_swap.tcl
 
 $(TOP_BUILD)/4_place.odb $(TOP_BUILD)/4_place.def &: $(TOP_BUILD)/3_scan_swap.odb $(FLOW_SCRIPTS)/place.tcl \
     $(FLOW_SCRIPTS)/scan_stitch.tcl $(TOP_FLOW)/scan.tcl

@@ -4,7 +4,9 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# DFFHQN to SDFH of the same drive and Vt; both have only QN, so the data path keeps its polarity
+# DFFHQN to SDFH of the same drive and Vt; both have only QN, so the data path keeps its polarity.
+# Each new flop joins the placement region of the one it replaces, because regions are made at the
+# floorplan.
 set swapped 0
 set kept [dict create]
 foreach inst [$block getInsts] {
@@ -22,6 +24,7 @@ foreach inst [$block getInsts] {
   set location [$inst getLocation]
   set orientation [$inst getOrient]
   set status [$inst getPlacementStatus]
+  set region [$inst getRegion]
   set pins [dict create]
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL"} {
@@ -34,6 +37,9 @@ foreach inst [$block getInsts] {
   $scan_inst setOrient $orientation
   $scan_inst setLocation {*}$location
   $scan_inst setPlacementStatus $status
+  if {$region ne "NULL"} {
+    $region addInst $scan_inst
+  }
   dict for {pin net} $pins {
     [$scan_inst findITerm $pin] connect $net
   }
@@ -44,6 +50,12 @@ puts "scan swap: $swapped flops replaced"
 dict for {name count} $kept {
   puts "scan swap: $count $name kept without scan"
 }
+
+set members 0
+foreach region [$block getRegions] {
+  incr members [llength [$region getRegionInsts]]
+}
+puts "scan swap: $members cells in placement regions"
 
 global_connect
 checkpoint 3_scan_swap
