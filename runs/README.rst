@@ -18,6 +18,9 @@ backend-part-1 run 1   ce06483  pic_part  sign-off   -         -        -       
 backend-part-1 run 2   ce06483  pic_part  sign-off   +68.2     0        +8.3     2         0       7,939 (cells)
 backend-top-1 v6       2a6befb  pic_top   route      -         -        -        -         1,352   -
 backend-top-1 v7       2a6befb  pic_top   route      -71.5     -        -5.9     190       3,411   106,897 (design)
+signoff-part-3         ce06483  pic_part  sign-off   +68.2     0        +8.3     -         0       7,939.2 (cells)
+signoff-part-3 run 4   cd0d74c  pic_part  PASS       +68.2     0        +8.3     -         0       7,939.2 (cells)
+backend-top-2 fb       4b88e39  pic_top   route      -2.8 est  -        -        57        444     -
 =====================  =======  ========  =========  ========  =======  =======  ========  ======  ===============
 
 The synthesis slacks are the synthesis tool's layout estimates. The runs were
