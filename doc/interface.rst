@@ -173,9 +173,32 @@ the START. A later write to these registers is performed at once, also while the
 START is outstanding or a frame is open, and is used by the next START.
 
 The core changes FRAME_OPEN (for START) or FLUSHING (for FLUSH) no later than
-it toggles the acknowledge. Those bits cross through two flip-flops and the
-acknowledge through three, so BUSY clears only after the new state is seen,
-and a second START can never be sent into an open frame.
+it toggles the acknowledge. Those bits cross through two flip-flops, and BUSY
+clears one hclk edge after the acknowledge has passed three, so BUSY clears
+only after the new state is seen, and a second START can never be sent into
+an open frame.
+
+Because the status bits arrive a few hclk cycles late, a command that passes
+the check above can still reach a core that cannot act on it. At DONE, for
+example, FLUSHING can read 0 for one hclk cycle while FRAME_OPEN still reads
+1, and a FLUSH written in that cycle is sent. The core therefore judges every
+command that it takes and returns a verdict with the acknowledge.
+
+=========  ==================  =================================================
+command    performed when the  otherwise
+           core takes it in
+=========  ==================  =================================================
+START      IDLE                refused in RUN and FLUSH, and during INIT held
+                               until INIT ends
+FLUSH      RUN                 refused in INIT, IDLE and FLUSH
+=========  ==================  =================================================
+
+The core writes the verdict in the cycle in which it toggles the acknowledge
+and holds it until it takes the next command. The register file reads it in
+the hclk cycle in which it detects the acknowledge. BUSY clears at the end of
+that cycle, and a refused verdict sets REFUSED at the same edge, so no STATUS
+read shows BUSY clear without the REFUSED of a refused command. A refused
+command changes no other bit.
 
 Responses
 ---------
@@ -288,7 +311,15 @@ a START during INIT                             The START is sent and BUSY is se
                                                 takes it when INIT ends, and BUSY then clears.
 a command right after an acknowledge            BUSY clears only once the new FRAME_OPEN or
                                                 FLUSHING is seen (`Commands`_), so a START is
-                                                refused in the frame that it opened.
+                                                refused in the frame that it opened. For a
+                                                command that the core refused, BUSY clears and
+                                                REFUSED is set at the same hclk edge.
+a FLUSH as DONE is set                          While FLUSHING already reads 0 and FRAME_OPEN
+                                                still reads 1, a FLUSH is sent. The core, back
+                                                in IDLE, takes it without acting on it and
+                                                answers refused. BUSY clears and REFUSED is
+                                                set, and DONE, the counters and the lists are
+                                                unchanged.
 a command while the core is in reset            Refused. REFUSED is set and nothing else
                                                 happens.
 ==============================================  ================================================

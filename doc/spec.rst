@@ -204,12 +204,32 @@ present, when a word for another block arrives, or when the flush drains the
 slices. A slice stops taking words while its full beat waits. Words of one
 block that arrive apart are written as two beats with disjoint strobes.
 
-A round-robin arbiter pushes at most one beat a cycle into the write queue, a
-FIFO of 128 beats. Even entries are held in one ``fakeram7_64x256``, odd
-entries in the other, with the block address and strobes in flip-flops. Both
+Full beats reach the write queue through two levels of arbitration. At the
+first level each half of the south band has its own round-robin arbiter
+(lanes 0 to 3 under u_part0 and u_part1 in the west, lanes 4 to 7 under
+u_part2 and u_part3 in the east), which moves one full beat a cycle into that
+half's beat register. The register is loaded when it is empty or when the
+second level takes it in the same cycle, so each half can supply a beat every
+cycle. A slice clears its full beat one cycle after its grant, so the lane
+granted in the previous cycle is not eligible. The second level picks between
+the two half registers, round robin, and pushes at most one beat a cycle into
+the write queue. A beat therefore spends one cycle more between its slice and
+the queue than with a single level.
+
+Both levels are round robin, so no full beat waits for ever. A half register
+that holds a beat is pushed before the other half is pushed twice, and a full
+beat is loaded into its half register after at most three beats of the other
+lanes of its half. At most nine other beats therefore enter the queue between
+the moment a beat is full and its own push, against seven for a single round
+robin over the eight lanes. The bound counts pushes, so it holds also while
+the queue cannot take a beat.
+
+The write queue is a FIFO of 128 beats. Even entries are held in one
+``fakeram7_64x256``, odd entries in the other, with the block address and strobes in flip-flops. Both
 macros are single port. When a push and a pop need the same macro in one
-cycle, the pop goes first and the push waits one cycle in the push register;
-the arbiter then pushes nothing new that cycle.
+cycle, the pop goes first and the push waits one cycle in the push register.
+The second level then pushes nothing new that cycle, and both half registers
+keep their beats.
 
 AXI master
 ==========
@@ -244,8 +264,15 @@ The core domain moves through INIT, IDLE, RUN and FLUSH.
   finishes the current primitive, then issues a flush entry to every bin of
   every lane. The allocator writes each tile's last word and clears the
   tile's state on it. When all 1,024 last words are placed (or discarded,
-  for a tile cut by pool exhaustion), the slices drain their open beats, the queue empties and every B response has arrived; the
+  for a tile cut by pool exhaustion), the slices drain their open beats, the
+  half registers and the queue empty and every B response has arrived. The
   core then holds its counters, sets DONE and returns to IDLE.
+
+The core judges every command that it takes. A START taken in IDLE and a
+FLUSH taken in RUN are acted on. Any other command that reaches the core (a
+FLUSH outside RUN, or a START in RUN or FLUSH) changes nothing and is answered
+as refused with its acknowledge, so the register file sets REFUSED. A START
+that arrives during INIT is not judged until INIT ends.
 
 Stalls
 ======
@@ -296,6 +323,9 @@ crossing                 direction       scheme
 command (START, FLUSH)   hclk to core    request toggle, configuration held
                                          stable until the acknowledge
 command acknowledge      core to hclk    toggle
+command verdict          core to hclk    written with the acknowledge toggle,
+                                         held until the next command, read
+                                         when the acknowledge is seen
 core state bits          core to hclk    two-flop synchronizers on level bits
                                          that change one at a time
 frame counters           core to hclk    held by the core while DONE is high,
@@ -313,6 +343,10 @@ cleared toggle. While a domain sees the other in reset it clears its end of
 every crossing, detects no toggle and starts no request. Both ends of every
 crossing are therefore equal once both resets are released, whatever the
 number of transfers before.
+
+The held command and the verdict have no reset. Each is written only with its
+own toggle and read only when that toggle is detected, so a reset of the
+writing side never changes either of them while the other side reads it.
 
 Reset of one domain alone
 -------------------------

@@ -22,6 +22,7 @@ module pic_ahb_regs (
   output logic [30:0] pool_base,
   output logic [23:0] pool_chunks,
   input  logic        command_busy,
+  input  logic        command_refused,
   input  logic        core_ready,
   input  logic        core_frame_open,
   input  logic        core_flushing,
@@ -106,8 +107,9 @@ module pic_ahb_regs (
   assign command_send = control_write & ((command_start_bit & start_allowed) | (command_flush_bit & flush_allowed));
   assign command_flush = command_flush_bit;
 
-  // a command refused at the bus or dropped by a core reset
-  assign refused_set = (control_write & (ahb_hwdata[1:0] != 2'b00) & ~command_send) | (~core_running & command_busy);
+  // a command refused at the bus, refused by the core or dropped by a core reset
+  assign refused_set = (control_write & (ahb_hwdata[1:0] != 2'b00) & ~command_send) | command_refused
+                     | (~core_running & command_busy);
 
   // set wins over a clear in the same cycle
   always_ff @(posedge hclk) begin

@@ -1,6 +1,7 @@
 module pic_beat_arbiter (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // full beats of the slices
   input  logic [7:0]        full_valid,
@@ -14,57 +15,82 @@ module pic_beat_arbiter (
   output logic              push_valid,
   output logic [34:0]       push_block,
   output logic [3:0]        push_strobe,
-  output logic [255:0]      push_data
+  output logic [255:0]      push_data,
+
+  output logic              idle
 );
 
-  // a slice clears its full beat one cycle after the grant, so the lane granted
-  // last cycle is masked
-  logic [7:0] eligible;
-  logic [7:0] candidates;
-  logic [7:0] priority_mask;
-  logic [7:0] request_high;
-  logic [7:0] pick;
-  logic [2:0] pointer;
+  // first level, lanes 0 to 3 and lanes 4 to 7
+  logic         west_valid;
+  logic [34:0]  west_block;
+  logic [3:0]   west_strobe;
+  logic [255:0] west_data;
+  logic         west_taken;
+  logic         east_valid;
+  logic [34:0]  east_block;
+  logic [3:0]   east_strobe;
+  logic [255:0] east_data;
+  logic         east_taken;
 
-  assign eligible = full_valid & ~full_taken;
-  assign priority_mask = 8'hff << pointer;
-  assign request_high = eligible & priority_mask;
-  assign candidates = (request_high != '0) ? request_high : eligible;
-  assign pick = candidates & (~candidates + 8'd1);
-  assign push_valid = push_ready && (eligible != '0);
+  pic_beat_merge u_west (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .full_valid (full_valid[3:0]),
+    .full_block (full_block[3:0]),
+    .full_strobe(full_strobe[3:0]),
+    .full_data  (full_data[3:0]),
+    .full_taken (full_taken[3:0]),
+    .half_valid (west_valid),
+    .half_block (west_block),
+    .half_strobe(west_strobe),
+    .half_data  (west_data),
+    .half_taken (west_taken)
+  );
+
+  pic_beat_merge u_east (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .full_valid (full_valid[7:4]),
+    .full_block (full_block[7:4]),
+    .full_strobe(full_strobe[7:4]),
+    .full_data  (full_data[7:4]),
+    .full_taken (full_taken[7:4]),
+    .half_valid (east_valid),
+    .half_block (east_block),
+    .half_strobe(east_strobe),
+    .half_data  (east_data),
+    .half_taken (east_taken)
+  );
+
+  // second level, round robin between the halves
+  logic east_next;
+  logic pick_east;
+
+  assign pick_east = east_valid && (east_next || !west_valid);
+  assign push_valid = push_ready && (west_valid || east_valid);
+  assign west_taken = push_valid && !pick_east;
+  assign east_taken = push_valid && pick_east;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      full_taken <= '0;
-      pointer <= '0;
-    end else begin
-      full_taken <= push_valid ? pick : 8'd0;
-      if (push_valid) begin
-        for (int lane = 0; lane < 8; lane++) begin
-          if (pick[lane]) begin
-            pointer <= 3'(lane + 1);
-          end
-        end
-      end
+      east_next <= 1'b0;
+    end else if (push_valid) begin
+      east_next <= !pick_east;
     end
   end
 
-  // beat select
-  always_comb begin
-    push_block = '0;
-    push_strobe = '0;
-    push_data = '0;
-    for (int lane = 0; lane < 8; lane++) begin
-      push_block = push_block | (full_block[lane] & {35{pick[lane]}});
-      push_strobe = push_strobe | (full_strobe[lane] & {4{pick[lane]}});
-      push_data = push_data | (full_data[lane] & {256{pick[lane]}});
-    end
-  end
+  assign push_block = pick_east ? east_block : west_block;
+  assign push_strobe = pick_east ? east_strobe : west_strobe;
+  assign push_data = pick_east ? east_data : west_data;
 
-  one_grant: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    $onehot0(full_taken));
+  assign idle = !west_valid && !east_valid;
 
-  grant_only_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    push_valid |-> (pick & full_valid) != '0);
+  one_half_taken: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(west_taken && east_taken));
+
+  push_only_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    push_valid |-> (west_taken && west_valid) || (east_taken && east_valid));
 
 endmodule

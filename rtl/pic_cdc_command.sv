@@ -7,6 +7,7 @@ module pic_cdc_command (
   input  logic [30:0] send_pool_base,
   input  logic [23:0] send_pool_chunks,
   output logic        busy,
+  output logic        refused_seen,
   input  logic        core_clk,
   input  logic        core_rst_n,
   output logic        pending,
@@ -14,13 +15,16 @@ module pic_cdc_command (
   output logic [30:0] list_base,
   output logic [30:0] pool_base,
   output logic [23:0] pool_chunks,
-  input  logic        take
+  input  logic        take,
+  input  logic        take_refused
 );
 
   logic request;
   logic request_seen;
   logic acknowledge;
   logic acknowledge_seen;
+  logic acknowledge_last;
+  logic refused;
 
   // hclk end
 
@@ -52,7 +56,18 @@ module pic_cdc_command (
     .q    (acknowledge_seen)
   );
 
-  assign busy = request ^ acknowledge_seen;
+  // the verdict is read in the cycle that the acknowledge is seen, and busy clears at the end of it
+  // so that REFUSED is set by the same edge
+  always_ff @(posedge hclk) begin
+    if (!hclk_rst_n) begin
+      acknowledge_last <= 1'b0;
+    end else begin
+      acknowledge_last <= acknowledge_seen;
+    end
+  end
+
+  assign busy = request ^ acknowledge_last;
+  assign refused_seen = (acknowledge_seen ^ acknowledge_last) & refused;
 
   // core end
   pic_sync #(
@@ -70,6 +85,14 @@ module pic_cdc_command (
       acknowledge <= 1'b0;
     end else if (take) begin
       acknowledge <= request_seen;
+    end
+  end
+
+  // the verdict is written with the acknowledge and has no reset, like the held command, so that a
+  // core reset never changes it while the hclk side reads it
+  always_ff @(posedge core_clk) begin
+    if (take) begin
+      refused <= take_refused;
     end
   end
 

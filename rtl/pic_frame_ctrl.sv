@@ -8,6 +8,7 @@ module pic_frame_ctrl (
   input  logic [30:0] command_pool_base,
   input  logic [23:0] command_pool_chunks,
   output logic        command_take,
+  output logic        command_refused,
   input  logic        walker_idle,
   output logic        walk_valid,
   output logic [1:0]  walk_kind,
@@ -57,6 +58,7 @@ module pic_frame_ctrl (
   assign take_start = command_pending & ~command_flush & state[IDLE];
   assign take_flush = command_pending & command_flush & state[RUN];
   assign command_take = command_pending & (command_flush | ~in_init);
+  assign command_refused = ~take_start & ~take_flush;
 
   always_comb begin
     state_next = state;

@@ -106,6 +106,7 @@ module pic_top (
   logic [30:0] register_pool_base;
   logic [23:0] register_pool_chunks;
   logic        command_busy;
+  logic        command_refused_seen;
   logic        seen_ready;
   logic        seen_frame_open;
   logic        seen_flushing;
@@ -139,6 +140,7 @@ module pic_top (
     .pool_base         (register_pool_base),
     .pool_chunks       (register_pool_chunks),
     .command_busy      (command_busy),
+    .command_refused   (command_refused_seen),
     .core_ready        (seen_ready),
     .core_frame_open   (seen_frame_open),
     .core_flushing     (seen_flushing),
@@ -158,6 +160,7 @@ module pic_top (
   logic [30:0] command_pool_base;
   logic [23:0] command_pool_chunks;
   logic        command_take;
+  logic        command_refused;
   logic        status_ready;
   logic        status_frame_open;
   logic        status_flushing;
@@ -178,6 +181,7 @@ module pic_top (
     .send_pool_base  (register_pool_base),
     .send_pool_chunks(register_pool_chunks),
     .busy            (command_busy),
+    .refused_seen    (command_refused_seen),
     .core_clk        (core_clk),
     .core_rst_n      (core_crossing_n),
     .pending         (command_pending),
@@ -185,7 +189,8 @@ module pic_top (
     .list_base       (command_list_base),
     .pool_base       (command_pool_base),
     .pool_chunks     (command_pool_chunks),
-    .take            (command_take)
+    .take            (command_take),
+    .take_refused    (command_refused)
   );
 
   pic_cdc_status u_cdc_status (
@@ -288,6 +293,7 @@ module pic_top (
     .command_pool_base  (command_pool_base),
     .command_pool_chunks(command_pool_chunks),
     .command_take       (command_take),
+    .command_refused    (command_refused),
     .walker_idle        (walker_idle),
     .walk_valid         (walk_valid),
     .walk_kind          (walk_kind),

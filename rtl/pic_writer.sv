@@ -141,10 +141,12 @@ module pic_writer (
   logic         head_take;
   logic         queue_empty;
   logic         master_idle;
+  logic         arbiter_idle;
 
   pic_beat_arbiter u_arbiter (
     .clk        (core_clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .full_valid (full_valid),
     .full_block (full_block),
     .full_strobe(full_strobe),
@@ -154,7 +156,8 @@ module pic_writer (
     .push_valid (push_valid),
     .push_block (push_block),
     .push_strobe(push_strobe),
-    .push_data  (push_data)
+    .push_data  (push_data),
+    .idle       (arbiter_idle)
   );
 
   pic_write_queue u_queue (
@@ -203,7 +206,7 @@ module pic_writer (
   // init and flush
   logic [10:0] last_count;
   logic [3:0]  last_step;
-  logic        slices_idle;
+  logic        beats_idle;
   logic        done_sent;
 
   always_comb begin
@@ -218,7 +221,7 @@ module pic_writer (
       init_done <= 1'b0;
       last_count <= '0;
       drain <= 1'b0;
-      slices_idle <= 1'b0;
+      beats_idle <= 1'b0;
       done_sent <= 1'b0;
       flush_done <= 1'b0;
     end else begin
@@ -229,8 +232,10 @@ module pic_writer (
         last_count <= last_count + 11'(last_step);
       end
       drain <= flushing && (last_count == 11'd1024) && !done_sent;
-      slices_idle <= &(slice_idle & beat_idle);
-      flush_done <= drain && flushing && !done_sent && !flush_done && slices_idle && queue_empty && master_idle;
+      // the slices and half registers are sampled a cycle late, which is safe because a beat that
+      // leaves one is in a half register or the queue in the next cycle, and none refills once all are empty
+      beats_idle <= &(slice_idle & beat_idle) && arbiter_idle;
+      flush_done <= drain && flushing && !done_sent && !flush_done && beats_idle && queue_empty && master_idle;
       if (!flushing) begin
         done_sent <= 1'b0;
       end else if (flush_done) begin
