@@ -27,19 +27,36 @@ set_load 5.0 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-set inputs [get_ports {rst_n stall entry_valid[*] entry_kind[*] entry_bin[*] entry_index[*] word_ready[*] scan_in[*]}]
-set outputs [get_ports {word_valid[*] word_data[*] word_bin[*] word_last[*] hold_req scan_out[*]}]
-
-# A first cut: every port is registered on both sides, so a top flop's clock to output and about
-# 150 ps of wire give 250 ps each way. The figures will be taken from the top's placement.
-if {$scan_shift} {
-  set input_budget [expr {0.4 * $core_period}]
-  set output_budget [expr {0.4 * $core_period}]
-} else {
-  set input_budget 250
-  set output_budget 250
+# Budgets from the top's placement (flow/pic_top/budgets.tcl on the placed top of commit 395ff06):
+# the top's worst side over the four copies, with 40 ps kept for routing, in 10 ps steps. An input's
+# budget is its arrival at the partition pin, an output's the top's share from the pin to the
+# capturing register. The scan ports keep 250 ps, since they carry no data in functional mode.
+set budgets {
+  rst_n          input  510
+  stall          input  260
+  entry_valid[*] input  290
+  entry_kind[*]  input  300
+  entry_bin[*]   input  400
+  entry_index[*] input  380
+  word_ready[*]  input  280
+  scan_in[*]     input  250
+  word_valid[*]  output 510
+  word_data[*]   output 150
+  word_bin[*]    output 130
+  word_last[*]   output 120
+  hold_req       output 380
+  scan_out[*]    output 250
 }
-set_input_delay {*}$outside -max $input_budget $inputs
-set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max $output_budget $outputs
-set_output_delay {*}$outside -min 0 $outputs
+foreach {name direction budget} $budgets {
+  if {$scan_shift} {
+    set budget [expr {0.4 * $core_period}]
+  }
+  if {$direction eq "input"} {
+    set_input_delay {*}$outside -max $budget [get_ports $name]
+    set_input_delay {*}$outside -min 0 [get_ports $name]
+  } else {
+    set_output_delay {*}$outside -max $budget [get_ports $name]
+    set_output_delay {*}$outside -min 0 [get_ports $name]
+  }
+}
+

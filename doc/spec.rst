@@ -456,17 +456,19 @@ Floorplan
 Partition
 ---------
 
-The partition's outline follows from its area at 62% utilization, counting
-cells and macros, with the height 1.5 times the width. At the first synthesis
-that is (6,488 + 5,618) / 0.62 = 19,530 um2, about 114 um by 171 um, where
-5,618 um2 are the twenty 8.36 x 33.6 um macros. The flow recomputes the
-outline from the netlist after the scan flops are swapped in. Each lane's ten
-macros stand in two columns of five along the partition's outer side (5 x
-33.6 = 168 um high), with their pins on M4 turned towards that lane's logic:
-lane 0 on the west side, mirrored, lane 1 on the east side. Every pin is on
-the south edge, lane 0's in the west half and lane 1's in the east half, on M3
-and M5. Routing uses M1 to M6, and the power grid ends in M6 straps that are
-the block's power pins.
+The partition's outline follows from its routed area at 62% utilization,
+counting cells and macros, with the height 1.5 times the width. The flow
+computes it from the netlist after the scan flops are swapped in, and allows
+for the cells that layout adds (taps, ties, clock tree and repair): on the
+first routed partition the cell area grew by a tenth, from 7,206.6 um2 to
+7,939.2 um2. With the twenty 8.36 x 33.6 um macros (5,618 um2) the core is
+(7,206.6 x 1.10 + 5,618) / 0.62 = 21,847 um2, and the die 122.5 um by 183.7
+um. Each lane's ten macros stand in two columns of five along the partition's
+outer side (5 x 33.6 = 168 um high), with their pins on M4 turned towards that
+lane's logic: lane 0 on the west side, mirrored, lane 1 on the east side.
+Every pin is on the south edge, lane 0's in the west half and lane 1's in the
+east half, on M3 and M5. Routing uses M1 to M6, and the power grid ends in M6
+straps that are the block's power pins.
 
 Top
 ---
@@ -518,11 +520,32 @@ Partition budgets
 -----------------
 
 Every partition port is registered on both sides, so each boundary path is a
-register, the wire under the partition and a register. The first cut gives
-each side 250 ps of the 833 ps period against the mean clock arrival (the
-partition's port budgets), which leaves about 330 ps for the wire between the
-top's dispatch or slice register and the partition's pin. The budgets are
-taken from the top's placement once it exists.
+register, the wire under the partition and a register. The budgets count
+against the mean clock arrival at the registers. Each is the top's side of the
+path on the placed top (flow/pic_top/budgets.tcl, placement of commit 395ff06,
+ideal clocks, worst of the four copies), with 40 ps kept for routing and
+rounded up to 10 ps. An input's budget is its arrival at the partition pin, an
+output's is the top's share from the pin to the capturing register, setup and
+uncertainty included. The partition's constraints and its sign-off
+configuration carry the same figures. The scan ports keep the first cut of
+250 ps, because they carry no data in functional mode.
+
+=================  =========  =========  ======
+port               direction  placed     budget
+=================  =========  =========  ======
+rst_n              input      465.9 ps   510 ps
+stall              input      210.2 ps   260 ps
+entry_valid        input      246.6 ps   290 ps
+entry_kind         input      257.9 ps   300 ps
+entry_bin          input      351.2 ps   400 ps
+entry_index        input      331.8 ps   380 ps
+word_ready         input      238.7 ps   280 ps
+word_valid         output     463.4 ps   510 ps
+word_data          output     103.9 ps   150 ps
+word_bin           output     81.3 ps    130 ps
+word_last          output     79.7 ps    120 ps
+hold_req           output     335.4 ps   380 ps
+=================  =========  =========  ======
 
 Vt mix
 ------

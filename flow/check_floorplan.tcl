@@ -569,7 +569,7 @@ proc scan_sinks {net} {
         set cell [$iterm getInst]
         if {$pin eq "SI" || ([[$cell getMaster] isBlock] && [string match scan_in* $pin])} {
           lappend sinks $iterm
-        } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]} {
+        } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|CKINV)} [[$cell getMaster] getName]]} {
           foreach output [$cell getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend next [$output getNet]

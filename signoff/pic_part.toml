@@ -14,12 +14,73 @@ sdc = ["constraints/pic_part_func.sdc"]
 name = "shift"
 sdc = ["constraints/pic_part_shift.sdc"]
 
-# Port budgets of the partition, a first cut until the top is placed.
+# Port budgets of the partition, from the top's placement (the specification, Budgets). The scan
+# ports keep the first cut of 250 ps.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
 input_ns = [0.0, 0.250]
 output_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.510]
+
+[[timing.port]]
+name = ["stall"]
+modes = ["func"]
+input_ns = [0.0, 0.260]
+
+[[timing.port]]
+name = ["entry_valid*"]
+modes = ["func"]
+input_ns = [0.0, 0.290]
+
+[[timing.port]]
+name = ["entry_kind*"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["entry_bin*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["entry_index*"]
+modes = ["func"]
+input_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = ["word_ready*"]
+modes = ["func"]
+input_ns = [0.0, 0.280]
+
+[[timing.port]]
+name = ["word_valid*"]
+modes = ["func"]
+output_ns = [0.0, 0.510]
+
+[[timing.port]]
+name = ["word_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.150]
+
+[[timing.port]]
+name = ["word_bin*"]
+modes = ["func"]
+output_ns = [0.0, 0.130]
+
+[[timing.port]]
+name = ["word_last*"]
+modes = ["func"]
+output_ns = [0.0, 0.120]
+
+[[timing.port]]
+name = ["hold_req"]
+modes = ["func"]
+output_ns = [0.0, 0.380]
 
 [[timing.port]]
 name = ["*"]

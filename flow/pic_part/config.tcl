@@ -1,4 +1,7 @@
 set target_utilization 0.62
+# cell area from the scan netlist to the routed layout (taps, ties, clock tree and repair), as
+# measured on the first routed partition: 7,206.6 um2 grew to 7,939.2 um2
+set layout_growth 1.10
 set aspect_ratio 1.5
 set core_margin 1.08
 set site_name asap7sc7p5t

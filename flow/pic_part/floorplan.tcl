@@ -29,8 +29,9 @@ if {[llength $macros] != 20} {
   error "expected 20 $macro_master instances, found [llength $macros]"
 }
 
-# outline: die height is aspect_ratio times its width, and the core (W - 2m)(aW - 2m) holds the area
-set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
+# outline: die height is aspect_ratio times its width, and the core (W - 2m)(aW - 2m) holds the
+# routed area
+set core_target [expr {($cell_area * $layout_growth + $macro_area) / $target_utilization}]
 set margin $core_margin
 set die_width [expr {((1.0 + $aspect_ratio) * $margin + sqrt(pow((1.0 - $aspect_ratio) * $margin, 2) + $aspect_ratio * $core_target)) / $aspect_ratio}]
 set die_width [snap $die_width 0.216]
