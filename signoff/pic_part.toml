@@ -14,10 +14,17 @@ sdc = ["constraints/pic_part_func.sdc"]
 name = "shift"
 sdc = ["constraints/pic_part_shift.sdc"]
 
-# Port budgets of the partition, from the top's placement (the specification, Budgets). The scan
+# Port budgets of the partition, from the top's placement (the specification, Partition budgets).
+# The first entry holds every port to the smallest budget, and the named ones tighten it; the scan
 # ports keep the first cut of 250 ps.
 [[timing.port]]
 name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.120]
+output_ns = [0.0, 0.120]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.250]
 output_ns = [0.0, 0.250]
