@@ -371,8 +371,11 @@ module pic_part_tb;
   logic held_last [LANES];
   longint hold_checks = 0;
 
+  // a word_valid before the first reset edge is no transfer
   always @(posedge core_clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
+    if (rst_n !== 1'b1) begin
+      transfer_seen = '0;
+    end else for (int lane = 0; lane < LANES; lane++) begin
       if (word_valid[lane] === 1'b1) begin
         transfer_seen[lane] = 1'b1;
         held_data[lane] = word_data[64*lane +: 64];
