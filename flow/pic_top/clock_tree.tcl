@@ -26,19 +26,63 @@ proc clock_net {name} {
   return $net
 }
 
-# A trunk cell goes to the nearest spot of the row segment that holds it. The first legalization
-# moves it off taps, and it is FIRM from then on.
+# A trunk cell goes to the nearest spot of the row segment that holds it, clear of taps and of
+# the trunk cells placed before it. It is FIRM at once, so that legalization moves the other cells
+# out of its way. Left movable, the trunk was pushed up to 30 um into the band, where the two halves
+# of the H no longer matched.
+proc blocked_spans {y} {
+  set target [expr {round($::row_y($y) * $::dbu)}]
+  set spans {}
+  foreach inst [$::block getInsts] {
+    set box [$inst getBBox]
+    if {[$box yMin] > $target || [$box yMax] <= $target} {
+      continue
+    }
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} || [lsearch -exact $::trunk_cells $inst] >= 0} {
+      lappend spans [list [um [$box xMin]] [um [$box xMax]]]
+    }
+  }
+  return $spans
+}
+
+proc free_spot {spot width spans} {
+  foreach span $spans {
+    lassign $span lx ux
+    if {$spot < $ux - 1e-6 && $spot + $width > $lx + 1e-6} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc row_spot {x y width} {
+  set spans [blocked_spans $y]
   set best {}
   foreach row $::rows_at_y {
     lassign $row lx ux
-    set spot [expr {min(max($x, $lx), $ux - $width)}]
-    set spot [expr {$lx + round(($spot - $lx) / $::site_width) * $::site_width}]
-    if {$spot < $lx - 1e-6 || $spot + $width > $ux + 1e-6} {
+    set sites [expr {int(floor(($ux - $lx - $width) / $::site_width + 1e-6))}]
+    if {$sites < 0} {
       continue
     }
-    if {$best eq {} || abs($spot - $x) < abs($best - $x)} {
-      set best $spot
+    set near [expr {max(0, min($sites, int(round(($x - $lx) / $::site_width))))}]
+    for {set step 0} {$step <= $sites} {incr step} {
+      set found {}
+      foreach site [list [expr {$near - $step}] [expr {$near + $step}]] {
+        if {$site < 0 || $site > $sites} {
+          continue
+        }
+        set spot [expr {$lx + $site * $::site_width}]
+        if {[free_spot $spot $width $spans]} {
+          set found $spot
+          break
+        }
+      }
+      if {$found ne {}} {
+        if {$best eq {} || abs($found - $x) < abs($best - $x)} {
+          set best $found
+        }
+        break
+      }
     }
   }
   if {$best eq {}} {
@@ -53,8 +97,9 @@ proc place_clock_cell {name master_name x y} {
   set ::rows_at_y [rows_at $y]
   set spot [row_spot $x $y $width]
   set inst [odb::dbInst_create $::block $cell_master $name]
+  $inst setOrient $::row_orient($y)
   $inst setLocation [expr {round($spot * $::dbu)}] [expr {round($::row_y($y) * $::dbu)}]
-  $inst setPlacementStatus PLACED
+  $inst setPlacementStatus FIRM
   lappend ::trunk_cells $inst
   if {abs($spot - $x) > 0.5} {
     puts [format "clock trunk: %s moved %.3f um from %.3f to a free row spot" $name [expr {$spot - $x}] $x]
@@ -78,6 +123,7 @@ proc rows_at {y} {
     set box [$row getBBox]
     if {[$box yMin] == $best} {
       lappend segments [list [um [$box xMin]] [um [$box xMax]]]
+      set ::row_orient($y) [$row getOrient]
     }
   }
   return $segments
@@ -280,6 +326,7 @@ for {set part 1} {$part < $partition_count} {incr part} {
   lappend bounds [expr {([lindex $pin_x [expr {$part - 1}]] + [lindex $pin_x $part]) / 2.0}]
 }
 set gated_nets {}
+set gate_registers [dict create]
 set tap_pins [dict create]
 set counts [lrepeat $partition_count 0]
 foreach iterm $sinks {
@@ -310,6 +357,7 @@ foreach iterm $sinks {
         lappend registers "[[$load getInst] getName]/[[$load getMTerm] getName]"
       }
     }
+    dict set gate_registers [$inst getName] $registers
   }
   dict lappend tap_pins $part {*}$registers
 }
@@ -391,6 +439,142 @@ set target [expr {$pin_mean + $partition_insertion}]
 puts [format "clock trunk: partition pins at %s ps, spread %.1f ps, their registers at about %.1f ps" \
   [lmap a $pin_arrivals {format %.1f $a}] [expr {[::tcl::mathfunc::max {*}$pin_arrivals] - [::tcl::mathfunc::min {*}$pin_arrivals]}] $target]
 
+proc max_arrival {pins} {
+  set worst 0.0
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set worst [expr {max($worst, [get_property $pin arrival_max_rise])}]
+    }
+  }
+  return $worst
+}
+
+proc output_arrival {inst} {
+  get_property [get_pins [$inst getName]/Y] arrival_max_rise
+}
+
+# a tree buffer left with no load goes, and so do the ones above it that fed only it
+proc drop_unloaded {net} {
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return
+    }
+    set inst [$driver getInst]
+    if {[lsearch -exact $::trunk_cells $inst] >= 0} {
+      return
+    }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# The trees of the gate taps and those behind the gates are built apart, and a gate with a deep tree
+# of its own puts its registers late, where padding cannot help. Such a gate takes its clock from
+# the buffer up its tap's tree that is early enough by what its registers are late, or from the tap
+# itself, and padding then brings its registers up to the target with the rest. The enable of a
+# gate so moved is timed against the earlier clock.
+set early_gates 0
+dict for {gate registers} $gate_registers {
+  set late [expr {[max_arrival $registers] - $target - $pad_tolerance}]
+  if {$late <= 0} {
+    continue
+  }
+  set clock_pin [[$block findInst $gate] findITerm CLK]
+  set old_net [$clock_pin getNet]
+  set aim [expr {[get_property [get_pins $gate/CLK] arrival_max_rise] - $late}]
+  set net $old_net
+  while {1} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[lsearch -exact $trunk_cells $driver] >= 0 || [output_arrival $driver] <= $aim} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$net eq $old_net} {
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect $net
+  drop_unloaded $old_net
+  incr early_gates
+}
+estimate_parasitics -placement
+puts "clock trunk: $early_gates clock gates take their clock from further up the tree"
+
+# Whole trees come up first. A chain of buffers after each register tap, and one ahead of each
+# clock gate, delays every register of that tree alike, so the clock paths between them stay in
+# common and hold sees less of the derates. Each chain aims the tree's latest leaf at the target.
+proc leaf_means {names} {
+  set by_net [dict create]
+  foreach name $names {
+    set iterm [$::block findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      dict lappend by_net [[$iterm getNet] getName] $name
+    }
+  }
+  set means {}
+  foreach pins [dict values $by_net] {
+    lappend means [mean_arrival $pins]
+  }
+  return $means
+}
+
+set gated_pins [dict create]
+foreach names [dict values $gate_registers] {
+  foreach name $names {
+    dict set gated_pins $name 1
+  }
+}
+set trees {}
+for {set part 0} {$part < $partition_count} {incr part} {
+  set free {}
+  foreach name [dict get $tap_pins $part] {
+    if {![dict exists $gated_pins $name]} {
+      lappend free $name
+    }
+  }
+  lappend trees [list tap [$block findNet clknet_tap_$part] $free]
+}
+dict for {gate names} $gate_registers {
+  lappend trees [list gate [[$block findInst $gate] findITerm CLK] $names]
+}
+set shifted 0
+for {set round 0} {$round < $pad_rounds} {incr round} {
+  set padded 0
+  foreach tree $trees {
+    lassign $tree kind handle names
+    if {![llength $names]} {
+      continue
+    }
+    set latest [::tcl::mathfunc::max {*}[leaf_means $names]]
+    set count [expr {int(floor(($target - $latest) / $pad_delay))}]
+    for {set step 0} {$step < $count} {incr step} {
+      if {$kind eq "tap"} {
+        lassign [[$handle getFirstOutput] getAvgXY] found x y
+        insert_buffer -buffer_cell $pad_buffer -net [$handle getName] -location [list [um $x] [um $y]] \
+          -buffer_name clk_shift -net_name clknet_shift
+      } else {
+        lassign [$handle getAvgXY] found x y
+        set pin [get_pins "[[$handle getInst] getName]/CLK"]
+        insert_buffer -buffer_cell $pad_buffer -load_pins $pin -location [list [um $x] [um $y]] \
+          -buffer_name clk_shift -net_name clknet_shift
+      }
+      incr padded
+      incr shifted
+    }
+  }
+  estimate_parasitics -placement
+  puts "clock trunk: shift round $round added $padded buffers"
+  if {!$padded} {
+    break
+  }
+}
+puts "clock trunk: [llength $trees] trees shifted whole with $shifted buffers"
+
 # The tree builder has no target latency and balances gated registers coarsely, so the registers
 # of every leaf net are padded here, up to the partitions' mean arrival. A chain of buffers goes in
 # ahead of a leaf's registers alone. Clock gates on the same leaf keep their time, because the
@@ -466,6 +650,23 @@ foreach inst $partitions {
 for {set part 0} {$part < $partition_count} {incr part} {
   puts [format "clock trunk: quarter %d, partition pin %.1f ps, top registers %.1f ps" $part \
     [lindex $pin_arrivals $part] [mean_arrival [dict get $tap_pins $part]]]
+}
+
+# spread of the top's own registers, with and without a gate ahead of them
+set gated_pins [concat {*}[dict values $gate_registers]]
+foreach group {all gated} {
+  set arrivals {}
+  set pins [expr {$group eq "all" ? [concat {*}[dict values $tap_pins]] : $gated_pins}]
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set early [::tcl::mathfunc::min {*}$arrivals]
+  set late [::tcl::mathfunc::max {*}$arrivals]
+  puts [format "clock trunk: %s top registers (%d) from %.1f to %.1f ps, spread %.1f ps, target %.1f ps" \
+    $group [llength $arrivals] $early $late [expr {$late - $early}] $target]
 }
 report_design_area
 report_clock_skew

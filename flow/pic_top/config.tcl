@@ -4,6 +4,7 @@ set core_margin 1.08
 set signal_layers M2-M7
 set pin_hor_layers {M4 M6}
 set pin_ver_layers {M3 M5}
+set scan_out_width 8.0
 
 # outline: four partitions in a row along the north edge over a band of top logic
 set partition_master pic_part
@@ -42,7 +43,8 @@ set row_min_width 6.0
 # region_density. The beat slices stay free, because fenced as well they left the queue end of the
 # band too little room and timing there got worse.
 set placement_regions 1
-set region_groups {dispatch walker fabric alloc}
+set region_groups {dispatch walker fabric alloc arbiter}
+set arbiter_width 40.0
 set region_type INCLUSIVE
 set region_density 0.6
 
@@ -51,6 +53,15 @@ set scan_chains 9
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 set place_density 0.5
 set tie_cells {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L}
+
+# port buffers after placement; the scan enable is held by case analysis and gets its tree then
+set clock_ports {core_clk hclk}
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set case_ports {scan_en}
+# The cells' own limit at SE is 320 ps. The tree is repaired a quarter inside it and held to
+# 250 ps at placement, to leave room for routed wire.
+set enable_slew_margin 25
+set enable_max_slew 250.0
 
 # bumps of the integration notes, VDD and VSS on one 50 um pitch, with a group of M9 straps of
 # the bump's net under each column (M8 and M9 allow no wire wider than 2 um)

@@ -258,19 +258,22 @@ foreach bterm [$block getBTerms] {
     default {error "no pin region for $name"}
   }
 }
-# Scan inputs start the chains at the west end; scan outputs leave the last partition, so they
-# take the east end of the west half that is left before the AHB-Lite pins.
-set ahb_west [expr {$sensor_west - 60.0}]
+# Scan inputs start the chains at the west end. Scan outputs leave the last partition, so they take
+# the east end of the west half, next to the sensor's ring, and the AHB-Lite inputs stand west of
+# them; those have a whole fabric period and lose little by the longer way.
+set scan_out_east [expr {min($middle_x, $sensor_west) - 1.0}]
+set scan_out_west [expr {$scan_out_east - $scan_out_width}]
+set ahb_east [expr {$scan_out_west - 1.0}]
+set ahb_west [expr {$ahb_east - 59.0}]
 set scan_start 40.0
-set scan_end [expr {min($middle_x, $ahb_west) - 1.0}]
-set scan_split [expr {($scan_start + $scan_end) / 2.0}]
+set scan_end [expr {$ahb_west - 1.0}]
 set regions [dict create \
   prim [format "left:%.3f-%.3f" $core_ly $band_top] \
   axi [format "right:%.3f-%.3f" [expr {$queue_top + $macro_halo}] $band_top] \
-  ahb_in [format "bottom:%.3f-%.3f" $ahb_west [expr {$sensor_west - 1.0}]] \
+  ahb_in [format "bottom:%.3f-%.3f" $ahb_west $ahb_east] \
   ahb_out [format "bottom:%.3f-%.3f" [expr {$sensor_east + 1.0}] [expr {$sensor_east + 40.0}]] \
-  scan_in [format "bottom:%.3f-%.3f" $scan_start $scan_split] \
-  scan_out [format "bottom:%.3f-%.3f" $scan_split $scan_end] \
+  scan_in [format "bottom:%.3f-%.3f" $scan_start $scan_end] \
+  scan_out [format "bottom:%.3f-%.3f" $scan_out_west $scan_out_east] \
   clock [format "bottom:%.3f-%.3f" $core_lx [expr {$core_lx + 6.0}]]]
 dict for {group names} $pin_groups {
   set_io_pin_constraint -pin_names $names -region [dict get $regions $group]

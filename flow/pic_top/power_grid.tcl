@@ -1,8 +1,10 @@
 # rails and M5/M6 straps for the band's cells, M7 to M9 over the whole die
+# M5 at twice the M6 density, so that the memories' M4 rails and the rows that end at a macro's halo
+# meet more of it
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.384 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 2.0
@@ -28,8 +30,20 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.16 0.16}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.2 0.2}
 
 # partitions join from M7 onto their M6 straps
+# M7 over a partition is the partition grid's own: pairs on 5.4 um centred on the block, and more
+# pairs 1.35 um apart beside its centre. The static IR analysis draws a hardened block's whole
+# current through the node of each supply pin nearest the block's centre, so the drop there is
+# set by the M7 and V6 around that column. Offsets of four steps fall on the 5.4 um pairs.
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells $partition_master
+set partition_half [expr {[[[ord::get_db] findMaster $partition_master] getWidth] / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+set centre_vss [expr {$partition_half - 0.336}]
+add_pdn_stripe -grid partition -layer M7 -width 0.288 -spacing 0.384 -pitch 5.4 -offset [expr {fmod($centre_vss, 5.4)}]
+foreach step {-3 -2 -1 1 2 3} {
+  add_pdn_stripe -grid partition -layer M7 -width 0.288 -spacing 0.384 -pitch 5.4 \
+    -offset [expr {$centre_vss + 1.35 * $step}] -number_of_straps 1
+}
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partition -layers {M7 M8} -cut_pitch {0.16 0.16}
 
 # sensor supply pins on M5 under the M6 straps
 define_pdn_grid -name sensor -voltage_domains CORE -macro -cells $sensor_master

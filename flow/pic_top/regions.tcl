@@ -29,6 +29,8 @@ foreach inst [$block getInsts] {
     dict set region_of $name walker
   } elseif {"fabric" in $region_groups && [regexp {^(u_ahb_regs|u_cdc_\w+|u_hclk_reset_sync)[.\\]} $name]} {
     dict set region_of $name fabric
+  } elseif {"arbiter" in $region_groups && [regexp {^u_writer\.u_arbiter\.u_(west|east)[.\\]} $name -> half]} {
+    dict set region_of $name arbiter_$half
   }
 }
 set named [dict size $region_of]
@@ -167,6 +169,23 @@ for {set column 0} {$column < $partition_count} {incr column} {
   set low [expr {max($core_ly, [row_y [expr {$band_top - $height}]])}]
   set column${column}_low $low
   make_region column$column [list [list $lx $low $ux $band_top]]
+}
+
+# Each half of the beat arbiter takes a box under the channel between its two partitions, just
+# below their column regions, where the beats of its four lanes meet.
+foreach {half first} {west 0 east 2} {
+  set second [expr {$first + 1}]
+  set middle [expr {([lindex $part_x $first] + $part_width + [lindex $part_x $second]) / 2.0}]
+  set top [expr {min([set column${first}_low], [set column${second}_low])}]
+  set lx [expr {$middle - $arbiter_width / 2.0}]
+  set ux [expr {$middle + $arbiter_width / 2.0}]
+  set height [expr {[rows_needed arbiter_$half] / $arbiter_width}]
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set blocked [blocked_area $lx [expr {$top - $height}] $ux $top]
+    set height [expr {([rows_needed arbiter_$half] + $blocked) / $arbiter_width}]
+  }
+  set low [expr {max($core_ly, [row_y [expr {$top - $height}]])}]
+  make_region arbiter_$half [list [list $lx $low $ux $top]]
 }
 
 # walker: the strip west of the first tile-state macro, then east below the first region as far
