@@ -44,6 +44,21 @@ LIBS_pic_top ?= $(CELL_LIBS_SS) $(REGFILE_LIB) $(QUEUE_RAM_LIB) $(SENSOR_LIB) $(
 
 FLOW_SCRIPTS = $(FLOW_ROOT)/scripts
 
+# Make compares dates, so each stage's scripts and settings are hashed into a stamp while the
+# makefiles are read, and the stamp is rewritten only when the hash changes. A new stamp takes the
+# date of its newest input. The temporary file carries the shell's process number because CI runs
+# several makes at once.
+stage_stamp = $(BUILD_DIR)/$(1)/stamps/$(2).sha256
+stage_refresh = mkdir -p $(BUILD_DIR)/$(1)/stamps && new=$(call stage_stamp,$(1),$(2)).$$$$ && \
+	sha256sum $(3) > $$new && \
+	if [ -f $(call stage_stamp,$(1),$(2)) ]; then \
+	  cmp -s $$new $(call stage_stamp,$(1),$(2)) && rm $$new || mv $$new $(call stage_stamp,$(1),$(2)); \
+	else \
+	  touch -r "$$(ls -t $(3) | head -1)" $$new && mv $$new $(call stage_stamp,$(1),$(2)); \
+	fi
+stage_inputs = $(if $(shell $(call stage_refresh,$(1),$(2),$(3)) || echo failed),\
+	$(error cannot hash the inputs of the $(2) stage of $(1)),$(call stage_stamp,$(1),$(2)))
+
 # one stage: $(call flow_stage,LEVEL,SCRIPT,INPUT_DB,LOG,ENVIRONMENT)
 define flow_stage
 mkdir -p $(BUILD_DIR)/$(1)
@@ -54,36 +69,40 @@ $(PNR) -log $(BUILD_DIR)/$(1)/$(or $(4),$(2)).log $(FLOW_SCRIPTS)/$(2).tcl
 endef
 
 define level_rules
-$(BUILD_DIR)/$(1)/1_floorplan.odb: $(NETLIST_$(1)) $(SDC_$(1)) $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/floorplan.tcl \
-    $(FLOW_ROOT)/$(1)/config.tcl $(FLOW_ROOT)/$(1)/floorplan.tcl $(filter-out $(CELL_LEFS),$(LEFS_$(1)))
+$(BUILD_DIR)/$(1)/1_floorplan.odb: $(NETLIST_$(1)) $(filter-out $(CELL_LEFS),$(LEFS_$(1))) \
+    $(call stage_inputs,$(1),floorplan,$(SDC_$(1)) constraints/$(1)_common.sdc $(FLOW_SCRIPTS)/load.tcl \
+      $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_ROOT)/$(1)/config.tcl $(FLOW_ROOT)/$(1)/floorplan.tcl)
 	$$(call flow_stage,$(1),floorplan)
 
-$(BUILD_DIR)/$(1)/2_power_grid.odb: $(BUILD_DIR)/$(1)/1_floorplan.odb $(FLOW_SCRIPTS)/power_grid.tcl $(FLOW_ROOT)/$(1)/power_grid.tcl
+$(BUILD_DIR)/$(1)/2_power_grid.odb: $(BUILD_DIR)/$(1)/1_floorplan.odb \
+    $(call stage_inputs,$(1),power_grid,$(FLOW_SCRIPTS)/power_grid.tcl $(FLOW_ROOT)/$(1)/power_grid.tcl)
 	$$(call flow_stage,$(1),power_grid,$$<)
 
-$(BUILD_DIR)/$(1)/3_scan_swap.odb: $(BUILD_DIR)/$(1)/2_power_grid.odb $(FLOW_SCRIPTS)/scan_swap.tcl
+$(BUILD_DIR)/$(1)/3_scan_swap.odb: $(BUILD_DIR)/$(1)/2_power_grid.odb $(call stage_inputs,$(1),scan_swap,$(FLOW_SCRIPTS)/scan_swap.tcl)
 	$$(call flow_stage,$(1),scan_swap,$$<)
 
-$(BUILD_DIR)/$(1)/4_place.odb $(BUILD_DIR)/$(1)/4_place.def &: $(BUILD_DIR)/$(1)/3_scan_swap.odb $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl \
-    $(FLOW_ROOT)/$(1)/scan.tcl
+$(BUILD_DIR)/$(1)/4_place.odb $(BUILD_DIR)/$(1)/4_place.def &: $(BUILD_DIR)/$(1)/3_scan_swap.odb \
+    $(call stage_inputs,$(1),place,$(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_ROOT)/$(1)/scan.tcl)
 	$$(call flow_stage,$(1),place,$$<)
 
-$(BUILD_DIR)/$(1)/4_place.png: $(BUILD_DIR)/$(1)/4_place.odb $(FLOW_SCRIPTS)/picture.tcl
+$(BUILD_DIR)/$(1)/4_place.png: $(BUILD_DIR)/$(1)/4_place.odb $(call stage_inputs,$(1),picture,$(FLOW_SCRIPTS)/picture.tcl)
 	FLOW_LEFS="$(LEFS_$(1))" FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_DEF=$(BUILD_DIR)/$(1)/4_place.def \
 	FLOW_IMAGE=$$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) $(FLOW_SCRIPTS)/picture.tcl
 
-$(BUILD_DIR)/$(1)/5_cts.odb: $(BUILD_DIR)/$(1)/4_place.odb $(FLOW_SCRIPTS)/cts.tcl $(FLOW_ROOT)/$(1)/cts.tcl
+$(BUILD_DIR)/$(1)/5_cts.odb: $(BUILD_DIR)/$(1)/4_place.odb $(call stage_inputs,$(1),cts,$(FLOW_SCRIPTS)/cts.tcl $(FLOW_ROOT)/$(1)/cts.tcl)
 	$$(call flow_stage,$(1),cts,$$<)
 
-$(BUILD_DIR)/$(1)/5_2_hold.odb: $(BUILD_DIR)/$(1)/5_cts.odb $(FLOW_SCRIPTS)/hold.tcl $(FLOW_ROOT)/$(1)/hold.tcl
+$(BUILD_DIR)/$(1)/5_2_hold.odb: $(BUILD_DIR)/$(1)/5_cts.odb $(call stage_inputs,$(1),hold,$(FLOW_SCRIPTS)/hold.tcl $(FLOW_ROOT)/$(1)/hold.tcl)
 	$$(call flow_stage,$(1),hold,$$<,hold,FLOW_LIBS="$$(FAST_LIBS_$(1))")
 
-$(BUILD_DIR)/$(1)/6_route.odb: $(BUILD_DIR)/$(1)/5_2_hold.odb $(FLOW_SCRIPTS)/route.tcl $(FLOW_ROOT)/$(1)/route.tcl
+$(BUILD_DIR)/$(1)/6_route.odb: $(BUILD_DIR)/$(1)/5_2_hold.odb \
+    $(call stage_inputs,$(1),route,$(FLOW_SCRIPTS)/route.tcl $(FLOW_ROOT)/$(1)/route.tcl)
 	$$(call flow_stage,$(1),route,$$<)
 
 # ECO on the routed layout, one corner a session: slew, setup and hold at the slow corner, then hold
 # at the fast one
-$(BUILD_DIR)/$(1)/7_1_eco_slow.odb: $(BUILD_DIR)/$(1)/6_route.odb $(FLOW_SCRIPTS)/eco.tcl $(FLOW_ROOT)/$(1)/eco.tcl
+$(BUILD_DIR)/$(1)/7_1_eco_slow.odb: $(BUILD_DIR)/$(1)/6_route.odb \
+    $(call stage_inputs,$(1),eco,$(FLOW_SCRIPTS)/eco.tcl $(FLOW_ROOT)/$(1)/eco.tcl)
 	$$(call flow_stage,$(1),eco,$$<,eco_slow,FLOW_CORNER=ss FLOW_ECO_OUTPUT=7_1_eco_slow \
 	  FLOW_ECO_DRC=$(BUILD_DIR)/$(1)/6_route_drc.rpt)
 
@@ -92,10 +111,11 @@ $(BUILD_DIR)/$(1)/7_eco.odb: $(BUILD_DIR)/$(1)/7_1_eco_slow.odb
 	  FLOW_ECO_DRC=$(BUILD_DIR)/$(1)/7_1_eco_slow_drc.rpt FLOW_LIBS="$$(FAST_LIBS_$(1))")
 
 $(BUILD_DIR)/$(1)/final.odb $(BUILD_DIR)/$(1)/final.def $(BUILD_DIR)/$(1)/final.v $(BUILD_DIR)/$(1)/final.gds &: \
-    $(BUILD_DIR)/$(1)/7_eco.odb $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/gds_merge.py $(FLOW_ROOT)/$(1)/finish.tcl
+    $(BUILD_DIR)/$(1)/7_eco.odb \
+    $(call stage_inputs,$(1),finish,$(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/gds_merge.py $(FLOW_ROOT)/$(1)/finish.tcl)
 	$$(call flow_stage,$(1),finish,$$<)
 
-$(BUILD_DIR)/$(1)/final.png: $(BUILD_DIR)/$(1)/final.def $(FLOW_SCRIPTS)/picture.tcl
+$(BUILD_DIR)/$(1)/final.png: $(BUILD_DIR)/$(1)/final.def $(call stage_stamp,$(1),picture)
 	FLOW_LEFS="$(LEFS_$(1))" FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_DEF=$(BUILD_DIR)/$(1)/final.def \
 	FLOW_IMAGE=$$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) $(FLOW_SCRIPTS)/picture.tcl
 
@@ -126,13 +146,15 @@ $(foreach level,pic_part pic_top,$(eval $(call check_rules,$(level))))
 # final layout in a session of its own, from the constraints without port drivers
 PART_LIB_TT = $(PART_DIR)/pic_part_tt.lib
 
-$(PART_LEF) $(PART_LIB_SS) &: $(PART_DIR)/final.odb $(FLOW_SCRIPTS)/abstract.tcl
+PART_ABSTRACT_INPUTS := $(call stage_inputs,pic_part,abstract,$(FLOW_SCRIPTS)/abstract.tcl)
+
+$(PART_LEF) $(PART_LIB_SS) &: $(PART_DIR)/final.odb $(PART_ABSTRACT_INPUTS)
 	$(call flow_stage,pic_part,abstract,$<,abstract_ss,FLOW_CORNER=ss FLOW_SKIP_PORT_DRIVERS=1)
 
-$(PART_LIB_TT): $(PART_DIR)/final.odb $(FLOW_SCRIPTS)/abstract.tcl
+$(PART_LIB_TT): $(PART_DIR)/final.odb $(PART_ABSTRACT_INPUTS)
 	$(call flow_stage,pic_part,abstract,$<,abstract_tt,FLOW_CORNER=tt FLOW_SKIP_PORT_DRIVERS=1 FLOW_LIBS="$(CELL_LIBS_TT) $(REGFILE_LIB)")
 
-$(PART_LIB_FF): $(PART_DIR)/final.odb $(FLOW_SCRIPTS)/abstract.tcl
+$(PART_LIB_FF): $(PART_DIR)/final.odb $(PART_ABSTRACT_INPUTS)
 	$(call flow_stage,pic_part,abstract,$<,abstract_ff,FLOW_CORNER=ff FLOW_SKIP_PORT_DRIVERS=1 FLOW_LIBS="$(CELL_LIBS_FF) $(REGFILE_LIB)")
 
 views-pic_part: $(PART_LEF) $(PART_LIB_SS) $(PART_LIB_TT) $(PART_LIB_FF)

@@ -2,22 +2,28 @@
 
 CHECK_DIR = $(BUILD_DIR)/checks
 SIGNOFF_OUT = $(BUILD_DIR)/signoff
-STA ?= sta -no_init -exit
 PYTHON ?= python3
 ASAP7_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
 
-# Layout stage of the flat checks: the sign-off run's netlists and extracted parasitics once it has
-# both levels, else the placed netlists with parasitics estimated from placement and ideal clocks.
-CHECK_STAGE ?= $(if $(wildcard $(SIGNOFF_OUT)/pic_top/layout/final.v),signoff,placed)
+# Sign-off run folders of each level (layout/, parasitics/, ir/). The netlist and the parasitics of
+# a level must come from one run, because its export renames nets of the flow's database.
+CHECK_RUN_pic_part ?= $(SIGNOFF_OUT)/pic_part
+CHECK_RUN_pic_top ?= $(SIGNOFF_OUT)/pic_top
+IR_RUN_pic_part ?= $(CHECK_RUN_pic_part)
+IR_RUN_pic_top ?= $(CHECK_RUN_pic_top)
+
+# Layout stage of the flat checks: the sign-off runs' netlists and extracted parasitics once the
+# top has one, else the placed netlists with parasitics estimated from placement and ideal clocks.
+CHECK_STAGE ?= $(if $(wildcard $(CHECK_RUN_pic_top)/layout/final.v),signoff,placed)
 SIGNOFF_SPEF_ss ?= SS
 SIGNOFF_SPEF_ff ?= FF
 
 ifeq ($(CHECK_STAGE),signoff)
-CHECK_NETLIST_pic_part = $(SIGNOFF_OUT)/pic_part/layout/final.v
-CHECK_NETLIST_pic_top = $(SIGNOFF_OUT)/pic_top/layout/final.v
-CHECK_DEF_pic_part = $(SIGNOFF_OUT)/pic_part/layout/final.def
-CHECK_DEF_pic_top = $(SIGNOFF_OUT)/pic_top/layout/final.def
-check_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(SIGNOFF_SPEF_$(2)).spef
+CHECK_NETLIST_pic_part = $(CHECK_RUN_pic_part)/layout/final.v
+CHECK_NETLIST_pic_top = $(CHECK_RUN_pic_top)/layout/final.v
+CHECK_DEF_pic_part = $(CHECK_RUN_pic_part)/layout/final.def
+CHECK_DEF_pic_top = $(CHECK_RUN_pic_top)/layout/final.def
+check_spef = $(CHECK_RUN_$(1))/parasitics/$(SIGNOFF_SPEF_$(2)).spef
 CHECK_PARASITICS = extracted by sign-off
 CHECK_PROPAGATED = 1
 else
@@ -48,14 +54,18 @@ $(eval $(call estimate_rule,pic_top,$(QUEUE_RAM_LIB) $(SENSOR_LIB) $(PART_LIB_SS
 
 ESTIMATES = $(if $(filter placed,$(CHECK_STAGE)),$(CHECK_DIR)/estimated/pic_part.spef $(CHECK_DIR)/estimated/pic_top.spef)
 
-# one sta session for each level pair, mode and corner: $(call flat_session,SCRIPT,MODE,CORNER,CHECKS,LOG)
+# one timing session for each level pair, mode and corner: $(call flat_session,SCRIPT,MODE,CORNER,CHECKS,LOG)
+CHECK_SDC_func ?= constraints/pic_top_func.sdc
+CHECK_SDC_shift ?= constraints/pic_top_shift.sdc
+
 define flat_session
 mkdir -p $(dir $(5))
 CHECK_CORNER=$(3) CHECK_LIBS="$(CHECK_LIBS_$(3))" CHECK_MODE=$(2) CHECK_CHECKS="$(4)" \
-CHECK_SDC=constraints/pic_top_$(2).sdc CHECK_LOG_DIR=$(dir $(5)) CHECK_PARASITICS="$(CHECK_PARASITICS)" CHECK_PROPAGATED=$(CHECK_PROPAGATED) \
+CHECK_SDC=$(CHECK_SDC_$(2)) CHECK_LOG_DIR=$(dir $(5)) CHECK_PARASITICS="$(CHECK_PARASITICS)" CHECK_PROPAGATED=$(CHECK_PROPAGATED) \
 CHECK_PART_NETLIST=$(CHECK_NETLIST_pic_part) CHECK_TOP_NETLIST=$(CHECK_NETLIST_pic_top) \
 CHECK_PART_SPEF=$(call check_spef,pic_part,$(3)) CHECK_TOP_SPEF=$(call check_spef,pic_top,$(3)) \
-$(STA) $(1) > $(5) 2>&1; status=$$?; grep -E '^(PASS|FAIL|ERROR|note:)|worst slack|failed$$' $(5); exit $$status
+$(PNR) $(1) > $(5) 2>&1; status=$$?; grep -E '^(PASS|FAIL|ERROR|Error|note:)|\[ERROR|worst slack|failed$$' $(5); \
+test $$status -ne 0 || grep -q ' 0 failed$$' $(5) || (echo "ERROR no verdict in $(5)"; exit 1); exit $$status
 endef
 
 FLAT_RUNS = func_ss func_ff shift_ss shift_ff
@@ -75,13 +85,67 @@ check-clock-tree-pic_top: $(CHECK_DIR)/clock/ss.log $(CHECK_DIR)/clock/ff.log
 # static IR drop from the sign-off run's voltage files, at its power corner
 IR_LIBERTY ?= $(PLATFORM_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 
+# the sensor is looked up in the netlist of the run that solved the grid
+IR_FILES_pic_part ?= $(IR_RUN_pic_part)/ir
+IR_FILES_pic_top ?= $(IR_RUN_pic_top)/ir
+IR_NETLIST_pic_top ?= $(IR_RUN_pic_top)/layout/final.v
+
 check-ir-sensor-pic_top:
-	$(PYTHON) scripts/ir_sensor.py --ir $(SIGNOFF_OUT)/pic_top/ir --netlist $(CHECK_NETLIST_pic_top) \
+	$(PYTHON) scripts/ir_sensor.py --ir $(IR_FILES_pic_top) --netlist $(IR_NETLIST_pic_top) \
 	  --liberty $(IR_LIBERTY) --limit 1.0
 
 check-ir-total-pic_top:
-	$(PYTHON) scripts/ir_total.py --part-ir $(SIGNOFF_OUT)/pic_part/ir --top-ir $(SIGNOFF_OUT)/pic_top/ir \
+	$(PYTHON) scripts/ir_total.py --part-ir $(IR_FILES_pic_part) --top-ir $(IR_FILES_pic_top) \
 	  --liberty $(IR_LIBERTY) --limit 3.0
+
+# Bad inputs that the flat, clock tree and IR checks must fail on, each with its own message, and one
+# good pair that the summed IR check must pass: $(call expect_fault,TARGET,LOG,PATTERN,VARIABLES)
+define expect_fault
+@mkdir -p $(dir $(2))
+@if $(MAKE) --no-print-directory $(1) $(4) > $(2) 2>&1; then echo "ERROR $(1) passed, see $(2)"; exit 1; fi
+@grep -Eq -- '$(strip $(3))' $(2) || (echo "ERROR $(1) failed without '$(strip $(3))', see $(2)"; exit 1)
+@echo "failed as expected: $(notdir $(2)) ($(strip $(3)))"
+endef
+
+FLAT_FAULTS = tests/faults/flat
+flat_fault_run = CHECK_STAGE=signoff CHECK_RUN_pic_part=$(FLAT_FAULTS)/part CHECK_RUN_pic_top=$(FLAT_FAULTS)/$(1) \
+	CHECK_SDC_func=$(FLAT_FAULTS)/pic_top.sdc CHECK_DIR=$(CHECK_DIR)/faults/$(1)
+
+check-faults-flat:
+	$(call expect_fault,$(CHECK_DIR)/faults/top/flat/func_ss.log,$(CHECK_DIR)/faults/flat_top.log,\
+	  ss setup: worst slack -[0-9.]+ ps.*FAIL,$(call flat_fault_run,top))
+	$(call expect_fault,$(CHECK_DIR)/faults/top/clock/ss.log,$(CHECK_DIR)/faults/clock_top.log,\
+	  FAIL insertion delay,$(call flat_fault_run,top))
+	$(call expect_fault,$(CHECK_DIR)/faults/top_renamed/flat/func_ss.log,$(CHECK_DIR)/faults/flat_renamed.log,\
+	  does not match the netlist,$(call flat_fault_run,top_renamed))
+	$(call expect_fault,$(CHECK_DIR)/faults/top_unannotated/flat/func_ss.log,$(CHECK_DIR)/faults/flat_unannotated.log,\
+	  loaded nets without parasitics,$(call flat_fault_run,top_unannotated))
+	$(call expect_fault,$(CHECK_DIR)/faults/top_missing/flat/func_ff.log,$(CHECK_DIR)/faults/flat_missing.log,\
+	  ERROR missing input,$(call flat_fault_run,top_missing))
+	$(call expect_fault,$(CHECK_DIR)/faults/top_boxed/flat/func_ss.log,$(CHECK_DIR)/faults/flat_boxed.log,\
+	  ERROR cells without a timing view,$(call flat_fault_run,top_boxed))
+
+IR_FAULTS = tests/faults/ir
+ir_fault_run = IR_FILES_pic_part=$(IR_FAULTS)/$(1) IR_FILES_pic_top=$(IR_FAULTS)/$(2) IR_NETLIST_pic_top=$(IR_FAULTS)/pic_top.v
+
+check-faults-ir:
+	$(call expect_fault,check-ir-sensor-pic_top,$(CHECK_DIR)/faults/ir_sensor_drop.log,\
+	  sensor ir drop: 1 failed,$(call ir_fault_run,part,top_drop))
+	$(call expect_fault,check-ir-sensor-pic_top,$(CHECK_DIR)/faults/ir_sensor_format.log,\
+	  ERROR .*unknown format,$(call ir_fault_run,part,top_format))
+	$(call expect_fault,check-ir-sensor-pic_top,$(CHECK_DIR)/faults/ir_sensor_garbled.log,\
+	  ERROR .*not a number,$(call ir_fault_run,part,top_garbled))
+	$(call expect_fault,check-ir-sensor-pic_top,$(CHECK_DIR)/faults/ir_sensor_no_row.log,\
+	  ERROR .*no row for u_sensor,$(call ir_fault_run,part,part))
+	$(call expect_fault,check-ir-sensor-pic_top,$(CHECK_DIR)/faults/ir_sensor_missing.log,\
+	  ERROR no folder,$(call ir_fault_run,part,top_absent))
+	$(call expect_fault,check-ir-total-pic_top,$(CHECK_DIR)/faults/ir_total_drop.log,\
+	  ir drop over both levels: 1 failed,$(call ir_fault_run,part_drop,top_drop))
+	$(call expect_fault,check-ir-total-pic_top,$(CHECK_DIR)/faults/ir_total_garbled.log,\
+	  ERROR .*not a number,$(call ir_fault_run,part,top_garbled))
+	$(MAKE) --no-print-directory check-ir-total-pic_top $(call ir_fault_run,part,top_drop) > $(CHECK_DIR)/faults/ir_total_good.log 2>&1 \
+	  || (tail -5 $(CHECK_DIR)/faults/ir_total_good.log; exit 1)
+	@grep -q 'ir drop over both levels: 0 failed' $(CHECK_DIR)/faults/ir_total_good.log && echo "passed as expected: ir_total_good.log"
 
 check-vt-mix-pic_part:
 	$(PYTHON) scripts/vt_mix.py --limit 35 --part $(CHECK_NETLIST_pic_part)
@@ -155,5 +219,89 @@ CHECKS += check-flat-timing-pic_top check-clock-tree-pic_top check-ir-sensor-pic
 	check-xprop-rtl-pic_top check-xprop-netlist-pic_top check-scan-pic_part check-scan-pic_top
 
 .PHONY: check-flat-timing-pic_top check-clock-tree-pic_top check-ir-sensor-pic_top check-ir-total-pic_top \
+	check-faults-flat check-faults-ir \
 	check-vt-mix-pic_part check-vt-mix-pic_top check-floorplan-final-pic_part check-floorplan-final-pic_top \
 	check-xprop-rtl-pic_top check-xprop-netlist-pic_top check-scan-pic_part check-scan-pic_top
+
+# Gate on the last layout of each level in CI: structure and slack at the slow corner, slack at
+# the fast one, and the router's DRC report; every failing item must be listed in signoff/pending.
+# GATE_DB_LEVEL and GATE_DRC_LEVEL are set by the Makefile.
+GATE_DIR = $(BUILD_DIR)/gate
+GATE_PENDING ?= signoff/pending
+GATE_SDC_pic_part ?= $(SDC_pic_part)
+GATE_SDC_pic_top ?= $(SDC_pic_top)
+
+# $(call gate_session,LEVEL,CORNER,STRUCTURE,LIBS)
+define gate_session
+GATE_LEVEL=$(1) GATE_CORNER=$(2) GATE_STRUCTURE=$(3) GATE_LIBS="$(4)" GATE_DB=$(GATE_DB_$(1)) \
+GATE_SDC=$(GATE_SDC_$(1)) GATE_PLATFORM=$(PLATFORM_DIR) GATE_THREADS=$(FLOW_THREADS) \
+GATE_RESULTS=$(GATE_DIR)/$(1)/$(2).txt GATE_SPEF=$(GATE_DIR)/$(1)/routed.spef GATE_WIRING_HOOK=$(GATE_WIRING_HOOK) \
+$(PNR) -log $(GATE_DIR)/$(1)/$(2).log scripts/flow_gate.tcl > /dev/null 2>&1 || (tail -5 $(GATE_DIR)/$(1)/$(2).log; exit 1)
+endef
+
+define gate_rule
+gate-$(1): $(GATE_DB_$(1)) scripts/flow_gate.tcl scripts/flow_gate.py
+	rm -rf $(GATE_DIR)/$(1)
+	mkdir -p $(GATE_DIR)/$(1)
+	$(call gate_session,$(1),ss,1,$(LIBS_$(1)))
+	$(call gate_session,$(1),ff,0,$(FAST_LIBS_$(1)))
+	$(PYTHON) scripts/flow_gate.py --level $(1) --session ss $(GATE_DIR)/$(1)/ss.txt $(GATE_DIR)/$(1)/ss.log \
+	  --session ff $(GATE_DIR)/$(1)/ff.txt $(GATE_DIR)/$(1)/ff.log --drc $(GATE_DRC_$(1)) --pending $(GATE_PENDING)
+
+.PHONY: gate-$(1)
+endef
+$(foreach level,pic_part pic_top,$(eval $(call gate_rule,$(level))))
+
+# netlist of a routed database that finish has not written
+$(BUILD_DIR)/%/6_route.v: $(BUILD_DIR)/%/6_route.odb scripts/write_netlist.tcl
+	GATE_DB=$< GATE_NETLIST=$@ $(PNR) -log $(BUILD_DIR)/$*/write_netlist.log scripts/write_netlist.tcl > /dev/null
+
+# The gate seen to fail on bad inputs, each put into the partition's routed layout: constraints, a
+# damaged copy of the database, a DRC report, and pending rows that list or fail to list a marker.
+GATE_FAULTS = tests/faults/gate
+GATE_FAULT_DIR = $(BUILD_DIR)/gate_faults
+GATE_FAULT_DBS = macro_overlap macro_off_grid macro_outside macro_unplaced supply_pin unrouted
+
+$(addprefix $(GATE_FAULT_DIR)/,$(addsuffix .odb,$(GATE_FAULT_DBS))): $(GATE_FAULT_DIR)/%.odb: $(GATE_DB_pic_part) $(GATE_FAULTS)/damage.tcl
+	@mkdir -p $(@D)
+	GATE_FAULT=$* GATE_FAULT_INPUT=$< GATE_FAULT_OUTPUT=$@ $(PNR) -log $(GATE_FAULT_DIR)/$*.log $(GATE_FAULTS)/damage.tcl > /dev/null
+
+# $(call gate_fault,CASE,ITEM,MAKE VARIABLES): the gate must fail and print FAIL on the item
+define gate_fault
+gate-fault-$(1): $(addprefix $(GATE_FAULT_DIR)/,$(addsuffix .odb,$(GATE_FAULT_DBS)))
+	@mkdir -p $(GATE_FAULT_DIR)
+	@$$(MAKE) --no-print-directory gate-pic_part GATE_DIR=$(GATE_FAULT_DIR)/$(1) $(3) > $(GATE_FAULT_DIR)/$(1).out 2>&1; \
+	  status=$$$$?; grep -E '^(FAIL|pending) ' $(GATE_FAULT_DIR)/$(1).out | sed 's/^/$(1): /'; \
+	  if [ $$$$status -eq 0 ] || ! grep -q '^FAIL  *$(2) ' $(GATE_FAULT_DIR)/$(1).out; then \
+	    echo "FAIL $(1): the gate did not fail on $(2)"; exit 1; fi
+
+GATE_FAULT_CASES += gate-fault-$(1)
+endef
+
+$(eval $(call gate_fault,unconstrained,pic_part:constrained:endpoints/func,GATE_SDC_pic_part=$(GATE_FAULTS)/unconstrained.sdc))
+$(eval $(call gate_fault,unmatched,pic_part:sdc:matches/func/SS,GATE_SDC_pic_part=$(GATE_FAULTS)/unmatched.sdc))
+$(eval $(call gate_fault,macro_overlap,pic_part:macros:overlap,GATE_DB_pic_part=$(GATE_FAULT_DIR)/macro_overlap.odb))
+$(eval $(call gate_fault,macro_off_grid,pic_part:macros:on_grid,GATE_DB_pic_part=$(GATE_FAULT_DIR)/macro_off_grid.odb))
+$(eval $(call gate_fault,macro_outside,pic_part:macros:inside,GATE_DB_pic_part=$(GATE_FAULT_DIR)/macro_outside.odb))
+$(eval $(call gate_fault,macro_unplaced,pic_part:macros:placed,GATE_DB_pic_part=$(GATE_FAULT_DIR)/macro_unplaced.odb))
+$(eval $(call gate_fault,supply_pin,pic_part:grid:pins,GATE_DB_pic_part=$(GATE_FAULT_DIR)/supply_pin.odb))
+$(eval $(call gate_fault,unrouted,pic_part:routing:unrouted,GATE_DB_pic_part=$(GATE_FAULT_DIR)/unrouted.odb))
+$(eval $(call gate_fault,marker,pic_part:routing:rules/Short/M2,GATE_DRC_pic_part=$(GATE_FAULTS)/marker.rpt))
+$(eval $(call gate_fault,garbled,pic_part:routing:rules,GATE_DRC_pic_part=$(GATE_FAULTS)/garbled.rpt))
+$(eval $(call gate_fault,other_rows,pic_part:routing:rules/Short/M2,GATE_DRC_pic_part=$(GATE_FAULTS)/marker.rpt GATE_PENDING=$(GATE_FAULTS)/pending_other))
+$(eval $(call gate_fault,setup,pic_part:slack:setup/func/SS,GATE_SDC_pic_part=$(GATE_FAULTS)/slow.sdc))
+$(eval $(call gate_fault,hold,pic_part:slack:hold/func/FF,GATE_SDC_pic_part=$(GATE_FAULTS)/hold.sdc))
+
+# a marker that a row lists is shown as pending, not as a failure
+gate-fault-listed: $(GATE_DB_pic_part)
+	@mkdir -p $(GATE_FAULT_DIR)
+	@$(MAKE) --no-print-directory gate-pic_part GATE_DIR=$(GATE_FAULT_DIR)/listed GATE_DRC_pic_part=$(GATE_FAULTS)/marker.rpt \
+	  GATE_PENDING=$(GATE_FAULTS)/pending_listed > $(GATE_FAULT_DIR)/listed.out 2>&1; \
+	  grep -E '^(FAIL|pending) ' $(GATE_FAULT_DIR)/listed.out | sed 's/^/listed: /'; \
+	  grep -q '^pending  *pic_part:routing:rules/Short/M2 ' $(GATE_FAULT_DIR)/listed.out \
+	  || (echo "FAIL listed: a listed marker was not taken as pending"; exit 1)
+
+check-gate-faults: $(GATE_FAULT_CASES) gate-fault-listed
+	@echo "PASS the gate fails on each bad input and takes a listed marker as pending"
+
+.PHONY: check-gate-faults gate-fault-listed $(GATE_FAULT_CASES)

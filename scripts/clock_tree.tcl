@@ -36,6 +36,7 @@ dict for {master names} $macro_clocks {
 
 # rising arrivals from the core_clk port, late values for both ends of the skew
 set arrivals [dict create]
+set named {}
 set foreign 0
 dict for {name pin} $sinks {
   set names {}
@@ -47,14 +48,15 @@ dict for {name pin} $sinks {
     continue
   }
   set arrival [get_property $pin arrival_max_rise]
-  if {![string is double -strict $arrival]} {
-    puts "ERROR no arrival at $name"
+  if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+    puts "ERROR no arrival at $name ($arrival)"
     exit 1
   }
   set level top
   regexp {^(u_part\d)/} $name -> level
   dict lappend arrivals $level $arrival
   dict lappend arrivals all $arrival
+  lappend named [list $arrival $name]
 }
 puts "core_clk sinks: [llength [dict get $arrivals all]] ($foreign clock pins of other clocks left out)"
 if {[llength [dict get $arrivals all]] == 0} {
@@ -99,6 +101,14 @@ foreach partition $partitions {
 lassign [spread $pin_arrivals] low high
 verdict [expr {$high - $low <= $clock_pin_skew_limit}] \
   [format "skew between the partition clock pins %.1f ps (%s), limit %.0f" [expr {$high - $low}] $pin_arrivals $clock_pin_skew_limit]
+
+# ends of the spread
+set named [lsort -real -index 0 $named]
+foreach {label entries} [list earliest [lrange $named 0 4] latest [lrange $named end-4 end]] {
+  foreach entry $entries {
+    puts [format "%-8s %9.1f ps  %s" $label {*}$entry]
+  }
+}
 
 lassign [spread [dict get $arrivals all]] low high
 verdict [expr {$high <= $insertion_limit}] [format "insertion delay, both levels: %.1f ps, limit %.0f" $high $insertion_limit]

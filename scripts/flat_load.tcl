@@ -18,6 +18,51 @@ proc require_files {paths} {
   }
 }
 
+# The reader only warns about a net, instance or pin that the netlist lacks, and then leaves that
+# net without parasitics. Its messages are caught, so that any of them stops the check.
+proc read_parasitics {spef args} {
+  sta::redirect_string_begin
+  set status [catch {read_spef {*}$args $spef} result]
+  set messages [string trim [sta::redirect_string_end]]
+  if {$messages ne ""} {
+    puts $messages
+  }
+  if {$status} {
+    puts "ERROR reading $spef: $result"
+    exit 1
+  }
+  set faults [lsearch -all -inline -regexp [split $messages "\n"] {(?i)warning|error}]
+  if {[llength $faults]} {
+    puts "ERROR [string trim "$spef [join $args]"] does not match the netlist, see the [llength $faults] warnings above"
+    exit 1
+  }
+}
+
+# An output or port that drives nothing has no wire, so only drivers with loads count.
+proc loaded_drivers {names} {
+  set loaded {}
+  foreach name $names {
+    set object [get_pins -quiet $name]
+    if {$object eq ""} {
+      set object [get_ports -quiet $name]
+    }
+    if {$object eq ""} {
+      puts "ERROR unannotated driver $name is not in the netlist"
+      exit 1
+    }
+    set net [get_nets -quiet -of_objects $object]
+    if {$net eq ""} {
+      continue
+    }
+    set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+      [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    if {[llength $loads]} {
+      lappend loaded "$name ([llength $loads] loads)"
+    }
+  }
+  return $loaded
+}
+
 require_env {CHECK_CORNER CHECK_LIBS CHECK_PART_NETLIST CHECK_TOP_NETLIST CHECK_PART_SPEF CHECK_TOP_SPEF CHECK_SDC CHECK_PARASITICS}
 set corner $::env(CHECK_CORNER)
 set partitions {u_part0 u_part1 u_part2 u_part3}
@@ -40,18 +85,70 @@ foreach partition $partitions {
   }
 }
 
-# each copy takes the partition's own parasitics under its instance path
-read_spef $::env(CHECK_TOP_SPEF)
-foreach partition $partitions {
-  read_spef -path $partition $::env(CHECK_PART_SPEF)
+# a cell without a timing view would be linked as an empty box
+set masters [dict create]
+foreach cell [get_cells -hierarchical -filter "is_hierarchical == false" *] {
+  dict incr masters [get_property $cell ref_name]
+}
+set boxes {}
+dict for {master count} $masters {
+  if {[get_lib_cells -quiet */$master] eq ""} {
+    lappend boxes "$master ($count)"
+  }
+}
+if {[llength $boxes]} {
+  puts "ERROR cells without a timing view: [join $boxes {, }]"
+  exit 1
 }
 
-read_sdc $::env(CHECK_SDC)
+# each copy takes the partition's own parasitics under its instance path
+read_parasitics $::env(CHECK_TOP_SPEF)
+foreach partition $partitions {
+  read_parasitics $::env(CHECK_PART_SPEF) -path $partition
+}
 
 # A placed netlist has no clock tree, so its clocks stay ideal; after the tree they are propagated.
+# The port budgets then count from the mean clock arrival, which the constraints measure only once
+# clock_tree_built is set, as in the sign-off timing sessions.
 set propagated [expr {[info exists ::env(CHECK_PROPAGATED)] && $::env(CHECK_PROPAGATED)}]
 if {$propagated} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(CHECK_SDC)
+if {$propagated} {
   set_propagated_clock [all_clocks]
+}
+
+# extracted parasitics must cover every driven net; estimated ones leave out the clock nets
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+puts [string trim $annotation]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
+    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  puts "ERROR unparsed annotation report"
+  exit 1
+}
+if {$propagated && $unannotated + $partial > 0} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set listing [sta::redirect_string_end]
+  set names {}
+  foreach line [split $listing "\n"] {
+    if {[regexp {^\s+(\S+)\s*$} $line -> name]} {
+      lappend names $name
+    }
+  }
+  if {[llength $names] != $unannotated + $partial} {
+    puts "ERROR the annotation report lists [llength $names] drivers, not [expr {$unannotated + $partial}]"
+    exit 1
+  }
+  set loaded [loaded_drivers $names]
+  puts "unannotated drivers without loads: [expr {[llength $names] - [llength $loaded]}]"
+  if {[llength $loaded]} {
+    puts "ERROR [llength $loaded] loaded nets without parasitics: [join [lrange $loaded 0 19] {, }]"
+    exit 1
+  }
 }
 puts "flat design: [llength [get_cells -hierarchical *]] instances, corner $corner, parasitics $::env(CHECK_PARASITICS),\
  clocks [expr {$propagated ? "propagated" : "ideal"}]"

@@ -25,13 +25,24 @@ foreach check $::env(CHECK_CHECKS) {
   }
   set worst [worst_slack -$delay]
   set tns [total_negative_slack -$delay]
-  if {![string is double -strict $worst] || ![string is double -strict $tns]} {
-    puts "ERROR no $check slack in mode $mode at $corner"
+  # an unconstrained design reports an infinite slack
+  if {![string is double -strict $worst] || ![string is double -strict $tns] || abs($worst) > 1e20} {
+    puts "ERROR no $check slack in mode $mode at $corner ($worst)"
     exit 1
   }
   set verdict [expr {$worst >= 0 ? "PASS" : "FAIL"}]
   incr failed [expr {$worst < 0}]
   puts [format "%s %s %s: worst slack %.1f ps, TNS %.1f ps %s" $mode $corner $check $worst $tns $verdict]
+
+  # Port paths count from the mean arrival over both levels' registers, where the top's own run takes
+  # only the top's, so the worst path between registers is given apart. It is not judged on its own.
+  set inner [find_timing_paths -path_delay $delay -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+    -group_path_count 1 -sort_by_slack]
+  if {[llength $inner]} {
+    set path [lindex $inner 0]
+    puts [format "%s %s %s: worst slack between registers %.1f ps, %s to %s" $mode $corner $check [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
 
   puts "worst $check path ($mode, $corner):"
   report_checks -path_delay $delay -format full_clock -digits 1
