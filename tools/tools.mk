@@ -74,3 +74,6 @@ equiv-layout-$(1): $$(LAYOUT_NETLIST_$(1)) $$(RTL_$(1))
 .PHONY: equiv-layout-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call equiv_layout_rule,$(level))))
+
+# router settings of a level, read once after the floorplan's netlist is linked
+PNR_SETTINGS_pic_top = tools/pnr_top.tcl
