@@ -64,7 +64,7 @@ define flow_stage
 mkdir -p $(BUILD_DIR)/$(1)
 FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD_DIR)/$(1) FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) \
 FLOW_LEFS="$(LEFS_$(1))" FLOW_LIBS="$(LIBS_$(1))" FLOW_NETLIST=$(NETLIST_$(1)) FLOW_SDC=$(SDC_$(1)) \
-$(if $(3),FLOW_INPUT_DB=$(3)) $(5) \
+$(if $(3),FLOW_INPUT_DB=$(3)) $(if $(PNR_SETTINGS_$(1)),FLOW_TOOL_SETTINGS=$(PNR_SETTINGS_$(1))) $(5) \
 $(PNR) -log $(BUILD_DIR)/$(1)/$(or $(4),$(2)).log $(FLOW_SCRIPTS)/$(2).tcl
 endef
 

@@ -41,12 +41,14 @@ set row_min_width 6.0
 # Regions fence registers found by name together with the logic that feeds only them. The placer
 # closes a region to every other cell, so each box covers only what its cells need at
 # region_density. The beat slices stay free, because fenced as well they left the queue end of the
-# band too little room and timing there got worse.
+# band too little room and timing there got worse. At a density of 0.6 and 40 um wide arbiter
+boxes, hold and repair buffers filled the rows west of lane 2's tile-state macro to 77% and the
+router left 300 to 1,400 violations there; 0.5 and 80 um route clean.
 set placement_regions 1
 set region_groups {dispatch walker fabric alloc arbiter}
-set arbiter_width 40.0
+set arbiter_width 80.0
 set region_type INCLUSIVE
-set region_density 0.6
+set region_density 0.5
 
 # chains 0 to 7 run through the partitions, chain 8 holds the hclk flops
 set scan_chains 9

@@ -1,3 +1,8 @@
+# the router's own settings of this level, which the database keeps for every later stage
+if {[info exists ::env(FLOW_TOOL_SETTINGS)]} {
+  source $::env(FLOW_TOOL_SETTINGS)
+}
+
 set db [ord::get_db]
 
 proc snap {value step} {

@@ -5,7 +5,7 @@ TOP_FLOW = $(FLOW_ROOT)/pic_top
 # region. The top starts from the partition's abstract and slow view.
 $(TOP_BUILD)/1_floorplan.odb: $(NETLIST_pic_top) $(PART_LEF) $(PART_LIB_SS) \
     $(call stage_inputs,pic_top,floorplan,$(SDC_pic_top) constraints/pic_top_common.sdc $(FLOW_SCRIPTS)/load.tcl \
-      $(FLOW_SCRIPTS)/floorplan.tcl $(TOP_FLOW)/config.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/regions.tcl \
+      $(FLOW_SCRIPTS)/floorplan.tcl $(TOP_FLOW)/config.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/regions.tcl $(PNR_SETTINGS_pic_top) \
       $(filter-out $(CELL_LEFS) $(PART_LEF),$(LEFS_pic_top)))
 	$(call flow_stage,pic_top,floorplan)
 
