@@ -42,8 +42,8 @@ set row_min_width 6.0
 # closes a region to every other cell, so each box covers only what its cells need at
 # region_density. The beat slices stay free, because fenced as well they left the queue end of the
 # band too little room and timing there got worse. At a density of 0.6 and 40 um wide arbiter
-boxes, hold and repair buffers filled the rows west of lane 2's tile-state macro to 77% and the
-router left 300 to 1,400 violations there; 0.5 and 80 um route clean.
+# boxes, hold and repair buffers filled the rows west of lane 2's tile-state macro to 77%, and the
+# router left 300 to 1,400 violations there. At 0.5 and 80 um the top routes clean.
 set placement_regions 1
 set region_groups {dispatch walker fabric alloc arbiter}
 set arbiter_width 80.0
