@@ -133,9 +133,11 @@ $(eval $(call level_rules,pic_part))
 
 # floorplan and scan targets of a placed level
 define check_rules
-check-floorplan-$(1): $(BUILD_DIR)/$(1)/4_place.def
+FLOORPLAN_DEF_$(1) ?= $(BUILD_DIR)/$(1)/4_place.def
+
+check-floorplan-$(1): $$(FLOORPLAN_DEF_$(1))
 	FLOW_LEVEL=$(1) FLOW_LEFS="$$(LEFS_$(1))" FLOW_PLATFORM=$(PLATFORM_DIR) \
-	FLOW_DEF=$(BUILD_DIR)/$(1)/4_place.def $(OPENROAD) $(FLOW_ROOT)/check_floorplan.tcl
+	FLOW_DEF=$$(FLOORPLAN_DEF_$(1)) $(OPENROAD) $(FLOW_ROOT)/check_floorplan.tcl
 
 .PHONY: check-floorplan-$(1)
 endef

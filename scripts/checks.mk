@@ -98,8 +98,8 @@ check-ir-total-pic_top:
 	$(PYTHON) scripts/ir_total.py --part-ir $(IR_FILES_pic_part) --top-ir $(IR_FILES_pic_top) \
 	  --liberty $(IR_LIBERTY) --limit 3.0
 
-# Bad inputs that the flat, clock tree and IR checks must fail on, each with its own message, and one
-# good pair that the summed IR check must pass: $(call expect_fault,TARGET,LOG,PATTERN,VARIABLES)
+# Bad inputs that a check must fail on, each with its own message, and good inputs that it must
+# pass where a fault alone should make the difference: $(call expect_fault,TARGET,LOG,PATTERN,VARIABLES)
 define expect_fault
 @mkdir -p $(dir $(2))
 @if $(MAKE) --no-print-directory $(1) $(4) > $(2) 2>&1; then echo "ERROR $(1) passed, see $(2)"; exit 1; fi
@@ -107,11 +107,16 @@ define expect_fault
 @echo "failed as expected: $(notdir $(2)) ($(strip $(3)))"
 endef
 
+# bad inputs written at run time, each by its generator under tests/faults
+FAULT_INPUTS = $(CHECK_DIR)/faults/inputs
+
 FLAT_FAULTS = tests/faults/flat
-flat_fault_run = CHECK_STAGE=signoff CHECK_RUN_pic_part=$(FLAT_FAULTS)/part CHECK_RUN_pic_top=$(FLAT_FAULTS)/$(1) \
+FLAT_FAULT_RUNS = $(FAULT_INPUTS)/flat
+flat_fault_run = CHECK_STAGE=signoff CHECK_RUN_pic_part=$(FLAT_FAULT_RUNS)/part CHECK_RUN_pic_top=$(FLAT_FAULT_RUNS)/$(1) \
 	CHECK_SDC_func=$(FLAT_FAULTS)/pic_top.sdc CHECK_DIR=$(CHECK_DIR)/faults/$(1)
 
 check-faults-flat:
+	$(PYTHON) $(FLAT_FAULTS)/make_netlists.py --out $(FLAT_FAULT_RUNS)
 	$(call expect_fault,$(CHECK_DIR)/faults/top/flat/func_ss.log,$(CHECK_DIR)/faults/flat_top.log,\
 	  ss setup: worst slack -[0-9.]+ ps.*FAIL,$(call flat_fault_run,top))
 	$(call expect_fault,$(CHECK_DIR)/faults/top/clock/ss.log,$(CHECK_DIR)/faults/clock_top.log,\
@@ -166,11 +171,12 @@ $(foreach level,pic_part pic_top,$(eval $(call floorplan_rule,$(level))))
 
 # four-state idle run of the top, on the RTL and on the final netlist
 XPROP_MODELS = tb/pic_tb_sensor_pkg.sv sim/fakeram7_64x256.sv sim/fakeregfile_128x64.sv sim/td_sensor.sv
+XPROP_RTL ?= $(RTL_pic_top)
 
 check-xprop-rtl-pic_top:
 	@test -n "$(SIM_BENCH)" || (echo "ERROR SIM_BENCH is not set" >&2; exit 1)
 	@mkdir -p $(CHECK_DIR)/xprop
-	$(SIM_BENCH) xprop_tb $(RTL_pic_top) $(XPROP_MODELS) sim/ICGx1_ASAP7_75t_L.sv scripts/xprop/xprop_tb.sv \
+	$(SIM_BENCH) xprop_tb $(XPROP_RTL) $(XPROP_MODELS) sim/ICGx1_ASAP7_75t_L.sv scripts/xprop/xprop_tb.sv \
 	  > $(CHECK_DIR)/xprop/rtl.log 2>&1 || (tail -5 $(CHECK_DIR)/xprop/rtl.log; exit 1)
 	@grep -q '^xprop: PASS' $(CHECK_DIR)/xprop/rtl.log && tail -1 $(CHECK_DIR)/xprop/rtl.log
 
@@ -214,12 +220,81 @@ check-scan-$(1): $(CHECK_DIR)/scan/$(1)/chains.json $(CELL_MODELS)
 endef
 $(foreach level,pic_part pic_top,$(eval $(call scan_rule,$(level))))
 
+# Bad inputs that the scan, Vt mix, four-state and floorplan checks must fail on. The partition's
+# own layout is read where a fault needs it, and is never a make prerequisite here, because a
+# prerequisite would let make rebuild it.
+FAULT_LAYOUT_DIR = $(BUILD_DIR)/pic_part
+
+SCAN_FAULTS = $(FAULT_INPUTS)/scan
+scan_fault_run = CHECK_NETLIST_pic_part=$(SCAN_FAULTS)/$(1) CHECK_NETLIST_pic_top=$(SCAN_FAULTS)/$(2) \
+	CHECK_DIR=$(CHECK_DIR)/faults/scan_$(3) CELL_MODELS=$(CELL_MODELS)
+
+check-faults-scan:
+	$(PYTHON) tests/faults/scan/make_netlist.py --top-rtl rtl/pic_top.sv --out $(SCAN_FAULTS)
+	$(call expect_fault,check-scan-pic_part,$(CHECK_DIR)/faults/scan_part.log,\
+	  scan: chain 5: [0-9]+ of 64 bits wrong,$(call scan_fault_run,pic_part_enable_low.v,,part))
+	$(call expect_fault,check-scan-pic_top,$(CHECK_DIR)/faults/scan_top.log,\
+	  scan: chain 2: [0-9]+ of 64 bits wrong,$(call scan_fault_run,pic_part.v,pic_top_gated_clock.v,top))
+
+VT_FAULTS = tests/faults/vt_mix
+
+check-faults-vt-mix:
+	$(call expect_fault,check-vt-mix-pic_part,$(CHECK_DIR)/faults/vt_part_slvt.log,\
+	  ^pic_part .* FAIL$$,CHECK_NETLIST_pic_part=$(VT_FAULTS)/slvt_heavy.v)
+	$(call expect_fault,check-vt-mix-pic_part,$(CHECK_DIR)/faults/vt_part_unparsed.log,\
+	  ERROR .*unparsed statement,CHECK_NETLIST_pic_part=$(VT_FAULTS)/unparsed.v)
+	$(call expect_fault,check-vt-mix-pic_top,$(CHECK_DIR)/faults/vt_top_slvt.log,\
+	  ^pic_top .* FAIL$$,CHECK_NETLIST_pic_part=$(FAULT_LAYOUT_DIR)/final.v CHECK_NETLIST_pic_top=$(VT_FAULTS)/slvt_heavy.v)
+	$(call expect_fault,check-vt-mix-pic_top,$(CHECK_DIR)/faults/vt_top_unparsed.log,\
+	  ERROR .*unparsed statement,CHECK_NETLIST_pic_part=$(FAULT_LAYOUT_DIR)/final.v CHECK_NETLIST_pic_top=$(VT_FAULTS)/unparsed.v)
+
+XPROP_FAULTS = $(FAULT_INPUTS)/xprop
+
+check-faults-xprop:
+	$(PYTHON) tests/faults/xprop/make_inputs.py --rtl rtl/pic_top.sv --out $(XPROP_FAULTS)
+	$(call expect_fault,check-xprop-rtl-pic_top,$(CHECK_DIR)/faults/xprop_rtl.log,\
+	  xprop: prim_ready unknown in [0-9]+ of,\
+	  XPROP_RTL="$(filter-out rtl/pic_top.sv,$(RTL_pic_top)) $(XPROP_FAULTS)/pic_top.sv" CHECK_DIR=$(CHECK_DIR)/faults/xprop_rtl)
+	$(call expect_fault,check-xprop-netlist-pic_top,$(CHECK_DIR)/faults/xprop_netlist.log,\
+	  xprop: prim_ready unknown in [0-9]+ of,CHECK_NETLIST_pic_part=$(XPROP_FAULTS)/pic_part.v \
+	  CHECK_NETLIST_pic_top=$(XPROP_FAULTS)/pic_top.v CHECK_DIR=$(CHECK_DIR)/faults/xprop_netlist CELL_MODELS=$(CELL_MODELS))
+
+# The partition's faults are damaged copies of its placed and final DEFs. The top's faults are small
+# generated DEFs that need no top layout, and the clean one must pass both checks.
+FLOORPLAN_FAULTS = tests/faults/floorplan
+FLOORPLAN_FAULT_DEFS = $(FAULT_INPUTS)/floorplan
+floorplan_top_run = FLOORPLAN_DEF_pic_top=$(FLOORPLAN_FAULT_DEFS)/$(1) CHECK_DEF_pic_top=$(FLOORPLAN_FAULT_DEFS)/$(1) \
+	CHECK_DEF_pic_part=$(FAULT_LAYOUT_DIR)/final.def
+
+check-faults-floorplan:
+	@mkdir -p $(FLOORPLAN_FAULT_DEFS)
+	$(PYTHON) $(FLOORPLAN_FAULTS)/damage_def.py --fault pin_north --def $(FAULT_LAYOUT_DIR)/4_place.def \
+	  --out $(FLOORPLAN_FAULT_DEFS)/part_pin_north.def
+	$(PYTHON) $(FLOORPLAN_FAULTS)/damage_def.py --fault tall_die --def $(FAULT_LAYOUT_DIR)/final.def \
+	  --out $(FLOORPLAN_FAULT_DEFS)/part_tall_die.def
+	$(PYTHON) $(FLOORPLAN_FAULTS)/make_top_def.py $(addprefix --lef ,$(PART_LEF) $(SENSOR_LEF) $(REGFILE_LEF) $(QUEUE_RAM_LEF)) \
+	  --out $(FLOORPLAN_FAULT_DEFS)
+	$(call expect_fault,check-floorplan-pic_part,$(CHECK_DIR)/faults/floorplan_part_pin.log,\
+	  FAIL signal pins on their edges: .*hold_req .north M3,FLOORPLAN_DEF_pic_part=$(FLOORPLAN_FAULT_DEFS)/part_pin_north.def)
+	$(call expect_fault,check-floorplan-final-pic_part,$(CHECK_DIR)/faults/floorplan_final_part_die.log,\
+	  FAIL die .* height over width 1.65,CHECK_DEF_pic_part=$(FLOORPLAN_FAULT_DEFS)/part_tall_die.def)
+	$(call expect_fault,check-floorplan-pic_top,$(CHECK_DIR)/faults/floorplan_top_channel.log,\
+	  FAIL channels between partitions: 10.0 10.0 14.0 um,$(call floorplan_top_run,top_wide_channel.def))
+	$(call expect_fault,check-floorplan-pic_top,$(CHECK_DIR)/faults/floorplan_top_m3.log,\
+	  FAIL signal wires below M5 over the sensor: 1,$(call floorplan_top_run,top_sensor_m3.def))
+	$(call expect_fault,check-floorplan-final-pic_top,$(CHECK_DIR)/faults/floorplan_final_top_via.log,\
+	  FAIL signal wires. vias and patches below M5 over the sensor: 1 .sensor_enable M4,$(call floorplan_top_run,top_sensor_via.def))
+	$(MAKE) --no-print-directory check-floorplan-final-pic_top $(call floorplan_top_run,top.def) \
+	  > $(CHECK_DIR)/faults/floorplan_top_good.log 2>&1 || (tail -5 $(CHECK_DIR)/faults/floorplan_top_good.log; exit 1)
+	@grep -q 'final floorplan additions for pic_top: 0 failed' $(CHECK_DIR)/faults/floorplan_top_good.log \
+	  && echo "passed as expected: floorplan_top_good.log"
+
 CHECKS += check-flat-timing-pic_top check-clock-tree-pic_top check-ir-sensor-pic_top check-ir-total-pic_top \
 	check-vt-mix-pic_part check-vt-mix-pic_top check-floorplan-final-pic_part check-floorplan-final-pic_top \
 	check-xprop-rtl-pic_top check-xprop-netlist-pic_top check-scan-pic_part check-scan-pic_top
 
 .PHONY: check-flat-timing-pic_top check-clock-tree-pic_top check-ir-sensor-pic_top check-ir-total-pic_top \
-	check-faults-flat check-faults-ir \
+	check-faults check-faults-flat check-faults-ir check-faults-scan check-faults-vt-mix check-faults-xprop check-faults-floorplan \
 	check-vt-mix-pic_part check-vt-mix-pic_top check-floorplan-final-pic_part check-floorplan-final-pic_top \
 	check-xprop-rtl-pic_top check-xprop-netlist-pic_top check-scan-pic_part check-scan-pic_top
 
@@ -305,3 +380,8 @@ check-gate-faults: $(GATE_FAULT_CASES) gate-fault-listed
 	@echo "PASS the gate fails on each bad input and takes a listed marker as pending"
 
 .PHONY: check-gate-faults gate-fault-listed $(GATE_FAULT_CASES)
+
+# every fault target
+check-faults: check-faults-flat check-faults-ir check-gate-faults check-faults-scan check-faults-vt-mix \
+	check-faults-xprop check-faults-floorplan
+	@echo "PASS every check failed on its bad inputs"

@@ -4,10 +4,10 @@ setup across the partition boundary and whose clock reaches one partition late, 
 parasitics rename a clock net, leave out a loaded net or are missing, or whose netlist holds a cell
 that has no timing view."""
 
+import argparse
 import shutil
 from pathlib import Path
 
-HERE = Path(__file__).parent
 INVERTERS = 96
 CLOCK_BUFFERS = 40
 GENERATOR = "tests/faults/flat/make_netlists.py"
@@ -114,8 +114,13 @@ runs = {
     "top_missing": (top, None),
     "top_boxed": (boxed, {}),
 }
+
+parser = argparse.ArgumentParser(description=__doc__)
+parser.add_argument("--out", required=True, help="folder for the run folders")
+args = parser.parse_args()
+
 for folder, (level, options) in runs.items():
-    run = HERE / folder
+    run = Path(args.out) / folder
     if run.exists():
         shutil.rmtree(run)
     (run / "layout").mkdir(parents=True)
