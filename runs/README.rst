@@ -23,6 +23,7 @@ signoff-part-3 run 4   cd0d74c  pic_part  PASS       +68.2     0        +8.3    
 backend-top-2 fb       4b88e39  pic_top   route      -2.8 est  -        -        57        444     -
 signoff-part-6         50af7de  pic_part  sign-off   +60.3     0        +6.6     -         0       7,973.3 (cells)
 backend-top-3          e9a0f36  pic_top   route      -69.3     -86.5    +17.5    148       1,263   111,357 (design)
+signoff-part-7         a9a8fc1  pic_part  PASS       +60.3     0        +6.6     -         0       7,973.3 (cells)
 =====================  =======  ========  =========  ========  =======  =======  ========  ======  ===============
 
 The synthesis slacks are the synthesis tool's layout estimates. The runs were
