@@ -176,6 +176,7 @@ module pic_top_tb;
   endfunction
 
   function automatic void finish_bench();
+    command_outcomes();
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -301,6 +302,7 @@ module pic_top_tb;
   longint entries_issued = 0;
   bit start_pending = 1'b1;
   bit synthetic_empty = 1'b0;
+  bit synthetic_escape = 1'b0;
   logic prim_valid_q = 1'b0;
   logic [159:0] prim_data_q = '0;
 
@@ -350,13 +352,29 @@ module pic_top_tb;
       prim_valid_q <= 1'b0;
     end else if (feed_enable && feed_next < prim_count) begin
       prim_valid_q <= 1'b1;
-      prim_data_q <= synthetic_empty ? empty_primitive(feed_next) : prim_file[feed_next + 1];
+      prim_data_q <= primitive_at(feed_next);
     end else if (start_pending && prim_count != 0) begin
       // offered outside a frame and never to be taken
       prim_valid_q <= 1'b1;
-      prim_data_q <= synthetic_empty ? empty_primitive(0) : prim_file[1];
+      prim_data_q <= primitive_at(0);
     end else begin
       prim_valid_q <= 1'b0;
+    end
+  end
+
+  // a frame whose primitives stop being taken ends the run here rather than at the watchdog
+  localparam int PROGRESS_CYCLES = 20000;
+  int unsigned refused_offer_edges = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && feed_enable && !start_pending && accepted < prim_count && !(prim_valid && prim_ready)) begin
+      refused_offer_edges++;
+      if (refused_offer_edges == PROGRESS_CYCLES) begin
+        fail($sformatf("no primitive taken for %0d cycles, %0d of %0d taken", PROGRESS_CYCLES, accepted, prim_count));
+        abort_run();
+      end
+    end else begin
+      refused_offer_edges = 0;
     end
   end
 
@@ -377,6 +395,16 @@ module pic_top_tb;
       default: prim[115:96] = {low, low, high, high};
     endcase
     return prim;
+  endfunction
+
+  function automatic logic [159:0] primitive_at(int unsigned number);
+    if (synthetic_escape) begin
+      return escape_primitive(number);
+    end
+    if (synthetic_empty) begin
+      return empty_primitive(number);
+    end
+    return prim_file[number + 1];
   endfunction
 
   task automatic restart_feed();
@@ -527,6 +555,22 @@ module pic_top_tb;
   int unsigned error_responses = 0;
   longint last_due = 0;
 
+  // responses beyond the limit wait until it is lifted, -1 for none
+  int response_limit = -1;
+  int unsigned responses_given = 0;
+
+  int unsigned words_stored = 0;
+
+  // a frame too large to keep stores its first chunks and links, and keeps a weighted sum and a
+  // word count for each pool chunk instead of its words
+  bit store_pool_sum = 1'b0;
+  logic [63:0] pool_chunk_sum [logic [30:0]];
+  int unsigned pool_chunk_words [logic [30:0]];
+
+  function automatic logic [63:0] pool_term(logic [63:0] value, logic [5:0] offset);
+    return value * 64'(2 * offset + 1) + 64'(offset);
+  endfunction
+
   logic aw_wait_q = 1'b0;
   logic [39:0] aw_wait_addr = '0;
   logic w_wait_q = 1'b0;
@@ -662,8 +706,10 @@ module pic_top_tb;
       // response channel
       if (bvalid_q && !axi_bready) begin
         // hold the response until it is taken
-      end else if (response_due.size() != 0 && response_due[0] <= core_edge) begin
+      end else if (response_due.size() != 0 && response_due[0] <= core_edge
+                   && (response_limit < 0 || responses_given < response_limit)) begin
         bvalid_q <= 1'b1;
+        responses_given++;
         if (forced_errors != 0) begin
           bresp_q <= forced_errors % 2 == 1 ? 2'd2 : 2'd3;
           forced_errors--;
@@ -710,6 +756,16 @@ module pic_top_tb;
         continue;
       end
       key = address[39:3] + 37'(word);
+      words_stored++;
+      if (store_pool_sum && key[5:0] != 6'h3f && {key, 3'b000} >= frame_pool_base) begin
+        if (!pool_chunk_sum.exists(key[36:6])) begin
+          pool_chunk_sum[key[36:6]] = '0;
+          pool_chunk_words[key[36:6]] = 0;
+        end
+        pool_chunk_sum[key[36:6]] += pool_term(data[64*word +: 64], key[5:0]);
+        pool_chunk_words[key[36:6]]++;
+        continue;
+      end
       if (memory.exists(key)) begin
         fail($sformatf("word at %h written twice in one frame", {key, 3'b000}));
       end
@@ -940,6 +996,9 @@ module pic_top_tb;
 
   task automatic begin_frame(logic [39:0] list_base, logic [39:0] pool_base, int unsigned pool_chunks);
     memory.delete();
+    words_stored = 0;
+    pool_chunk_sum.delete();
+    pool_chunk_words.delete();
     frame_list_base = list_base;
     frame_pool_base = pool_base;
     frame_pool_chunks = pool_chunks;
@@ -1022,6 +1081,224 @@ module pic_top_tb;
     end
     clear_refused();
   endtask
+
+  // command outcomes from the bus ports
+  // a command that the register file sends shows its effect, or REFUSED, in the first STATUS read with
+  // BUSY clear, and one that it does not send sets REFUSED by the next STATUS read
+  localparam int KIND_NONE = 0;
+  localparam int KIND_START = 1;
+  localparam int KIND_FLUSH = 2;
+  localparam int KIND_BOTH = 3;
+
+  bit watch_phase = 1'b0;
+  bit watch_write;
+  bit watch_word;
+  logic [5:0] watch_offset;
+
+  int fresh_kind [$];
+  realtime fresh_time [$];
+  bit fresh_cleared = 1'b0;
+  int sent_kind = KIND_NONE;
+  realtime sent_time = 0.0;
+  bit sent_reset_seen = 1'b0;
+  bit sent_cleared = 1'b0;
+  bit refused_seen = 1'b0;
+  realtime ready_rise_time = -1.0;
+  realtime ready_fall_time = -1.0;
+  realtime core_reset_fall_time = -1.0;
+
+  int unsigned outcome_taken = 0;
+  int unsigned outcome_refused = 0;
+  int unsigned outcome_core_refused = 0;
+  int unsigned outcome_dropped = 0;
+  int unsigned outcome_reset_taken = 0;
+  int unsigned outcome_hreset = 0;
+  int unsigned outcome_lost = 0;
+  int unsigned outcome_unknown = 0;
+
+  function automatic string kind_name(int kind);
+    case (kind)
+      KIND_START: return "START";
+      KIND_FLUSH: return "FLUSH";
+      default: return "START and FLUSH";
+    endcase
+  endfunction
+
+  // prim_ready rises when the core takes START and falls when it takes FLUSH, and also with stalls
+  always @(prim_ready) begin
+    if (core_rst_n === 1'b1) begin
+      if (prim_ready === 1'b1) begin
+        ready_rise_time = $realtime;
+      end else if (prim_ready === 1'b0) begin
+        ready_fall_time = $realtime;
+      end
+    end
+  end
+
+  always @(negedge core_rst_n) begin
+    core_reset_fall_time = $realtime;
+  end
+
+  // FLUSHING is read long before a flush of 1,024 lists can end, so DONE does not stand in for it
+  function automatic bit command_effect(int kind, logic [31:0] status);
+    if (status[STATUS_CORE_RESET]) begin
+      return 1'b0;
+    end
+    if (kind == KIND_START) begin
+      return status[STATUS_FRAME_OPEN];
+    end
+    return status[STATUS_FLUSHING];
+  endfunction
+
+  // an outcome that the ports cannot show fails, since nothing was judged
+  function automatic void unknown_outcome(int kind, realtime written, string reason);
+    outcome_unknown++;
+    fail($sformatf("%s written at %0.3f ns: outcome unknown, %s", kind_name(kind), written, reason));
+  endfunction
+
+  function automatic void judge_sent(logic [31:0] status, bit refused_new, bit shared);
+    bit moved;
+    moved = sent_kind == KIND_START ? ready_rise_time > sent_time : ready_fall_time > sent_time;
+    if (command_effect(sent_kind, status)) begin
+      outcome_taken++;
+    end else if (refused_new && shared) begin
+      unknown_outcome(sent_kind, sent_time, "a later command may have set the REFUSED that this read shows");
+    end else if (refused_new && core_reset_fall_time > sent_time) begin
+      outcome_dropped++;
+    end else if (refused_new) begin
+      outcome_core_refused++;
+    end else if (sent_reset_seen && moved) begin
+      // taken and acknowledged before the core reset, which then ended the frame
+      outcome_reset_taken++;
+    end else if (status[STATUS_REFUSED]) begin
+      unknown_outcome(sent_kind, sent_time, "no effect shown and REFUSED was already set");
+    end else if (sent_cleared) begin
+      unknown_outcome(sent_kind, sent_time, "no effect shown and REFUSED was cleared while it was outstanding");
+    end else begin
+      outcome_lost++;
+      fail($sformatf("%s written at %0.3f ns was sent and is lost: STATUS %h with BUSY clear shows neither its effect nor REFUSED",
+                     kind_name(sent_kind), sent_time, status));
+    end
+    sent_kind = KIND_NONE;
+    sent_reset_seen = 1'b0;
+    sent_cleared = 1'b0;
+  endfunction
+
+  // REFUSED of a dropped command may follow a read that shows CORE_RESET, so that read defers the outcome
+  function automatic void status_seen(logic [31:0] status);
+    bit refused_new;
+    bit shared;
+    refused_new = status[STATUS_REFUSED] && !refused_seen;
+
+    // one REFUSED bit cannot tell several commands apart
+    if (fresh_kind.size() > 1 || fresh_cleared) begin
+      while (fresh_kind.size() != 0) begin
+        unknown_outcome(fresh_kind.pop_front(), fresh_time.pop_front(),
+                        fresh_cleared ? "REFUSED was cleared before the next STATUS read"
+                                      : "another command was written before the next STATUS read");
+      end
+      fresh_cleared = 1'b0;
+    end
+    shared = fresh_kind.size() != 0;
+
+    if (sent_kind != KIND_NONE) begin
+      if (status[STATUS_CORE_RESET] && !refused_new) begin
+        sent_reset_seen = 1'b1;
+      end else if (!status[STATUS_BUSY]) begin
+        judge_sent(status, refused_new, shared);
+      end
+    end
+
+    if (fresh_kind.size() != 0) begin
+      int kind;
+      realtime written;
+      kind = fresh_kind.pop_front();
+      written = fresh_time.pop_front();
+      if (refused_new) begin
+        outcome_refused++;
+      end else if (kind == KIND_BOTH) begin
+        if (status[STATUS_REFUSED]) begin
+          unknown_outcome(kind, written, "it must be refused, and REFUSED was already set");
+        end else begin
+          outcome_lost++;
+          fail($sformatf("%s written at %0.3f ns must be refused: STATUS %h", kind_name(kind), written, status));
+        end
+      end else if (sent_kind != KIND_NONE) begin
+        // the earlier command may have been acknowledged unseen, so BUSY at this write is not known
+        unknown_outcome(kind, written, $sformatf("the %s before it has no outcome yet and REFUSED did not rise", kind_name(sent_kind)));
+      end else if (!status[STATUS_BUSY] && !status[STATUS_CORE_RESET] && status[STATUS_REFUSED]) begin
+        unknown_outcome(kind, written, "BUSY is clear and REFUSED was already set");
+      end else begin
+        sent_kind = kind;
+        sent_time = written;
+        sent_reset_seen = status[STATUS_CORE_RESET];
+        sent_cleared = 1'b0;
+        if (!status[STATUS_BUSY] && !status[STATUS_CORE_RESET]) begin
+          judge_sent(status, 1'b0, 1'b0);
+        end
+      end
+    end
+    refused_seen = status[STATUS_REFUSED];
+  endfunction
+
+  realtime control_written = 0.0;
+
+  function automatic void register_written(logic [5:0] offset, logic [31:0] data);
+    if (offset == REG_CONTROL[7:2]) begin
+      control_written = $realtime;
+    end
+    if (offset == REG_CONTROL[7:2] && data[1:0] != 2'b00) begin
+      fresh_kind.push_back(data[1:0] == 2'b01 ? KIND_START : data[1:0] == 2'b10 ? KIND_FLUSH : KIND_BOTH);
+      fresh_time.push_back($realtime);
+    end
+    if (offset == REG_STATUS[7:2] && data[STATUS_REFUSED]) begin
+      refused_seen = 1'b0;
+      fresh_cleared = fresh_kind.size() != 0;
+      sent_cleared = sent_kind != KIND_NONE;
+    end
+  endfunction
+
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      outcome_hreset += fresh_kind.size() + (sent_kind != KIND_NONE);
+      fresh_kind.delete();
+      fresh_time.delete();
+      fresh_cleared = 1'b0;
+      sent_kind = KIND_NONE;
+      sent_reset_seen = 1'b0;
+      sent_cleared = 1'b0;
+      refused_seen = 1'b0;
+      watch_phase = 1'b0;
+    end else begin
+      if (watch_phase && ahb_hreadyout) begin
+        watch_phase = 1'b0;
+        if (watch_word && !ahb_hresp) begin
+          if (watch_write) begin
+            register_written(watch_offset, ahb_hwdata);
+          end else if (watch_offset == REG_STATUS[7:2]) begin
+            status_seen(ahb_hrdata);
+          end
+        end
+      end
+      if (ahb_hsel && ahb_htrans[1] && ahb_hready) begin
+        watch_phase = 1'b1;
+        watch_write = ahb_hwrite;
+        watch_word = ahb_hsize == 3'd2;
+        watch_offset = ahb_haddr[7:2];
+      end
+    end
+  end
+
+  function automatic void command_outcomes();
+    int unsigned open_commands;
+    open_commands = fresh_kind.size() + (sent_kind != KIND_NONE);
+    $display("command outcomes: %0d taken, %0d refused at the bus, %0d refused by the core, %0d dropped by a core reset, %0d taken before a core reset, %0d ended by hresetn, %0d lost, %0d unknown, %0d open",
+             outcome_taken, outcome_refused, outcome_core_refused, outcome_dropped, outcome_reset_taken, outcome_hreset,
+             outcome_lost, outcome_unknown, open_commands);
+    if (open_commands != 0 && !abort_requested) begin
+      fail($sformatf("%0d commands have no outcome at the end of the run", open_commands));
+    end
+  endfunction
 
   // list walk and compare
   int unsigned cut_tiles;
@@ -1422,6 +1699,256 @@ module pic_top_tb;
     note($sformatf("command sweep across the core reset: %0d refused, %0d taken by the core", sweep_refused, sweep_taken));
   endtask
 
+  // FLUSH across the end of a frame
+  // Each frame has no primitive, so its flush makes 1,024 writes. The last response is released a swept
+  // number of core cycles after a reference hclk edge, and a second FLUSH acts six hclk edges after that
+  // edge, so the write meets every phase of the frame's end.
+  // In zero-delay simulation FLUSHING and FRAME_OPEN pass their synchronizers on the same edge, so the
+  // register file never sends this FLUSH and every write is refused at the bus. The sweep shows that
+  // none is lost or taken twice, and that DONE, the counters and the lists are unchanged.
+  localparam int DONE_SWEEP_STEPS = 24;
+
+  task automatic flush_at_done(int unsigned step, ref string map);
+    logic [31:0] status;
+    realtime released;
+    realtime written;
+    string what;
+    restart_feed();
+    start_frame(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
+    response_limit = responses_given + TILES - 1;
+    flush_frame();
+    while (!(responses_given == response_limit && response_due.size() == 1 && !bvalid_q)) begin
+      @(posedge core_clk);
+    end
+    @(posedge hclk);
+    released = 0.0;
+    written = 0.0;
+    fork
+      begin
+        repeat (step) @(posedge core_clk);
+        @(negedge core_clk);
+        response_limit = -1;
+        released = $realtime;
+      end
+      begin
+        repeat (3) hclk_step();
+        ahb_write(REG_CONTROL, COMMAND_FLUSH);
+        written = control_written;
+      end
+    join
+    what = $sformatf("FLUSH written %0.3f ns after the release of the last response", written - released);
+    read_status(status);
+    if (status[STATUS_REFUSED]) begin
+      map = {map, "R"};
+    end else if (!status[STATUS_BUSY]) begin
+      map = {map, "?"};
+      fail($sformatf("%s: STATUS %h right after it, neither BUSY nor REFUSED", what, status));
+    end else begin
+      wait_status(STATUS_BUSY, 1'b0, 100, what);
+      read_status(status);
+      if (status[STATUS_REFUSED]) begin
+        map = {map, "V"};
+      end else if (status[STATUS_FLUSHING]) begin
+        map = {map, "T"};
+        fail($sformatf("%s: taken a second time in one frame, STATUS %h", what, status));
+      end else begin
+        map = {map, "L"};
+        fail($sformatf("%s: sent, and lost once BUSY cleared, STATUS %h", what, status));
+      end
+    end
+    note($sformatf("%s: %s", what, map.substr(map.len() - 1, map.len() - 1)));
+    wait_done(2000);
+    if (status[STATUS_REFUSED]) begin
+      clear_refused();
+    end
+    check_frame(1'b0, 1'b0);
+  endtask
+
+  task automatic flush_done_sweep();
+    string map;
+    load_empty_frame(0);
+    configure(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
+    map = "";
+    for (int step = 0; step < DONE_SWEEP_STEPS; step++) begin
+      flush_at_done(step, map);
+    end
+    note($sformatf("second FLUSH with the last response released 0 to %0d core cycles after the reference (R refused at the bus, V refused by the core, L lost, T taken): %s",
+                   DONE_SWEEP_STEPS - 1, map));
+  endtask
+
+  // a frame of 16,392 pool chunks, so that POOL_USED reaches bit 14
+  // each primitive covers tiles 0 to 3 and 32 to 35, one in every lane, and its indices are 256 apart,
+  // so every index is an escape and each entry adds 102 bits
+  localparam int LONG_PRIMS = 81000;
+  localparam int LONG_POOL_CHUNKS = 20000;
+
+  function automatic logic [159:0] escape_primitive(int unsigned number);
+    logic [159:0] prim;
+    prim = '0;
+    for (int index = 0; index < 3; index++) begin
+      prim[32*index +: 32] = 32'((3 * number + index + 1) * 256);
+    end
+    prim[115:96] = {5'd1, 5'd3, 5'd0, 5'd0};
+    return prim;
+  endfunction
+
+  function automatic bit long_tile(int tile);
+    return (tile < 4) || (tile >= 32 && tile < 36);
+  endfunction
+
+  // the eight lists are equal, and the bench packs their words itself
+  logic [63:0] long_words [$];
+
+  function automatic void pack_long_list(int unsigned primitives);
+    logic [63:0] partial;
+    int unsigned fill;
+    long_words.delete();
+    partial = '0;
+    fill = 0;
+    for (int unsigned number = 0; number < primitives; number++) begin
+      for (int index = 0; index < 3; index++) begin
+        logic [33:0] code;
+        logic [127:0] merged;
+        code = {32'((3 * number + index + 1) * 256), 2'd2};
+        merged = 128'(partial) | (128'(code) << fill);
+        if (fill + 34 < 64) begin
+          partial = merged[63:0];
+          fill += 34;
+        end else begin
+          long_words.push_back(merged[63:0]);
+          partial = merged[127:64];
+          fill = fill + 34 - 64;
+        end
+      end
+    end
+    long_words.push_back(partial | (64'd3 << fill));
+  endfunction
+
+  function automatic int unsigned long_chunk_words(int unsigned list_chunk);
+    int unsigned first;
+    first = list_chunk * CHUNK_DATA_WORDS;
+    if (first >= long_words.size()) begin
+      return 0;
+    end
+    return long_words.size() - first < CHUNK_DATA_WORDS ? long_words.size() - first : CHUNK_DATA_WORDS;
+  endfunction
+
+  function automatic logic [63:0] long_chunk_sum(int unsigned list_chunk);
+    logic [63:0] sum;
+    sum = '0;
+    for (int unsigned offset = 0; offset < long_chunk_words(list_chunk); offset++) begin
+      sum += pool_term(long_words[list_chunk * CHUNK_DATA_WORDS + offset], 6'(offset));
+    end
+    return sum;
+  endfunction
+
+  // a chunk with no word has no entry
+  function automatic bit long_chunk_matches(logic [39:0] chunk, int unsigned list_chunk);
+    if (!pool_chunk_sum.exists(chunk[39:9])) begin
+      return long_chunk_words(list_chunk) == 0;
+    end
+    return pool_chunk_words[chunk[39:9]] == long_chunk_words(list_chunk)
+           && pool_chunk_sum[chunk[39:9]] == long_chunk_sum(list_chunk);
+  endfunction
+
+  task automatic long_frame();
+    int unsigned chunks;
+    int unsigned expected_words;
+    int unsigned primitives;
+    int unsigned mismatches;
+    bit chain_broken;
+    bit sum_reported;
+    bit chunk_taken [logic [39:0]];
+    if (!$value$plusargs("long_prims=%d", primitives)) begin
+      primitives = LONG_PRIMS;
+    end
+    prim_count = primitives;
+    synthetic_empty = 1'b0;
+    synthetic_escape = 1'b1;
+    expected_entries = 8 * primitives;
+    expected_empty_boxes = 0;
+    pack_long_list(primitives);
+    store_pool_sum = 1'b1;
+    chunks = long_words.size() / CHUNK_DATA_WORDS;
+    expected_pool_chunks = 8 * chunks;
+    note($sformatf("long frame: %0d primitives on tiles 0 to 3 and 32 to 35, %0d words and %0d pool chunks a tile",
+                   primitives, long_words.size(), chunks));
+    restart_feed();
+    feed_enable = 1'b1;
+    configure(LIST_BASE, POOL_BASE, LONG_POOL_CHUNKS);
+    start_frame(LIST_BASE, POOL_BASE, LONG_POOL_CHUNKS);
+    wait_all_accepted(primitives * 8 + 20000);
+    flush_frame();
+    wait_done(8000);
+    feed_enable = 1'b0;
+    synthetic_escape = 1'b0;
+
+    // the first chunks word by word, then the link chains with each pool chunk's sum and word count
+    links_found = 0;
+    mismatches = 0;
+    for (int tile = 0; tile < TILES; tile++) begin
+      logic [39:0] chunk;
+      int unsigned length;
+      chunk = frame_list_base + 40'(tile * CHUNK_BYTES);
+      length = long_tile(tile) ? long_words.size() : 1;
+      for (int unsigned position = 0; position < length && position < CHUNK_DATA_WORDS; position++) begin
+        logic [36:0] key;
+        logic [63:0] expected;
+        key = chunk[39:3] + 37'(position);
+        expected = long_tile(tile) ? long_words[position] : END_OF_LIST_WORD;
+        if (!memory.exists(key) || memory[key] !== expected) begin
+          fail($sformatf("tile %0d word %0d of %0d: expected %h, %s", tile, position, length, expected,
+                         memory.exists(key) ? $sformatf("got %h", memory[key]) : "not written"));
+          mismatches++;
+          break;
+        end
+      end
+      // a chunk whose sum is wrong is reported once, and its tile's chain is still followed
+      chain_broken = 1'b0;
+      sum_reported = 1'b0;
+      for (int unsigned number = 0; number < length / CHUNK_DATA_WORDS; number++) begin
+        logic [63:0] link;
+        logic [36:0] key;
+        key = chunk[39:3] + 37'(CHUNK_DATA_WORDS);
+        link = memory.exists(key) ? memory[key] : NULL_LINK;
+        if (link[63:40] != 24'd0 || link[8:0] != 9'd0 || link[39:0] < frame_pool_base
+            || link[39:0] >= frame_pool_base + 40'(frame_pool_chunks) * 40'(CHUNK_BYTES)
+            || chunk_taken.exists(link[39:0])) begin
+          fail($sformatf("tile %0d: link %0d of %0d is %h, not a free pool chunk", tile, number, length / CHUNK_DATA_WORDS, link));
+          mismatches++;
+          chain_broken = 1'b1;
+          break;
+        end
+        chunk_taken[link[39:0]] = 1'b1;
+        links_found++;
+        chunk = link[39:0];
+        if (!long_chunk_matches(chunk, number + 1) && !sum_reported) begin
+          fail($sformatf("tile %0d: pool chunk %h, the list's chunk %0d, holds %0d words with sum %h, expected %0d words with sum %h",
+                         tile, chunk, number + 1, pool_chunk_words.exists(chunk[39:9]) ? pool_chunk_words[chunk[39:9]] : 0,
+                         pool_chunk_sum.exists(chunk[39:9]) ? pool_chunk_sum[chunk[39:9]] : 64'd0,
+                         long_chunk_words(number + 1), long_chunk_sum(number + 1)));
+          mismatches++;
+          sum_reported = 1'b1;
+        end
+      end
+      if (!chain_broken && memory.exists(chunk[39:3] + 37'(CHUNK_DATA_WORDS))) begin
+        fail($sformatf("tile %0d: a link written in chunk %h after the last one expected", tile, chunk));
+        mismatches++;
+      end
+    end
+    expected_words = 8 * long_words.size() + (TILES - 8) + expected_pool_chunks;
+    note($sformatf("long frame: %0d primitives, %0d words written, %0d expected, %0d pool links, %0d expected, %0d tiles with a mismatch",
+                   primitives, words_stored, expected_words, links_found, expected_pool_chunks, mismatches));
+    if (words_stored != expected_words) begin
+      fail($sformatf("long frame: %0d words written, expected %0d", words_stored, expected_words));
+    end
+    if (links_found != expected_pool_chunks) begin
+      fail($sformatf("long frame: %0d pool links, expected %0d", links_found, expected_pool_chunks));
+    end
+    check_counters_body(1'b0, 1'b0);
+    store_pool_sum = 1'b0;
+  endtask
+
   // the core reset is held while the registers are written, and START is written during INIT
   task automatic start_during_init(logic [39:0] list_base, logic [39:0] pool_base, int unsigned pool_chunks);
     logic [31:0] status;
@@ -1666,6 +2193,8 @@ module pic_top_tb;
     wait_done(8000);
     feed_enable = 1'b0;
     check_frame(1'b0, 1'b0);
+
+    flush_done_sweep();
   endtask
 
   task automatic test_pool();
@@ -1693,6 +2222,8 @@ module pic_top_tb;
     if (links_found != 0 || cut_tiles == 0) begin
       fail($sformatf("pool of 0 chunks: %0d pool links and %0d cut lists", links_found, cut_tiles));
     end
+
+    long_frame();
   endtask
 
   task automatic core_reset_in_traffic();
@@ -2060,7 +2591,7 @@ module pic_top_tb;
       case_dir = "tests/cases";
     end
     if (!$value$plusargs("watchdog_us=%f", watchdog_us)) begin
-      watchdog_us = 200.0;
+      watchdog_us = test_name == "pool" ? 600.0 : 200.0;
     end
     random_seed(seed);
 
