@@ -54,9 +54,11 @@ scan_in              in     9                    chains 0 to 7 core_clk, 8 hclk
 scan_out             out    9
 ===================  =====  =========  ========  ===========================================
 
-Unread inputs (``prim_data[159:116]``, ``axi_bid``, ``ahb_hburst``,
-``ahb_hprot``, ``ahb_haddr[31:8]`` and ``ahb_haddr[1:0]``) are listed here
-because the protocols carry them and nothing in the block needs them.
+Unread inputs (``prim_data[159:116]``, ``axi_bid``, ``axi_bresp[0]``,
+``ahb_hburst``, ``ahb_hprot``, ``ahb_haddr[31:8]``, ``ahb_haddr[1:0]`` and
+``ahb_htrans[0]``) are listed here because the protocols carry them and
+nothing in the block needs them. Both error responses set ``axi_bresp[1]``,
+and both NONSEQ and SEQ set ``ahb_htrans[1]``.
 
 Partition ports
 ===============
