@@ -99,3 +99,122 @@ Weaknesses and what was not run
 - The weaknesses of run 1 stand: the scan check takes chain order and
   inversion from the netlist that it simulates, and the four-state check does
   not sample ``axi_wlast``.
+
+Top grid IR drop at the specified macro power
+=============================================
+
+The top's first sign-off run fails its static IR item at 4.23% (VDD) and
+4.26% (VSS) against the top's 2% share. Its locked power table adds 1.5 mW
+to each macro's Liberty power instead of replacing it, so each
+fakeregfile_128x64 counts 6.63 + 1.5 = 8.13 mW, and each partition is
+counted at its own run's 194.9 mW, of which 132.6 mW is the Liberty power of
+its 20 register files. The specification assumes 1.5 mW per 128x64 macro,
+3 mW per 64x256 macro and 0.5 mW for the sensor. The item stays pending, and
+``make check-ir-grid-pic_top`` is the project's own estimate that stands in
+for it. It is not a sign-off figure.
+
+The check reads the flow's final top layout (``build/pic_top/final.odb``)
+in the router and solves each rail with its static grid solver. Every
+instance takes its power from the top's sign-off power table, except the
+macros, which take the specification's figures, and the four partition
+instances, which take the partition's own power table with every register
+file at 1.5 mW. The grid is fed as ideal sources at the SS supply (0.63 V,
+from the SS Liberty) at the bump points of the top's sign-off configuration,
+each a 1.6 um square on an M9 strap. M8 and M9 get the sheet resistance of
+the platform's extraction rules (0.338 and 0.356 ohm per square), because
+the technology LEF gives them none. The router writes each rail's voltage
+file in the sign-off run's layout into ``build/checks/ir_grid``, where the
+sensor and two-level checks read it unchanged.
+
+Two faults of the inputs stop the run before any figure is given: a power
+table that does not name exactly the instances of the layout (the layout may
+be newer than the sign-off run), and a feed point that does not lie on an
+M9 strap of its own net (the solver would move it to the nearest node).
+The report also fails when the solver's total power differs from the table's
+by more than 1%.
+
+Powers
+------
+
+``python3 scripts/ir_grid.py inputs``, as run by the target:
+
+==========  ==================  =========  ===========  ==========
+level       cell                instances  sign-off mW  used mW
+==========  ==================  =========  ===========  ==========
+pic_part    fakeregfile_128x64  20         132.628      30.000
+pic_part    other cells         258,748    32.272       32.272
+pic_part    total                          164.900      62.272
+pic_top     pic_part            4          0.000        249.088
+pic_top     fakeregfile_128x64  8          52.763       12.000
+pic_top     fakeram7_64x256     2          6.747        6.000
+pic_top     td_sensor           1          0.500        0.500
+pic_top     other cells         777,990    31.628       31.628
+pic_top     total                          91.638       299.216
+==========  ==================  =========  ===========  ==========
+
+The sign-off column is the power table's own figure, before the sign-off
+command adds its macro table. VDD is fed at 3,300 points under 55 bumps and
+VSS at 3,000 points under 50.
+
+Results
+-------
+
+The figures come from ``make check-ir-grid-pic_top``,
+``make check-ir-sensor-grid-pic_top`` and ``make check-ir-total-grid-pic_top``
+on the working files after commit cf09e48, with the layout and both sign-off
+runs that were in ``build`` then. The two-level sum adds the partition's own
+worst drop from its sign-off run. The solve of both rails took 13 s on three
+threads.
+
+.. code-block:: text
+
+   VDD      5.109 mV  0.811%  at _058597_/VDD (35.424, 52.65)  build/checks/ir_grid/VDD.voltage.csv  PASS
+   VSS      5.771 mV  0.916%  at clkbuf_2_0__f__026208_/VSS (30.294, 51.84)  build/checks/ir_grid/VSS.voltage.csv  PASS
+   top grid ir drop: 0 failed
+
+==========================  ========  ========  =====  =======
+figure                      VDD       VSS       limit  verdict
+==========================  ========  ========  =====  =======
+top, sign-off run           4.23%     4.26%     2%     fail
+top, this check             0.811%    0.916%    2%     pass
+sensor pins, this check     0.088%    0.165%    1%     pass
+partition, sign-off run     0.537%    0.547%    1%     pass
+both levels, this check     1.348%    1.463%    3%     pass
+==========================  ========  ========  =====  =======
+
+The worst top drops lie at the west end of the south band, about 30 to 35 um
+from the west edge and 52 um from the south edge. The partition pins see 3.6
+to 3.9 mV on VDD.
+
+Grid check faults
+-----------------
+
+``make check-faults-ir-grid`` writes two feed point tables from the top's
+sign-off configuration (tests/faults/ir_grid/make_sources.py) and runs the
+check on each. It is part of ``make check-faults``, which then passed as a
+whole (4 min 32 s on three threads).
+
+==========  ===========================================  ==============================================
+case        bad input                                    reported
+==========  ===========================================  ==============================================
+one_bump    VDD fed at its first bump alone (60 points)  ``VDD    699.511 mV 111.033%  at u_part3/VDD
+                                                         ... FAIL``
+off_strap   every VDD point moved 1.3 um east, between   ``ERROR 3300 of 3300 VDD feed points off the
+            its straps                                   M9 straps of VDD``
+==========  ===========================================  ==============================================
+
+Weaknesses of the estimate
+--------------------------
+
+- The figures are estimates. The macro powers are the specification's
+  assumptions, the partition is an abstract whose whole current the solver
+  draws at the supply pin nodes nearest its centre, and the sources are
+  ideal, so the package and bumps are left out.
+- The cell powers are those of the sign-off power tables and carry that
+  run's activity. A new layout needs a new sign-off run before this check
+  can read it.
+- The partition's term in the two-level sum comes from its sign-off run at
+  194.9 mW, not at the 62.3 mW used here, and the sum adds two worst drops
+  found at different places. Both make the sum pessimistic.
+- The M8 and M9 sheet resistances are the extraction rules' figures at
+  minimum width. No other solver was run on this grid for comparison.

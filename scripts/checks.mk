@@ -90,13 +90,48 @@ IR_FILES_pic_part ?= $(IR_RUN_pic_part)/ir
 IR_FILES_pic_top ?= $(IR_RUN_pic_top)/ir
 IR_NETLIST_pic_top ?= $(IR_RUN_pic_top)/layout/final.v
 
+IR_LIMIT_TOP = 2.0
+IR_LIMIT_SENSOR = 1.0
+IR_LIMIT_TOTAL = 3.0
+
 check-ir-sensor-pic_top:
 	$(PYTHON) scripts/ir_sensor.py --ir $(IR_FILES_pic_top) --netlist $(IR_NETLIST_pic_top) \
-	  --liberty $(IR_LIBERTY) --limit 1.0
+	  --liberty $(IR_LIBERTY) --limit $(IR_LIMIT_SENSOR)
 
 check-ir-total-pic_top:
 	$(PYTHON) scripts/ir_total.py --part-ir $(IR_FILES_pic_part) --top-ir $(IR_FILES_pic_top) \
-	  --liberty $(IR_LIBERTY) --limit 3.0
+	  --liberty $(IR_LIBERTY) --limit $(IR_LIMIT_TOTAL)
+
+# The top's static IR drop, solved by the router on the flow's final layout with every macro at the
+# specification's power. It stands in for the sign-off IR item, whose macro table adds to the
+# Liberty power instead of replacing it. The layout is no prerequisite, so that make never rebuilds it.
+IR_GRID_DIR ?= $(CHECK_DIR)/ir_grid
+IR_GRID_DB ?= $(BUILD_DIR)/pic_top/final.odb
+IR_GRID_NETLIST ?= $(BUILD_DIR)/pic_top/final.v
+IR_GRID_SOURCES ?= signoff/pic_top.toml
+IR_GRID_NETS ?= VDD VSS
+IR_MACRO_MW = fakeregfile_128x64=1.5 fakeram7_64x256=3.0 td_sensor=0.5
+
+ir-grid-pic_top:
+	@mkdir -p $(IR_GRID_DIR)
+	rm -f $(IR_GRID_DIR)/grid.log $(addprefix $(IR_GRID_DIR)/,$(addsuffix .voltage.csv,$(IR_GRID_NETS)))
+	$(PYTHON) scripts/ir_grid.py inputs --top-power $(IR_RUN_pic_top)/power/instances.tsv \
+	  --part-power $(IR_RUN_pic_part)/power/instances.tsv --macro-mw $(IR_MACRO_MW) --sources $(IR_GRID_SOURCES) \
+	  --liberty $(IR_LIBERTY) --nets $(IR_GRID_NETS) --out $(IR_GRID_DIR)/inputs
+	IR_GRID_DB=$(IR_GRID_DB) IR_GRID_INPUTS=$(IR_GRID_DIR)/inputs IR_GRID_OUT=$(IR_GRID_DIR) \
+	  $(PNR) -log $(IR_GRID_DIR)/grid.log scripts/ir_grid.tcl > /dev/null 2>&1 || (tail -5 $(IR_GRID_DIR)/grid.log; exit 1)
+
+check-ir-grid-pic_top: ir-grid-pic_top
+	$(PYTHON) scripts/ir_grid.py report --ir $(IR_GRID_DIR) --power $(IR_GRID_DIR)/inputs/power.tsv \
+	  --log $(IR_GRID_DIR)/grid.log --liberty $(IR_LIBERTY) --nets $(IR_GRID_NETS) --limit $(IR_LIMIT_TOP)
+
+check-ir-sensor-grid-pic_top: ir-grid-pic_top
+	$(PYTHON) scripts/ir_sensor.py --ir $(IR_GRID_DIR) --netlist $(IR_GRID_NETLIST) \
+	  --liberty $(IR_LIBERTY) --limit $(IR_LIMIT_SENSOR)
+
+check-ir-total-grid-pic_top: ir-grid-pic_top
+	$(PYTHON) scripts/ir_total.py --part-ir $(IR_FILES_pic_part) --top-ir $(IR_GRID_DIR) \
+	  --liberty $(IR_LIBERTY) --limit $(IR_LIMIT_TOTAL)
 
 # Bad inputs that a check must fail on, each with its own message, and good inputs that it must
 # pass where a fault alone should make the difference: $(call expect_fault,TARGET,LOG,PATTERN,VARIABLES)
@@ -151,6 +186,16 @@ check-faults-ir:
 	$(MAKE) --no-print-directory check-ir-total-pic_top $(call ir_fault_run,part,top_drop) > $(CHECK_DIR)/faults/ir_total_good.log 2>&1 \
 	  || (tail -5 $(CHECK_DIR)/faults/ir_total_good.log; exit 1)
 	@grep -q 'ir drop over both levels: 0 failed' $(CHECK_DIR)/faults/ir_total_good.log && echo "passed as expected: ir_total_good.log"
+
+IR_GRID_FAULTS = $(FAULT_INPUTS)/ir_grid
+ir_grid_fault_run = IR_GRID_SOURCES=$(IR_GRID_FAULTS)/$(1).toml IR_GRID_DIR=$(CHECK_DIR)/faults/ir_grid_$(1)
+
+check-faults-ir-grid:
+	$(PYTHON) tests/faults/ir_grid/make_sources.py --sources $(IR_GRID_SOURCES) --out $(IR_GRID_FAULTS)
+	$(call expect_fault,check-ir-grid-pic_top,$(CHECK_DIR)/faults/ir_grid_one_bump.log,\
+	  ^VDD .* FAIL$$,$(call ir_grid_fault_run,one_bump))
+	$(call expect_fault,check-ir-grid-pic_top,$(CHECK_DIR)/faults/ir_grid_off_strap.log,\
+	  ERROR [0-9]+ of [0-9]+ VDD feed points off the M9 straps,$(call ir_grid_fault_run,off_strap))
 
 check-vt-mix-pic_part:
 	$(PYTHON) scripts/vt_mix.py --limit 35 --part $(CHECK_NETLIST_pic_part)
@@ -290,11 +335,13 @@ check-faults-floorplan:
 	  && echo "passed as expected: floorplan_top_good.log"
 
 CHECKS += check-flat-timing-pic_top check-clock-tree-pic_top check-ir-sensor-pic_top check-ir-total-pic_top \
+	check-ir-grid-pic_top check-ir-sensor-grid-pic_top check-ir-total-grid-pic_top \
 	check-vt-mix-pic_part check-vt-mix-pic_top check-floorplan-final-pic_part check-floorplan-final-pic_top \
 	check-xprop-rtl-pic_top check-xprop-netlist-pic_top check-scan-pic_part check-scan-pic_top
 
 .PHONY: check-flat-timing-pic_top check-clock-tree-pic_top check-ir-sensor-pic_top check-ir-total-pic_top \
-	check-faults check-faults-flat check-faults-ir check-faults-scan check-faults-vt-mix check-faults-xprop check-faults-floorplan \
+	ir-grid-pic_top check-ir-grid-pic_top check-ir-sensor-grid-pic_top check-ir-total-grid-pic_top \
+	check-faults check-faults-flat check-faults-ir check-faults-ir-grid check-faults-scan check-faults-vt-mix check-faults-xprop check-faults-floorplan \
 	check-vt-mix-pic_part check-vt-mix-pic_top check-floorplan-final-pic_part check-floorplan-final-pic_top \
 	check-xprop-rtl-pic_top check-xprop-netlist-pic_top check-scan-pic_part check-scan-pic_top
 
@@ -382,6 +429,6 @@ check-gate-faults: $(GATE_FAULT_CASES) gate-fault-listed
 .PHONY: check-gate-faults gate-fault-listed $(GATE_FAULT_CASES)
 
 # every fault target
-check-faults: check-faults-flat check-faults-ir check-gate-faults check-faults-scan check-faults-vt-mix \
+check-faults: check-faults-flat check-faults-ir check-faults-ir-grid check-gate-faults check-faults-scan check-faults-vt-mix \
 	check-faults-xprop check-faults-floorplan
 	@echo "PASS every check failed on its bad inputs"
