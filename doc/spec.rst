@@ -552,3 +552,13 @@ Vt mix
 
 SLVT is used only where a path needs it, at most 35% of cells. The first
 synthesis gave 8.6% SLVT in the partition and 2.1% at the top.
+
+RTL freeze
+==========
+
+The RTL of both levels is frozen at commit 29f1211, the last commit that
+changed a file under rtl/. The function checks of that RTL reach 100% of
+lines and branches at both levels and catch every drawn mutant but one
+control mutant of the partition (runs/function-2). From the freeze on, an
+RTL change needs a reason from a report, a review or a failing test, and its
+commit names that reason.
