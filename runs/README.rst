@@ -24,6 +24,9 @@ backend-top-2 fb       4b88e39  pic_top   route      -2.8 est  -        -       
 signoff-part-6         50af7de  pic_part  sign-off   +60.3     0        +6.6     -         0       7,973.3 (cells)
 backend-top-3          e9a0f36  pic_top   route      -69.3     -86.5    +17.5    148       1,263   111,357 (design)
 signoff-part-7         a9a8fc1  pic_part  PASS       +60.3     0        +6.6     -         0       7,973.3 (cells)
+backend-top-4 C        9b1700b  pic_top   route      -19.4     -37.2    +18.7    19        0       110,912 (design)
+backend-top-4 skew     5e183d9  pic_top   ECO        -17.7     -17.7    +5.05    -         0       111,264 (design)
+signoff-top-1          9b1700b  pic_top   stopped    -9.9      -9.9     met      -         -       -
 =====================  =======  ========  =========  ========  =======  =======  ========  ======  ===============
 
 The synthesis slacks are the synthesis tool's layout estimates. The runs were
