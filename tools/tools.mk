@@ -1,4 +1,7 @@
-SYNTH_THREADS ?= 4
+# Synthesis of the top gives another netlist at 4 threads than at 8, so its count is pinned to that
+# of the signed-off layout; the environment does not change it, the command line can. The router gave
+# byte-equal layouts at 4, 6 and 8 threads.
+SYNTH_THREADS := 8
 PNR_THREADS ?= 4
 SIM_THREADS ?= 4
 EQUIV_THREADS ?= 4
