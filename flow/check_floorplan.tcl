@@ -429,14 +429,21 @@ while {[gets $file line] >= 0} {
   set ys {}
   set x ""
   set y ""
-  foreach {all px py} [regexp -all -inline {\(\s*(\S+)\s+(\S+)[^)]*\)} $rest] {
-    if {$px ne "*"} { set x $px }
-    if {$py ne "*"} { set y $py }
-    lappend xs $x
-    lappend ys $y
+  # A patch (RECT) gives offsets from the point before it, not a point of its own.
+  regsub {^\s*TAPER\s+} $rest "" rest
+  if {[regexp {^\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)} $rest -> px py dx0 dy0 dx1 dy1]} {
+    set xs [list [expr {$px + $dx0}] [expr {$px + $dx1}]]
+    set ys [list [expr {$py + $dy0}] [expr {$py + $dy1}]]
+  } else {
+    foreach {all px py} [regexp -all -inline {\(\s*(\S+)\s+(\S+)[^)]*\)} $rest] {
+      if {$px ne "*"} { set x $px }
+      if {$py ne "*"} { set y $py }
+      lappend xs $x
+      lappend ys $y
+    }
   }
   foreach word [regexp -all -inline {[A-Za-z]\S*} [regsub -all {\([^)]*\)} $rest ""]] {
-    if {$word in {RECT VIRTUAL MASK}} {
+    if {$word in {RECT VIRTUAL MASK TAPER}} {
       continue
     }
     if {![dict exists $via_cache $word]} {
