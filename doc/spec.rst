@@ -493,6 +493,10 @@ in the gap between the south band and the partitions, north of the sensor's
 keep-out, to the die's centre, and splits symmetrically to the clock pins at
 the centre of each partition's south edge. The top's own registers hang off
 the same trunk and are balanced to the partitions' internal insertion delay.
+After routing, the top bit of the AXI master's count of writes in flight gets
+one buffer ahead of its clock pin, because its path from the response port's
+420 ps input delay missed setup by 9.9 ps with its clock 70 ps ahead of the
+registers' mean. This is the only deliberate skew.
 
 ====================================================  ========
 budget                                                limit

@@ -218,3 +218,44 @@ Weaknesses of the estimate
   found at different places. Both make the sum pessimistic.
 - The M8 and M9 sheet resistances are the extraction rules' figures at
   minimum width. No other solver was run on this grid for comparison.
+
+Checks on the routed top
+========================
+
+The project's own checks then ran on the layouts and parasitics that the
+top's sign-off run 2 and the partition's run 7 exported (``make -k ...
+CHECK_STAGE=signoff PNR_THREADS=3``, log of the session kept in
+``build/checks``). Every one ran to its verdict.
+
+===============================  ==============================================  =======
+check                            result                                          verdict
+===============================  ==============================================  =======
+flat timing, func, SS            setup -6.4 ps (ports), +50.7 ps between         FAIL
+                                 registers, hold +21.3 ps
+flat timing, func, FF            hold +1.2 ps                                    PASS
+flat timing, shift, SS and FF    setup +2210.3 ps, hold +21.3 and +1.2 ps        PASS
+clock tree, SS                   insertion 567.0 ps, skew 93.6 ps, pins 2.6 ps   PASS
+clock tree, FF                   insertion 374.2 ps, skew 57.9 ps, pins 2.5 ps   PASS
+Vt mix                           14.21% partition, 8.79% top, 12.63% in all      PASS
+scan shift, pic_part             8 chains, 1,232 or 1,233 cycles each            PASS
+scan shift, pic_top              9 chains, up to 7,969 cycles through all four   PASS
+                                 partitions
+four-state, RTL and netlist      6 control outputs known in 533 samples          PASS
+floorplan, pic_part final        utilization 62.5%, pins, macros, chains         PASS
+floorplan, pic_top final         channels 10.584 um, sensor place and keep-out,  PASS
+                                 no wire below M5 over the sensor
+top grid IR, requirement power   0.811% VDD, 0.916% VSS                          PASS
+sensor pins, both levels' sum    0.165%, 1.463%                                  PASS
+===============================  ==============================================  =======
+
+The flat setup misses are port paths: axi_bvalid into
+``u_writer.u_master.in_flight[7]`` by 6.4 ps and ``scan_out[3]`` by 3.1 ps.
+The project's constraints time ports against their own reference register,
+while the sign-off command times them from the registers' mean clock arrival
+and passes both.
+
+The top's floorplan check first failed with 35,645 nets "below M5 over the
+sensor". It read each route patch's offsets (``RECT``) as a point near the
+die's origin and ``TAPER`` as a via name. It now reads both at their places,
+finds no such wire, and still fails on its two bad inputs with a wire over
+the sensor.

@@ -89,3 +89,24 @@ def voltage_files(folder, nets):
             raise Unreadable(f"missing {path}")
         files[net] = path
     return files
+
+
+def print_drops(results, supply, limit):
+    """Print each rail's worst drop against the limit in percent; return the number that fail."""
+    failed = 0
+    for net, path, drop, row in results:
+        share = 100.0 * drop / supply
+        verdict = "PASS" if share <= limit else "FAIL"
+        failed += verdict == "FAIL"
+        instance, terminal, x, y, _ = row
+        print(f"{net:<5} {1e3 * drop:8.3f} mV {share:6.3f}%  at {instance}/{terminal or '?'} ({x:g}, {y:g})  {path}  {verdict}")
+    return failed
+
+
+def open_table(path):
+    """A tab-separated table and its header row."""
+    try:
+        stream = open(path, newline="")
+    except OSError as error:
+        raise Unreadable(f"cannot read {path}: {error.strerror}")
+    return stream

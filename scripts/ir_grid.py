@@ -16,11 +16,7 @@ import ir_common
 
 def read_power(path):
     """Rows of a sign-off power table as (instance, cell, watts)."""
-    try:
-        stream = open(path, newline="")
-    except OSError as error:
-        raise ir_common.Unreadable(f"cannot read {path}: {error.strerror}")
-    with stream:
+    with ir_common.open_table(path) as stream:
         reader = csv.reader(stream, delimiter="\t")
         header = next(reader, None)
         if header is None or not {"instance", "cell", "total_w"} <= set(header):
@@ -173,11 +169,7 @@ def solver_reports(log):
 
 def solved_power(path):
     """Sum of the instance powers that the solver was given."""
-    try:
-        stream = open(path, newline="")
-    except OSError as error:
-        raise ir_common.Unreadable(f"cannot read {path}: {error.strerror}")
-    with stream:
+    with ir_common.open_table(path) as stream:
         reader = csv.reader(stream, delimiter="\t")
         next(reader, None)
         total = 0.0
@@ -208,14 +200,8 @@ def report(args):
         drop, row = ir_common.worst(net, ir_common.read_voltages(path), supply)
         results.append((net, path, drop, row))
 
-    failed = 0
     print(f"supply {supply:g} V, limit {args.limit:g}% at the top, power {1e3 * expected:.3f} mW")
-    for net, path, drop, row in results:
-        share = 100.0 * drop / supply
-        verdict = "PASS" if share <= args.limit else "FAIL"
-        failed += verdict == "FAIL"
-        instance, terminal, x, y, _ = row
-        print(f"{net:<5} {1e3 * drop:8.3f} mV {share:6.3f}%  at {instance}/{terminal or '?'} ({x:g}, {y:g})  {path}  {verdict}")
+    failed = ir_common.print_drops(results, supply, args.limit)
     print(f"top grid ir drop: {failed} failed")
     return 1 if failed else 0
 

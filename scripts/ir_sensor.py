@@ -45,14 +45,8 @@ def main():
         print(f"ERROR {error}")
         return 1
 
-    failed = 0
     print(f"sensor {' '.join(sensors)}, supply {supply:g} V, limit {args.limit:g}%")
-    for net, path, drop, row in results:
-        share = 100.0 * drop / supply
-        verdict = "PASS" if share <= args.limit else "FAIL"
-        failed += verdict == "FAIL"
-        instance, terminal, x, y, _ = row
-        print(f"{net:<5} {1e3 * drop:8.3f} mV {share:6.3f}%  at {instance}/{terminal or '?'} ({x:g}, {y:g})  {path}  {verdict}")
+    failed = ir_common.print_drops(results, supply, args.limit)
     print(f"sensor ir drop: {failed} failed")
     return 1 if failed else 0
 
