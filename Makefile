@@ -29,13 +29,14 @@ views: views/make_views.py
 	python3 views/make_views.py
 
 # the last layout of each level in CI, which the gate and the equivalence check read: the partition
-# is finished, since the top needs its views, and the top is taken through detailed routing
+# is finished, since the top needs its views, and the top is taken through detailed routing, the
+# skew stage and the ECO on the routed database
 GATE_DB_pic_part ?= $(BUILD_DIR)/pic_part/final.odb
 GATE_DRC_pic_part ?= $(BUILD_DIR)/pic_part/7_eco_drc.rpt
 LAYOUT_NETLIST_pic_part ?= $(BUILD_DIR)/pic_part/final.v
-GATE_DB_pic_top ?= $(BUILD_DIR)/pic_top/6_route.odb
-GATE_DRC_pic_top ?= $(BUILD_DIR)/pic_top/6_route_drc.rpt
-LAYOUT_NETLIST_pic_top ?= $(BUILD_DIR)/pic_top/6_route.v
+GATE_DB_pic_top ?= $(BUILD_DIR)/pic_top/7_eco.odb
+GATE_DRC_pic_top ?= $(BUILD_DIR)/pic_top/7_eco_drc.rpt
+LAYOUT_NETLIST_pic_top ?= $(BUILD_DIR)/pic_top/7_eco.v
 
 include tools/tools.mk
 -include flow/flow.mk
@@ -80,7 +81,7 @@ ci-layout-pic_part:
 	$(MAKE) finish-pic_part views-pic_part
 
 ci-layout-pic_top: ci-layout-pic_part
-	$(MAKE) route-pic_top PART_LIB=$(PART_LIB_SS)
+	$(MAKE) eco-pic_top PART_LIB=$(PART_LIB_SS)
 
 $(addprefix ci-checks-,$(LEVELS)): ci-checks-%: ci-layout-%
 	$(MAKE) -k $(CI_CHECKS_$*)

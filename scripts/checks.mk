@@ -375,7 +375,7 @@ endef
 $(foreach level,pic_part pic_top,$(eval $(call gate_rule,$(level))))
 
 # netlist of a routed database that finish has not written
-$(BUILD_DIR)/%/6_route.v: $(BUILD_DIR)/%/6_route.odb scripts/write_netlist.tcl
+$(BUILD_DIR)/%/7_eco.v: $(BUILD_DIR)/%/7_eco.odb scripts/write_netlist.tcl
 	GATE_DB=$< GATE_NETLIST=$@ $(PNR) -log $(BUILD_DIR)/$*/write_netlist.log scripts/write_netlist.tcl > /dev/null
 
 # The gate seen to fail on bad inputs, each put into the partition's routed layout: constraints, a
