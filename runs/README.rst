@@ -27,6 +27,7 @@ signoff-part-7         a9a8fc1  pic_part  PASS       +60.3     0        +6.6    
 backend-top-4 C        9b1700b  pic_top   route      -19.4     -37.2    +18.7    19        0       110,912 (design)
 backend-top-4 skew     5e183d9  pic_top   ECO        -17.7     -17.7    +5.05    -         0       111,264 (design)
 signoff-top-1          9b1700b  pic_top   stopped    -9.9      -9.9     met      -         -       -
+signoff-top-2          5e183d9  pic_top   FAIL       +3.7      0        +0.3     -         0       15,022 (cells)
 =====================  =======  ========  =========  ========  =======  =======  ========  ======  ===============
 
 The synthesis slacks are the synthesis tool's layout estimates. The runs were
