@@ -14,8 +14,13 @@ SYNTH_INPUTS_pic_part = $(RTL_pic_part) constraints/pic_part_func.sdc constraint
 SYNTH_INPUTS_pic_top = $(RTL_pic_top) constraints/pic_top_func.sdc constraints/pic_top_common.sdc \
 	views/td_sensor_ss.lib $(PART_LIB) $(SYNTH_SCRIPT)
 
-# the top is built against the partition's slow view once the layout has written it
-export PART_LIB ?= $(wildcard $(BUILD_DIR)/pic_part/pic_part_ss.lib)
+# The top is built against the partition's slow view once the layout has written it. An empty value
+# from a parent make, read before the view existed, is looked up again, or the top would be
+# synthesized without the partition's timing.
+ifeq ($(strip $(PART_LIB)),)
+PART_LIB := $(wildcard $(BUILD_DIR)/pic_part/pic_part_ss.lib)
+endif
+export PART_LIB
 
 .PHONY: all synth views check FORCE $(addprefix synth-,$(LEVELS))
 
