@@ -1,7 +1,6 @@
-# Synthesis of the top gives another netlist at 4 threads than at 8, so its count is pinned to that
-# of the signed-off layout; the environment does not change it, the command line can. The router gave
-# byte-equal layouts at 4, 6 and 8 threads.
-SYNTH_THREADS := 8
+# The tools gave byte-equal results at every thread count tried: the top's netlist at 4 and 8,
+# the top's last layout stages at 4 and 6, the partition's views at 4 and 8.
+SYNTH_THREADS ?= 4
 PNR_THREADS ?= 4
 SIM_THREADS ?= 4
 EQUIV_THREADS ?= 4
