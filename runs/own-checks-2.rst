@@ -259,3 +259,9 @@ sensor". It read each route patch's offsets (``RECT``) as a point near the
 die's origin and ``TAPER`` as a via name. It now reads both at their places,
 finds no such wire, and still fails on its two bad inputs with a wire over
 the sensor.
+
+Read on the sign-off run's own solve, with its overstated register-file
+power, the sensor's pins drop 0.237% (VDD) and 0.297% (VSS), inside the 1%
+target, and the sum over both levels is 4.772% and 4.812%, which fails the 3%
+target for the same reason as the sign-off item (``make check-ir-sensor-pic_top
+check-ir-total-pic_top CHECK_STAGE=signoff``).
