@@ -38,6 +38,18 @@ module pic_part #(
     reset_n <= rst_n;
   end
 
+  // The checks below wait until the registered reset has been seen low once: under a random start
+  // it holds an arbitrary value for the first edges, before the reset pin has reached it, and the
+  // state it guards is still random (top gate-level simulation, from random starts and all ones).
+  // The flag feeds only the checks, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (reset_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
       stall_q <= 1'b0;
@@ -90,7 +102,7 @@ module pic_part #(
     assign word_bin[BIN_BITS*lane +: BIN_BITS] = out_data[64 +: BIN_BITS];
     assign word_last[lane] = out_data[WORD_BITS-1];
 
-    permitted_word: assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1)
+    permitted_word: assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1 || !reset_seen)
       word_valid[lane] |-> $past(word_ready[lane], 2));
   end
 
