@@ -380,7 +380,8 @@ stitching: each partition has ``scan_in[7:0]`` and ``scan_out[7:0]``, the top
 ``scan_in[8:0]`` and ``scan_out[8:0]``. Top chain i (0 to 7) runs through a
 segment of the top's core_clk registers and then chain i of u_part0 to
 u_part3; chain 8 holds the hclk registers. No chain ends on a synchronizer's
-first stage.
+first stage, nor on a register whose output has more than eight loads before
+stitching, since the chain's end also drives the scan output's wire.
 
 Timing
 ======
@@ -566,3 +567,14 @@ lines and branches at both levels and catch every drawn mutant but one
 control mutant of the partition (runs/function-2). From the freeze on, an
 RTL change needs a reason from a report, a review or a failing test, and its
 commit names that reason.
+
+Changes after the freeze:
+
+- The partition's checks on the word FIFO, the lane and the port (assertions
+  in pic_word_fifo, pic_lane and pic_part) wait until the registered reset
+  has been seen low once. Reason: the top's gate-level simulation of sign-off
+  run 2 failed from a random start and from all ones with "pic_word_fifo.sv:87:
+  Assertion failed in pic_top_tb.dut.u_u_part0.g_lane[1].u_fifo.no_overflow"
+  at the first clock edge, before the reset pin had reached the partition's
+  reset register. The flag feeds only the assertions, so the netlist does not
+  change.

@@ -45,8 +45,11 @@ module pic_top_tb;
   real hclk_period = 2.5;
   logic core_clk = 1'b0;
   logic hclk = 1'b0;
-  logic core_rst_n = 1'b1;
-  logic hresetn = 1'b1;
+  // Both resets are held from time zero, so that nothing is judged before a reset has acted: a test
+  // that waits for clock edges before its first reset (evenq) otherwise judged the outputs of a
+  // random start (gate-level simulation from random starts and all ones).
+  logic core_rst_n = 1'b0;
+  logic hresetn = 1'b0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period)) begin
