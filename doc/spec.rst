@@ -380,8 +380,7 @@ stitching: each partition has ``scan_in[7:0]`` and ``scan_out[7:0]``, the top
 ``scan_in[8:0]`` and ``scan_out[8:0]``. Top chain i (0 to 7) runs through a
 segment of the top's core_clk registers and then chain i of u_part0 to
 u_part3; chain 8 holds the hclk registers. No chain ends on a synchronizer's
-first stage, nor on a register whose output has more than eight loads before
-stitching, since the chain's end also drives the scan output's wire.
+first stage.
 
 Timing
 ======

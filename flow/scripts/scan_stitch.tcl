@@ -107,37 +107,21 @@ proc order_chains {flops count} {
   return $chains
 }
 
-# number of loads on a flop's output before stitching (the net's pins less the driver)
-proc output_loads {inst} {
-  set net [[$inst findITerm QN] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}
-}
-
-# The chain's end drives the scan output's wire as well as its own loads, so a segment ends on
-# neither a synchronizer's first stage nor a flop whose output is spread over many loads (the
-# partition's registered reset ended chain 3 and gave its scan output 100 ps more delay than the
-# other seven; top gate timing, scan_out[3]).
-set ::scan_end_max_loads 8
-
+# keep a synchronizer's first stage off the end of a segment
 proc protect_end {order roots} {
   set last [expr {[llength $order] - 1}]
   for {set index $last} {$index >= 0} {incr index -1} {
-    set inst [lindex $order $index]
-    if {[output_loads $inst] <= $::scan_end_max_loads && ![first_sync_stage $inst $roots]} {
+    if {![first_sync_stage [lindex $order $index] $roots]} {
       break
     }
   }
   if {$index < 0} {
-    error "segment holds no flop that may end it"
+    error "segment holds only synchronizer first stages"
   }
   if {$index != $last} {
     set keep [lindex $order $index]
     set order [lreplace $order $index $index]
     lappend order $keep
-    puts "scan segment end: [$keep getName] moved to the end, ahead of [[lindex $order end-1] getName]"
   }
   return $order
 }
