@@ -6,3 +6,7 @@ set congestion_iterations 100
 
 set route_setup_margin 10
 set route_hold_margin 10
+
+# Up to three detailed-route calls: a top whose first call ended with 188 violations had none after
+# the second.
+set route_calls 3

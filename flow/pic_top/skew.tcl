@@ -50,6 +50,5 @@ foreach name [dict keys $touched] {
 }
 puts "skew: [expr {[llength $clock_delays] / 2}] clock pins delayed, [dict size $touched] nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $build/6_3_skew_drc.rpt -bottom_routing_layer $bottom_routing_layer \
-  -top_routing_layer $top_routing_layer -verbose 1
+detailed_route_clean $build/6_3_skew_drc.rpt
 checkpoint 6_3_skew

@@ -97,8 +97,7 @@ puts "eco: $changed cells new or changed, [dict size $touched] nets to route aga
 global_route -end_incremental
 
 if {[dict size $touched]} {
-  detailed_route -output_drc $build/${output}_drc.rpt -bottom_routing_layer $bottom_routing_layer \
-    -top_routing_layer $top_routing_layer -verbose 1
+  detailed_route_clean $build/${output}_drc.rpt
 } else {
   detailed_route -check_only -output_drc $build/${output}_drc.rpt
 }

@@ -18,6 +18,24 @@ proc write_view {name} {
   write_verilog $build/$name.v
 }
 
+# Detailed routing, called again while violations are left, up to route_calls calls in all (the
+# level's setting): the router ends a call when those left look fixed in place, and a further call
+# on its wires may clear them.
+proc detailed_route_clean {report} {
+  global bottom_routing_layer top_routing_layer route_calls
+  for {set call 1} {$call <= $route_calls} {incr call} {
+    detailed_route -output_drc $report -bottom_routing_layer $bottom_routing_layer \
+      -top_routing_layer $top_routing_layer -verbose 1
+    set file [open $report]
+    set count [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    puts "detailed route call $call: $count violations"
+    if {$count == 0} {
+      break
+    }
+  }
+}
+
 # libraries
 if {[info exists ::env(FLOW_INPUT_DB)]} {
   read_db $::env(FLOW_INPUT_DB)

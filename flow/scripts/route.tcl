@@ -31,8 +31,7 @@ report_tns
 checkpoint 6_2_global_repair
 
 # detailed route
-detailed_route -output_drc $build/6_route_drc.rpt -bottom_routing_layer $bottom_routing_layer \
-  -top_routing_layer $top_routing_layer -verbose 1
+detailed_route_clean $build/6_route_drc.rpt
 check_antennas -report_file $build/6_route_antenna.rpt
 checkpoint 6_route
 
