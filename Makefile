@@ -70,8 +70,8 @@ endif
 # run and fails the whole at the end.
 SIGNOFF_JOBS ?= 4
 CI_JOBS ?= 3
-CI_CHECKS_pic_part = gate-pic_part equiv-layout-pic_part ci-early-pic_part check-floorplan-pic_part
-CI_CHECKS_pic_top = gate-pic_top equiv-layout-pic_top ci-early-pic_top check-floorplan-pic_top
+CI_CHECKS_pic_part = gate-pic_part ci-slack-pic_part equiv-layout-pic_part ci-early-pic_part check-floorplan-pic_part
+CI_CHECKS_pic_top = gate-pic_top ci-slack-pic_top equiv-layout-pic_top ci-early-pic_top check-floorplan-pic_top
 
 ci:
 	$(MAKE) -k -j $(CI_JOBS) ci-function ci-checks-pic_part ci-checks-pic_top
@@ -82,11 +82,12 @@ ci-function:
 
 # The top's synthesis reads the partition's slow view, so its make starts once the view is written.
 # The view is named on the command line because this make exported PART_LIB empty on a clean build.
+# Both levels are finished, since sign-off's slack check reads the finished layouts.
 ci-layout-pic_part:
 	$(MAKE) finish-pic_part views-pic_part
 
 ci-layout-pic_top: ci-layout-pic_part
-	$(MAKE) eco-pic_top PART_LIB=$(PART_LIB_SS)
+	$(MAKE) finish-pic_top PART_LIB=$(PART_LIB_SS)
 
 $(addprefix ci-checks-,$(LEVELS)): ci-checks-%: ci-layout-%
 	$(MAKE) -k $(CI_CHECKS_$*)
@@ -94,7 +95,11 @@ $(addprefix ci-checks-,$(LEVELS)): ci-checks-%: ci-layout-%
 $(addprefix ci-early-,$(LEVELS)): ci-early-%:
 	signoff run signoff/$*.toml --early $(BUILD_DIR)/$*/4_place.def --out $(SIGNOFF_OUT)/ci_$*_early -j $(SIGNOFF_JOBS)
 
-.PHONY: ci ci-function $(foreach step,layout checks early,$(addprefix ci-$(step)-,$(LEVELS)))
+# setup and hold in every mode and corner, on sign-off's own extraction of the finished layout
+$(addprefix ci-slack-,$(LEVELS)): ci-slack-%:
+	signoff run signoff/$*.toml --only slack --out $(SIGNOFF_OUT)/ci_$*_slack -j $(SIGNOFF_JOBS)
+
+.PHONY: ci ci-function $(foreach step,layout checks early slack,$(addprefix ci-$(step)-,$(LEVELS)))
 
 # Sign-off from a clean checkout, outside CI: every level to GDS, then the whole sign-off run of the
 # partition and of the top, one at a time, and the project's own checks on those runs. The sign-off

@@ -345,8 +345,9 @@ CHECKS += check-flat-timing-pic_top check-clock-tree-pic_top check-ir-sensor-pic
 	check-vt-mix-pic_part check-vt-mix-pic_top check-floorplan-final-pic_part check-floorplan-final-pic_top \
 	check-xprop-rtl-pic_top check-xprop-netlist-pic_top check-scan-pic_part check-scan-pic_top
 
-# Gate on the last layout of each level in CI: structure and slack at the slow corner, slack at
-# the fast one, and the router's DRC report; every failing item must be listed in signoff/pending.
+# Gate on the last layout of each level in CI: structure at the slow corner and the router's DRC
+# report, with the router's own slack at both corners shown beside them (sign-off's slack check
+# judges slack in CI); every failing item must be listed in signoff/pending.
 # GATE_DB_LEVEL and GATE_DRC_LEVEL are set by the Makefile.
 GATE_DIR = $(BUILD_DIR)/gate
 GATE_PENDING ?= signoff/pending
@@ -411,8 +412,7 @@ $(eval $(call gate_fault,unrouted,pic_part:routing:unrouted,GATE_DB_pic_part=$(G
 $(eval $(call gate_fault,marker,pic_part:routing:rules/Short/M2,GATE_DRC_pic_part=$(GATE_FAULTS)/marker.rpt))
 $(eval $(call gate_fault,garbled,pic_part:routing:rules,GATE_DRC_pic_part=$(GATE_FAULTS)/garbled.rpt))
 $(eval $(call gate_fault,other_rows,pic_part:routing:rules/Short/M2,GATE_DRC_pic_part=$(GATE_FAULTS)/marker.rpt GATE_PENDING=$(GATE_FAULTS)/pending_other))
-$(eval $(call gate_fault,setup,pic_part:slack:setup/func/SS,GATE_SDC_pic_part=$(GATE_FAULTS)/slow.sdc))
-$(eval $(call gate_fault,hold,pic_part:slack:hold/func/FF,GATE_SDC_pic_part=$(GATE_FAULTS)/hold.sdc))
+$(eval $(call gate_fault,unclocked,pic_part:slack:setup/func/SS,GATE_SDC_pic_part=$(GATE_FAULTS)/unclocked.sdc))
 
 # a marker that a row lists is shown as pending, not as a failure
 gate-fault-listed: $(GATE_DB_pic_part)

@@ -19,9 +19,15 @@ signoff/pending lists a known fault for both:
   LEVEL:routing:rules/TYPE/LAYER      markers of the router's DRC report, by type and layer
   LEVEL:parasitics:extracted/CORNER   extraction from the routed wires; where it is refused, slack
                                       is timed on placement estimates
-  LEVEL:slack:setup/func/CORNER       worst setup slack, failing below 0
-  LEVEL:slack:hold/func/CORNER        worst hold slack, failing below 0
+  LEVEL:slack:setup/func/CORNER       worst setup slack by the router's extraction and timer, shown
+  LEVEL:slack:hold/func/CORNER        worst hold slack, likewise; both fail only when no path is timed
   LEVEL:gate:session                  a session that did not finish or wrote a line not understood
+
+Slack is shown and not judged here, since the port budgets count from a register at the mean clock
+arrival, and the constraints' helper finds that register differently in the router's timer and in
+sign-off's: on the top of runs/signoff-top-2 the router's timer took a register whose clock
+arrives at 430 ps and sign-off one at 504 ps, and scan_out[3] read -16.95 ps where sign-off read
++24.1 ps. Sign-off's own slack check judges slack in CI.
 
 A row lists an item when its level matches (with *), its check is equal and its item, if given,
 matches (with *). Rows of the early checks (early/...) and rows without a colon, the project's
@@ -45,6 +51,7 @@ parser.add_argument("--mode", default="func")
 options = parser.parse_args()
 
 items = []
+shown = []
 
 
 def item(check, name, failed, text):
@@ -74,7 +81,7 @@ for corner, path, log in options.session:
             except ValueError:
                 item(check, name, True, f"{value}: {text}")
                 continue
-            item(check, name, slack < 0, f"{slack:+.2f} ps, {text}")
+            shown.append((f"{options.level}:{check}:{name}", f"{slack:+.2f} ps, {text}"))
         elif value.isdigit():
             item(check, name, int(value) > 0, f"{value} {text}".strip())
         else:
@@ -153,7 +160,9 @@ def listed(key):
 
 unlisted = 0
 pending = 0
-width = max(len(key) for key, _, _ in items)
+width = max(len(key) for key, _ in [(k, 0) for k, _, _ in items] + shown)
+for key, text in shown:
+    print(f"{'shown':8} {key:{width}}  {text}")
 for key, failed, text in items:
     if not failed:
         verdict = "pass"

@@ -186,6 +186,13 @@ if {[file exists $::env(GATE_SPEF)]} {
   write_spef $::env(GATE_SPEF)
   read_spef $::env(GATE_SPEF)
 }
+# The port budgets count from the mean clock arrival at the registers, at the register that the
+# constraints find nearest to it. Read before the wires had parasitics, they found it by the clock
+# tree's cells alone, so they are read again on the parasitics, as sign-off reads them (on the top
+# of runs/signoff-top-2 the fast corner's hold then reads +2.06 ps, not +5.05 ps).
+read_sdc $::env(GATE_SDC)
+set_propagated_clock [all_clocks]
+
 foreach {kind delay} {setup max hold min} {
   set slack [sta::worst_slack_cmd $delay]
   if {abs($slack) > 1e-3} {
