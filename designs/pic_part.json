@@ -8,7 +8,8 @@
     "rtl/pic_lane_near.sv",
     "rtl/pic_lane_pack.sv",
     "rtl/pic_sram_2p_128x64.sv",
-    "rtl/pic_word_fifo.sv"
+    "rtl/pic_word_fifo.sv",
+    "rtl/pic_reset_seen.sv"
   ],
   "inc": [],
   "clocks": [

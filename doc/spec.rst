@@ -575,5 +575,5 @@ Changes after the freeze:
   run 2 failed from a random start and from all ones with "pic_word_fifo.sv:87:
   Assertion failed in pic_top_tb.dut.u_u_part0.g_lane[1].u_fifo.no_overflow"
   at the first clock edge, before the reset pin had reached the partition's
-  reset register. The flag feeds only the assertions, so the netlist does not
-  change.
+  reset register. The flag, from the module pic_reset_seen, feeds only the
+  assertions, so the netlist does not change.

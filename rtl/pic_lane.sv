@@ -368,17 +368,14 @@ module pic_lane #(
   assign push_data[0] = {write_last, write_bin, write_word[0]};
   assign push_data[1] = {write_last, write_bin, write_word[1]};
 
-  // The checks below wait until the registered reset has been seen low once: under a random start
-  // it holds an arbitrary value for the first edges, before the reset pin has reached it, and the
-  // state it guards is still random (top gate-level simulation, from random starts and all ones).
-  // The flag feeds only the checks, so synthesis removes it.
-  logic reset_seen = 1'b0;
+  // the checks below wait until the registered reset has been seen low once
+  logic reset_seen;
 
-  always_ff @(posedge clk) begin
-    if (reset_n === 1'b0) begin
-      reset_seen <= 1'b1;
-    end
-  end
+  pic_reset_seen u_reset_seen (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .seen    (reset_seen)
+  );
 
   no_push_while_stalled: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
     stall |-> push_count == 2'd0);

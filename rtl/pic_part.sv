@@ -38,17 +38,14 @@ module pic_part #(
     reset_n <= rst_n;
   end
 
-  // The checks below wait until the registered reset has been seen low once: under a random start
-  // it holds an arbitrary value for the first edges, before the reset pin has reached it, and the
-  // state it guards is still random (top gate-level simulation, from random starts and all ones).
-  // The flag feeds only the checks, so synthesis removes it.
-  logic reset_seen = 1'b0;
+  // the checks below wait until the registered reset has been seen low once
+  logic reset_seen;
 
-  always_ff @(posedge core_clk) begin
-    if (reset_n === 1'b0) begin
-      reset_seen <= 1'b1;
-    end
-  end
+  pic_reset_seen u_reset_seen (
+    .clk     (core_clk),
+    .reset_n (reset_n),
+    .seen    (reset_seen)
+  );
 
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin

@@ -84,17 +84,14 @@ module pic_word_fifo #(
     end
   end
 
-  // The checks below wait until the registered reset has been seen low once: under a random start
-  // it holds an arbitrary value for the first edges, before the reset pin has reached it, and the
-  // state it guards is still random (top gate-level simulation, from random starts and all ones).
-  // The flag feeds only the checks, so synthesis removes it.
-  logic reset_seen = 1'b0;
+  // the checks below wait until the registered reset has been seen low once
+  logic reset_seen;
 
-  always_ff @(posedge clk) begin
-    if (reset_n === 1'b0) begin
-      reset_seen <= 1'b1;
-    end
-  end
+  pic_reset_seen u_reset_seen (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .seen    (reset_seen)
+  );
 
   no_overflow: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
     (COUNT_BITS+1)'(count) + (COUNT_BITS+1)'(push_count) <= (COUNT_BITS+1)'(DEPTH));
