@@ -28,6 +28,13 @@ backend-top-4 C        9b1700b  pic_top   route      -19.4     -37.2    +18.7   
 backend-top-4 skew     5e183d9  pic_top   ECO        -17.7     -17.7    +5.05    -         0       111,264 (design)
 signoff-top-1          9b1700b  pic_top   stopped    -9.9      -9.9     met      -         -       -
 signoff-top-2          5e183d9  pic_top   FAIL       +3.7      0        +0.3     -         0       15,022 (cells)
+signoff-part-9 run 8   06fafd4  pic_part  PASS       +44.8     0        +8.4     -         0       -
+backend-top-5 1        06fafd4  pic_top   ECO        -40 est   -        +4.8     35        0       -
+backend-top-5 2        -        pic_top   hold       -         -        stopped  -         -       -
+signoff-part-9         6f13d70  pic_part  PASS       +60.3     0        +6.6     -         0       7,973.3 (cells)
+backend-top-5 3        a75d5d1  pic_top   ECO        -17 est   -        +2.1     -         0       -
+signoff-top-3          a75d5d1  pic_top   FAIL       +3.7      0        +0.3     -         0       15,022 (cells)
+signoff-part-9 run 10  383e4d2  pic_part  PASS       +60.3     0        +6.6     -         0       7,973.3 (cells)
 =====================  =======  ========  =========  ========  =======  =======  ========  ======  ===============
 
 The synthesis slacks are the synthesis tool's layout estimates. The runs were
