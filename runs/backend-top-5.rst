@@ -82,7 +82,7 @@ On that layout, sign-off's own slack check alone (``signoff run
 signoff/pic_top.toml --only slack``, 509 s) passes 42 of 42 items with setup
 +3.7 ps and hold +0.3 ps, and ``scan_out[3]`` has +24.1 ps. The router's
 timer reads -16.95 ps on the same path, also on sign-off's own SPEF
-(-20.8 ps): the constraints' helper that finds the register at the mean
+(-20.8 ps): the procedure at_mean_arrival, which finds the register at the mean
 clock arrival took one at 430 ps in the router's timer and one at 504 ps in
 sign-off's. Continuous integration now judges slack by sign-off's own check
 on the finished layouts, and the layout gate shows the router's slack

@@ -44,7 +44,7 @@ sign-off command passes every setup item of the same layout (+3.7 ps at
 worst, runs/signoff-top-2), and signoff/pending cannot list an item that
 sign-off passes, so CI stayed red on this disagreement. The difference lies in the
 register at the mean clock arrival that the port budgets count from: the
-constraints' helper found one at 430 ps in the router's timer and one at
+procedure at_mean_arrival found one at 430 ps in the router's timer and one at
 504 ps in sign-off's (runs/backend-top-5). From commit a75d5d1 on, CI
 finishes both levels and judges slack by sign-off's own check
 (``signoff run --only slack``, 380 s for the partition and 509 s for the

@@ -24,10 +24,10 @@ signoff/pending lists a known fault for both:
   LEVEL:gate:session                  a session that did not finish or wrote a line not understood
 
 Slack is shown and not judged here, since the port budgets count from a register at the mean clock
-arrival, and the constraints' helper finds that register differently in the router's timer and in
-sign-off's: on the top of runs/signoff-top-2 the router's timer took a register whose clock
-arrives at 430 ps and sign-off one at 504 ps, and scan_out[3] read -16.95 ps where sign-off read
-+24.1 ps. Sign-off's own slack check judges slack in CI.
+arrival, and the constraints' procedure at_mean_arrival finds that register differently in the
+router's timer and in sign-off's: on the top of runs/signoff-top-2 the router's timer took a
+register whose clock arrives at 430 ps and sign-off one at 504 ps, and scan_out[3] read -16.95 ps
+where sign-off read +24.1 ps. Sign-off's own slack check judges slack in CI.
 
 A row lists an item when its level matches (with *), its check is equal and its item, if given,
 matches (with *). Rows of the early checks (early/...) and rows without a colon, the project's
