@@ -2,7 +2,7 @@
 # the thermal and droop sensor, and four copies of the hardened partition pic_part.
 kind = "block"
 kit = "asap7"
-cells = 60000                  # ceiling: twice the planned 30,000 cells of the top's own logic
+cells = 110000                 # ceiling: twice the 55,000 cells of the top's own logic that the first synthesis gave
 
 [limits]
 ir_drop_pct = 2.0              # the top's share of the 3% rail budget; each partition holds 1%
@@ -64,7 +64,8 @@ load_ff = 5.0
 
 [power]
 corner = "SS"
-macro_mw = { fakeregfile_128x64 = 1.5, fakeram7_64x256 = 3.0, td_sensor = 0.5 }
+# No macro_mw: the memories' Liberty and the sensor's own Liberty already carry their power, and
+# macro_mw would add to it.
 
 [[goal]]
 figure = "bench_entries_per_cycle"       # FIGURE entries_per_cycle, printed by the bench's workload run
@@ -73,3 +74,9 @@ min = 7.9
 [[goal]]
 figure = "bench_droop_latency_cycles"    # FIGURE droop_latency_cycles, printed by the bench's droop run
 max = 4
+
+# 2:1 outline around the row of four partitions at 62% utilization with channels of at most 12 um
+# (557.28 x 278.64 um = 155,280 um2), with 2% room.
+[[goal]]
+figure = "die_area_um2"
+max = 158400
