@@ -6,10 +6,13 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final_$corner.spef
+write_spef [staged $build/final_$corner.spef]
+settle $build/final_$corner.spef
 read_spef $build/final_$corner.spef
 report_clock_latency
-write_timing_model -library_name ${level}_$corner -cell_name $level $build/${level}_$corner.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level [staged $build/${level}_$corner.lib]
+settle $build/${level}_$corner.lib
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $build/$level.lef
+  write_abstract_lef -bloat_occupied_layers [staged $build/$level.lef]
+  settle $build/$level.lef
 }

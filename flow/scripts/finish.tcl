@@ -14,4 +14,5 @@ write_view final
 set lefs [concat $platform/lef/asap7_tech_1x_201209.lef $::env(FLOW_LEFS)]
 exec klayout -b -r [file join [file dirname [info script]] gds_merge.py] \
   -rd design=$build/final.def -rd lefs=$lefs -rd gds=[glob $platform/gds/$cell_gds] \
-  -rd tech=$platform/KLayout/asap7.lyt -rd out=$build/final.gds -rd allow_empty=$gds_allow_empty >@ stdout 2>@ stderr
+  -rd tech=$platform/KLayout/asap7.lyt -rd out=[staged $build/final.gds] -rd allow_empty=$gds_allow_empty >@ stdout 2>@ stderr
+settle $build/final.gds

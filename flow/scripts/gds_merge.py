@@ -50,6 +50,10 @@ if missing:
 for name in sorted(kept):
     print("gds merge: %s has no layout and keeps its abstract" % name)
 
+# no timestamps, so that the same layout gives the same file
 layout.cleanup()
-layout.write(out)
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+layout.write(out, save_options)
 print("gds merge: %d cells with their layout, %d kept as abstracts, written to %s" % (replaced, len(kept), out))

@@ -7,15 +7,35 @@ set_thread_count $::env(FLOW_THREADS)
 
 source $flow_dir/$level/config.tcl
 
+# An output is written beside its old copy and replaces it only when its content differs, so that a
+# stage run again on the same inputs keeps the dates of its outputs, and the GDS that a sign-off run
+# has judged stays the one it judged.
+proc staged {path} {
+  return "[file rootname $path].new[file extension $path]"
+}
+
+proc settle {path} {
+  set written [staged $path]
+  if {[file exists $path] && ![catch {exec cmp -s $path $written}]} {
+    file delete $written
+    puts "unchanged: $path"
+  } else {
+    file rename -force $written $path
+  }
+}
+
 proc checkpoint {name} {
   global build
-  write_db $build/$name.odb
+  write_db [staged $build/$name.odb]
+  settle $build/$name.odb
 }
 
 proc write_view {name} {
   global build
-  write_def $build/$name.def
-  write_verilog $build/$name.v
+  write_def [staged $build/$name.def]
+  settle $build/$name.def
+  write_verilog [staged $build/$name.v]
+  settle $build/$name.v
 }
 
 # Detailed routing, called again while violations are left, up to route_calls calls in all (the
