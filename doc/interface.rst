@@ -162,7 +162,7 @@ happens.
 command    allowed when
 =========  =================================================================
 START      not CORE_RESET, not BUSY, not FRAME_OPEN
-FLUSH      not CORE_RESET, not BUSY, FRAME_OPEN and not FLUSHING
+FLUSH      not CORE_RESET, not BUSY, and the core seen in RUN
 =========  =================================================================
 
 A write with both bits set is refused, and a write with neither bit set has
@@ -180,11 +180,16 @@ clears one hclk edge after the acknowledge has passed three, so BUSY clears
 only after the new state is seen, and a second START can never be sent into
 an open frame.
 
+FRAME_OPEN and FLUSHING cross on synchronizers of their own, so at DONE they
+can be seen apart for one hclk cycle. The FLUSH check therefore does not read
+them. The core sends one more level, set exactly while it is in RUN, through a
+synchronizer of its own, and the core seen in RUN means that level reads 1. A
+FLUSH written while DONE is being set is refused at the bus.
+
 Because the status bits arrive a few hclk cycles late, a command that passes
-the check above can still reach a core that cannot act on it. At DONE, for
-example, FLUSHING can read 0 for one hclk cycle while FRAME_OPEN still reads
-1, and a FLUSH written in that cycle is sent. The core therefore judges every
-command that it takes and returns a verdict with the acknowledge.
+the check above could still reach a core that cannot act on it, for example
+after a core reset. The core therefore judges every command that it takes and
+returns a verdict with the acknowledge.
 
 =========  ==================  =================================================
 command    performed when the  otherwise
@@ -271,8 +276,22 @@ two writes to one 32-byte block                 This happens when words of one b
                                                 the fabric performs them. The link word is
                                                 written in the beat of data word 62, never
                                                 alone.
-a write with 128 outstanding                    The AW handshake waits until a B response frees
-                                                a count.
+a write with 128 outstanding                    No further write is offered until a B response
+                                                frees a count. The response is registered at
+                                                the port and frees its count one core_clk cycle
+                                                after its handshake, so after a full count the
+                                                next AW and W are offered from the second cycle
+                                                after that handshake.
+a B response in the cycle of a new write        The count is unchanged. A write is counted from
+                                                the cycle in which it leaves the write queue,
+                                                and a response from the cycle after its
+                                                handshake.
+``axi_awready`` or ``axi_wready`` held low      AW and W carry each write in queue order. While
+                                                one channel stalls, the other goes on for at
+                                                most one more write, and no write leaves the
+                                                queue while either channel holds a second one.
+                                                ``axi_awvalid`` and ``axi_wvalid`` then stay
+                                                high with their payload unchanged.
 an AXI error response                           AXI_ERROR is set. The write is not retried and
                                                 counts as complete for the flush. The frame goes
                                                 on.
@@ -316,11 +335,11 @@ a command right after an acknowledge            BUSY clears only once the new FR
                                                 refused in the frame that it opened. For a
                                                 command that the core refused, BUSY clears and
                                                 REFUSED is set at the same hclk edge.
-a FLUSH as DONE is set                          While FLUSHING already reads 0 and FRAME_OPEN
-                                                still reads 1, a FLUSH is sent. The core, back
-                                                in IDLE, takes it without acting on it and
-                                                answers refused. BUSY clears and REFUSED is
-                                                set, and DONE, the counters and the lists are
+a FLUSH as DONE is set                          Refused at the bus, in every hclk cycle from
+                                                the FLUSH's own acknowledge on, also while
+                                                FLUSHING already reads 0 and FRAME_OPEN still
+                                                reads 1. REFUSED is set, BUSY is never set, and
+                                                DONE, the counters and the lists are
                                                 unchanged.
 a command while the core is in reset            Refused. REFUSED is set and nothing else
                                                 happens.

@@ -236,8 +236,14 @@ AXI master
 
 Each beat becomes one single-beat write: AWLEN 0, AWSIZE 5 (32 bytes), AWBURST
 INCR, AWID 0, WLAST 1, in queue order, with up to 128 writes outstanding. A
-write counts as outstanding from its AW handshake until its B response.
-Nothing is kept for a retry. A SLVERR or DECERR response sets the sticky
+write is counted from the cycle in which it leaves the write queue until the
+cycle after its B response, so the count never reads fewer writes than are
+open on the bus. Every AXI input is registered at the port or steers only
+an output register. The B response goes into a register before it reaches
+the count and the error flag. AW and W each have an output register and a
+skid register, and a write leaves the queue only while both skid registers
+are empty, so AWREADY and WREADY select only what their own output register
+takes next. Nothing is kept for a retry. A SLVERR or DECERR response sets the sticky
 AXI_ERROR status bit. EXOKAY cannot answer these non-exclusive writes and is
 taken as OKAY. The write is not retried and the frame
 goes on.
@@ -577,3 +583,16 @@ Changes after the freeze:
   at the first clock edge, before the reset pin had reached the partition's
   reset register. The flag, from the module pic_reset_seen, feeds only the
   assertions, so the netlist does not change.
+- The AXI master registers the B response at the port and gives AW and W an
+  output register and a skid register each. Reason: flat timing over both
+  levels of the top's run 3 (runs/own-checks-2) missed setup by 6.4 ps on
+  axi_bvalid into u_writer.u_master.in_flight[7], sign-off's slack on
+  axi_awready into u_writer.u_master.data_valid was 13.5 ps, and a second
+  placement missed setup by 40 ps on axi_wready into the channel clock gate's
+  enable (runs/backend-top-5). The skew buffer that rescued in_flight[7] is
+  removed with it.
+- A FLUSH is judged at the bus on one synchronized level that the core sets
+  exactly while it is in RUN, in place of FRAME_OPEN and not FLUSHING. Reason:
+  those two bits cross on synchronizers of their own, so at DONE FLUSHING
+  could read 0 for one hclk cycle while FRAME_OPEN still read 1, and a FLUSH
+  written then went to an idle core instead of being refused at the bus.

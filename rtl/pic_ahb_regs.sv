@@ -26,6 +26,7 @@ module pic_ahb_regs (
   input  logic        core_ready,
   input  logic        core_frame_open,
   input  logic        core_flushing,
+  input  logic        core_run,
   input  logic        core_done,
   input  logic        core_axi_error,
   input  logic        core_pool_overflow,
@@ -103,7 +104,9 @@ module pic_ahb_regs (
   assign command_start_bit = ahb_hwdata[0] & ~ahb_hwdata[1];
   assign command_flush_bit = ahb_hwdata[1] & ~ahb_hwdata[0];
   assign start_allowed = core_running & ~command_busy & ~core_frame_open;
-  assign flush_allowed = core_running & ~command_busy & core_frame_open & ~core_flushing;
+  // FRAME_OPEN and FLUSHING cross on synchronizers of their own and can be seen apart for a cycle
+  // at DONE, so a FLUSH is judged on the single RUN level instead
+  assign flush_allowed = core_running & ~command_busy & core_run;
   assign command_send = control_write & ((command_start_bit & start_allowed) | (command_flush_bit & flush_allowed));
   assign command_flush = command_flush_bit;
 

@@ -5,6 +5,7 @@ module pic_cdc_status (
   input  logic        core_ready,
   input  logic        core_frame_open,
   input  logic        core_flushing,
+  input  logic        core_run,
   input  logic        core_done,
   input  logic        core_axi_error,
   input  logic        core_pool_overflow,
@@ -13,6 +14,7 @@ module pic_cdc_status (
   output logic        ready,
   output logic        frame_open,
   output logic        flushing,
+  output logic        run,
   output logic        done,
   output logic        axi_error,
   output logic        pool_overflow,
@@ -23,12 +25,12 @@ module pic_cdc_status (
   // level bits
   // cleared only while the core is seen in reset and not by the hclk reset, so that a command written
   // just after an hclk reset is judged on the core's present state
-  logic [5:0] level_in;
-  logic [5:0] level_seen;
+  logic [6:0] level_in;
+  logic [6:0] level_seen;
 
-  assign level_in = {core_pool_overflow, core_axi_error, core_done, core_flushing, core_frame_open, core_ready};
+  assign level_in = {core_run, core_pool_overflow, core_axi_error, core_done, core_flushing, core_frame_open, core_ready};
 
-  for (genvar bit_index = 0; bit_index < 6; bit_index++) begin : g_level
+  for (genvar bit_index = 0; bit_index < 7; bit_index++) begin : g_level
     pic_sync #(
       .STAGES     (2),
       .RESET_VALUE(1'b0)
@@ -46,6 +48,7 @@ module pic_cdc_status (
   assign done = level_seen[3];
   assign axi_error = level_seen[4];
   assign pool_overflow = level_seen[5];
+  assign run = level_seen[6];
 
   // counters are held by the core while done is high, so they are copied once it is seen
   logic done_previous;

@@ -24,6 +24,7 @@ module pic_frame_ctrl (
   output logic        status_ready,
   output logic        status_frame_open,
   output logic        status_flushing,
+  output logic        status_run,
   output logic        status_done
 );
 
@@ -153,10 +154,12 @@ module pic_frame_ctrl (
       status_ready <= 1'b0;
       status_frame_open <= 1'b0;
       status_flushing <= 1'b0;
+      status_run <= 1'b0;
     end else begin
       status_ready <= state_next[IDLE];
       status_frame_open <= state_next[RUN] | state_next[FLUSH_DRAIN] | state_next[FLUSH_WALK] | state_next[FLUSH_WAIT];
       status_flushing <= state_next[FLUSH_DRAIN] | state_next[FLUSH_WALK] | state_next[FLUSH_WAIT];
+      status_run <= state_next[RUN];
     end
   end
 

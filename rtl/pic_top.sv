@@ -110,6 +110,7 @@ module pic_top (
   logic        seen_ready;
   logic        seen_frame_open;
   logic        seen_flushing;
+  logic        seen_run;
   logic        seen_done;
   logic        seen_axi_error;
   logic        seen_pool_overflow;
@@ -144,6 +145,7 @@ module pic_top (
     .core_ready        (seen_ready),
     .core_frame_open   (seen_frame_open),
     .core_flushing     (seen_flushing),
+    .core_run          (seen_run),
     .core_done         (seen_done),
     .core_axi_error    (seen_axi_error),
     .core_pool_overflow(seen_pool_overflow),
@@ -164,6 +166,7 @@ module pic_top (
   logic        status_ready;
   logic        status_frame_open;
   logic        status_flushing;
+  logic        status_run;
   logic        status_done;
   logic        axi_error;
   logic        pool_overflow;
@@ -200,6 +203,7 @@ module pic_top (
     .core_ready        (status_ready),
     .core_frame_open   (status_frame_open),
     .core_flushing     (status_flushing),
+    .core_run          (status_run),
     .core_done         (status_done),
     .core_axi_error    (axi_error),
     .core_pool_overflow(pool_overflow),
@@ -208,6 +212,7 @@ module pic_top (
     .ready             (seen_ready),
     .frame_open        (seen_frame_open),
     .flushing          (seen_flushing),
+    .run               (seen_run),
     .done              (seen_done),
     .axi_error         (seen_axi_error),
     .pool_overflow     (seen_pool_overflow),
@@ -309,6 +314,7 @@ module pic_top (
     .status_ready       (status_ready),
     .status_frame_open  (status_frame_open),
     .status_flushing    (status_flushing),
+    .status_run         (status_run),
     .status_done        (status_done)
   );
 
