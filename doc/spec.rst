@@ -400,7 +400,19 @@ hclk               2.5 ns       5.0 ns     75 ps, 10 ps
 
 Port delays count from the mean clock arrival at the registers: 300 ps for
 the primitive port, 420 ps in and 450 ps out on AXI, 1.0 ns on AHB-Lite.
-Every partition port is registered on both sides of the boundary.
+The reference register of a clock is the top's standard-cell register whose
+arrival, midway between early and late, lies nearest the mean of these
+midpoints over the top's registers of that clock, at the corner being timed.
+Memories, partitions and clock gates are not counted. A port is timed
+against the reference register's late arrival for setup and its early
+arrival for hold, with no reconvergence credit. Every partition port is
+registered on both sides of the boundary.
+
+Hold repair on the routed top aims at 10 ps at FF. In run 3 the router's
+extraction read 5.05 ps of hold after its last repair where sign-off read
+0.3 ps, and flat timing 1.2 ps, so 10 ps leaves about 5 ps after sign-off's
+extraction. The partition keeps its own 6.6 ps, since hold inside a block
+reads a few picoseconds worse in flat timing than alone.
 
 The window match is the critical path. The bin-state SRAM's read data
 (218 ps after the clock, an estimate from a typical-only view, 240 ps with

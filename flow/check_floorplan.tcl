@@ -600,6 +600,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set net [$port getNet]
   set flops 0
+  set flops_ahead 0
   set blocks {}
   set last ""
   set problem ""
@@ -627,6 +628,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set problem "segment ends on the synchronizer stage [$last getName]"
         break
       }
+      if {[llength $blocks] == 0} {
+        set flops_ahead $flops
+      }
       lappend blocks [$cell getName]
       set net [[$cell findITerm "scan_out\[$chain\]"] getNet]
       set last ""
@@ -652,6 +656,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set expected [expr {$chain < 8 ? {u_part0 u_part1 u_part2 u_part3} : {}}]
     if {$blocks ne $expected} {
       set problem "passes the partitions {$blocks}, not {$expected}"
+    } elseif {$flops_ahead > 0} {
+      set problem "$flops_ahead top flops ahead of u_part0, which rewire its scan inputs"
     }
   }
   if {$problem eq "" && $flops == 0} {

@@ -327,6 +327,8 @@ check-faults-floorplan:
 	  FAIL channels between partitions: 10.0 10.0 14.0 um,$(call floorplan_top_run,top_wide_channel.def))
 	$(call expect_fault,check-floorplan-pic_top,$(CHECK_DIR)/faults/floorplan_top_m3.log,\
 	  FAIL signal wires below M5 over the sensor: 1,$(call floorplan_top_run,top_sensor_m3.def))
+	$(call expect_fault,check-floorplan-pic_top,$(CHECK_DIR)/faults/floorplan_top_scan_ahead.log,\
+	  FAIL scan chain 0: 1 flops and u_part0 u_part1 u_part2 u_part3 1 top flops ahead of u_part0,$(call floorplan_top_run,top_scan_ahead.def))
 	$(call expect_fault,check-floorplan-final-pic_top,$(CHECK_DIR)/faults/floorplan_final_top_via.log,\
 	  FAIL signal wires. vias and patches below M5 over the sensor: 1 .sensor_enable M4,$(call floorplan_top_run,top_sensor_via.def))
 	$(MAKE) --no-print-directory check-floorplan-final-pic_top $(call floorplan_top_run,top.def) \

@@ -263,12 +263,12 @@ foreach bterm [$block getBTerms] {
     default {error "no pin region for $name"}
   }
 }
-# Scan inputs start the chains at the west end. Scan outputs leave the last partition, so they take
-# the east end of the west half, next to the sensor's ring, and the AHB-Lite inputs stand west of
-# them; those have a whole fabric period and lose little by the longer way.
-set scan_out_east [expr {min($middle_x, $sensor_west) - 1.0}]
-set scan_out_west [expr {$scan_out_east - $scan_out_width}]
-set ahb_east [expr {$scan_out_west - 1.0}]
+# Scan inputs enter the first partition's chains, and the top's segments end at the west end of the
+# band, so both stand in the west, the outputs next to the clock pins. The AHB-Lite inputs take the
+# east end of the west half, next to the sensor's ring.
+set scan_out_west [expr {$core_lx + 8.0}]
+set scan_out_east [expr {$scan_out_west + $scan_out_width}]
+set ahb_east [expr {min($middle_x, $sensor_west) - 1.0}]
 set ahb_west [expr {$ahb_east - 59.0}]
 set scan_start 40.0
 set scan_end [expr {$ahb_west - 1.0}]

@@ -5,13 +5,14 @@ foreach root [dict keys $flops_by_root] {
 }
 
 # The band is wide and low, so the shared strip order would cross it in long hops. Here the flops
-# are cut into one horizontal strip a chain, with equal counts, and each strip into an even number
-# of thin rows walked east and west in turn; a chain then starts and ends at the west end of its
-# strip, next to the first partition and the scan ports.
+# are cut into one horizontal strip a chain, with equal counts, and each strip into thin rows walked
+# east and west in turn. A segment that follows the last partition takes an odd number of rows from
+# the north, so that it starts at the east end under that partition and ends at the west end next to
+# the scan ports. The fabric clock's chain takes an even number and starts and ends in the west.
 set scan_row_height 1.08
 set dbu [$block getDbUnitsPerMicron]
 
-proc serpentine_chains {flops count} {
+proc serpentine_chains {flops count from_east} {
   set placed {}
   foreach inst $flops {
     lappend placed [list {*}[inst_center $inst] $inst]
@@ -25,17 +26,21 @@ proc serpentine_chains {flops count} {
     set high [lindex $strip end 1]
     set height [expr {($high - $low) / double($::dbu)}]
     set rows [expr {max(2, 2 * round($height / (2.0 * $::scan_row_height)))}]
+    if {$from_east} {
+      incr rows -1
+    }
     set step [expr {max(1.0, ($high - $low + 1) / double($rows))}]
     set buckets [dict create]
     foreach item $strip {
       dict lappend buckets [expr {min($rows - 1, int(([lindex $item 1] - $low) / $step))}] $item
     }
     set order {}
-    for {set row 0} {$row < $rows} {incr row} {
+    for {set step 0} {$step < $rows} {incr step} {
+      set row [expr {$from_east ? $rows - 1 - $step : $step}]
       if {![dict exists $buckets $row]} {
         continue
       }
-      set direction [expr {$row % 2 ? "-decreasing" : "-increasing"}]
+      set direction [expr {($step % 2) != $from_east ? "-decreasing" : "-increasing"}]
       foreach item [lsort -integer $direction -index 0 [dict get $buckets $row]] {
         lappend order [lindex $item 2]
       }
@@ -68,24 +73,40 @@ proc join_scan {source sink} {
   puts "scan link made: [[$source getInst] getName]/[[$source getMTerm] getName]"
 }
 
-# chains 0 to 7: a segment of the top's core_clk flops, then chain i of each partition west to east
+# Chains 0 to 7 run as the RTL connects them, from scan_in[i] through chain i of each partition west
+# to east, and then through a segment of the top's core_clk flops to scan_out[i]. Only the scan
+# outputs are then rewired, and the late chain ends inside the partitions drive a top flop in shift
+# mode alone.
 set partition_chains [expr {$scan_chains - 1}]
 set chain 0
-foreach order [serpentine_chains [dict get $flops_by_root core_clk] $partition_chains] {
+foreach order [serpentine_chains [dict get $flops_by_root core_clk] $partition_chains 1] {
   set order [protect_end $order $roots]
-  set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  stitch scan$chain $source $order [[$block findInst u_part0] findITerm "scan_in\[$chain\]"]
+  join_scan [$block findBTerm "scan_in\[$chain\]"] [[$block findInst u_part0] findITerm "scan_in\[$chain\]"]
   for {set index 1} {$index < $partition_count} {incr index} {
     set previous [[$block findInst u_part[expr {$index - 1}]] findITerm "scan_out\[$chain\]"]
     join_scan $previous [[$block findInst u_part$index] findITerm "scan_in\[$chain\]"]
   }
-  join_scan [[$block findInst u_part[expr {$partition_count - 1}]] findITerm "scan_out\[$chain\]"] \
-    [$block findBTerm "scan_out\[$chain\]"]
+  set last_out [[$block findInst u_part[expr {$partition_count - 1}]] findITerm "scan_out\[$chain\]"]
+  set source [$last_out getNet]
+  if {$source eq "NULL"} {
+    set source [new_net scan_join_u_part[expr {$partition_count - 1}]_$chain]
+    $last_out connect $source
+  }
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  if {[$port getNet] eq $source} {
+    $port disconnect
+    $port connect [new_net scan_port_$chain]
+  }
+  # the partition's net keeps the port's name from the netlist, which would then name two nets
+  if {[$source getName] eq [$port getName]} {
+    $source rename scan_join_u_part[expr {$partition_count - 1}]_$chain
+  }
+  stitch scan$chain $source $order $port
   incr chain
 }
 
 # chain 8: the hclk flops
-set order [lindex [serpentine_chains [dict get $flops_by_root hclk] 1] 0]
+set order [lindex [serpentine_chains [dict get $flops_by_root hclk] 1 0] 0]
 set order [protect_end $order $roots]
 set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
 stitch scan$chain $source $order [$block findBTerm "scan_out\[$chain\]"]

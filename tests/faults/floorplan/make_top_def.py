@@ -2,7 +2,8 @@
 """Writes a small placed top DEF that meets the top's floorplan targets (partition row and channels,
 sensor, keep-out and blockages, memories, pin sides and nine scan chains), and copies with one fault
 each: the last channel 4 um wider than its limit allows, the sensor's enable wire run on M3 over the
-sensor, and the same wire on M5 dropping to M4 over the sensor."""
+sensor, the same wire on M5 dropping to M4 over the sensor, and the top's scan flops stitched ahead of
+the first partition instead of after the last."""
 
 import argparse
 import re
@@ -38,7 +39,7 @@ def pin(name, direction, x, y, side):
     return f"- {name} + NET {name} + DIRECTION {direction} + USE SIGNAL + LAYER {box} + PLACED ( {x} {y} ) N ;"
 
 
-def design(sizes, last_channel, sensor_route):
+def design(sizes, last_channel, sensor_route, top_first=False):
     part_width, part_height = sizes["pic_part"]
     sensor_width, sensor_height = sizes["td_sensor"]
     components = []
@@ -59,17 +60,22 @@ def design(sizes, last_channel, sensor_route):
     components += [f"- u_regfile{index} fakeregfile_128x64 + FIXED ( {x} {BAND_Y} ) N ;" for index, x in enumerate(REGFILE_X)]
     components += [f"- u_queue{index} fakeram7_64x256 + FIXED ( {x} {BAND_Y} ) N ;" for index, x in enumerate(QUEUE_X)]
 
-    # scan: one core_clk flop ahead of the partitions on chains 0 to 7, the hclk flops on chain 8
+    # scan: one core_clk flop after the partitions on chains 0 to 7, the hclk flops on chain 8
     components += [f"- head{chain} {FLOP} + PLACED ( {30000 + 2000 * chain} 75000 ) N ;" for chain in range(CHAINS)]
     components += [f"- hclk_flop{index} {FLOP} + PLACED ( {300000 + 2000 * index} 70000 ) N ;" for index in range(HCLK_FLOPS)]
     nets.append("- core_clk ( PIN core_clk ) " + " ".join(f"( head{chain} CLK )" for chain in range(CHAINS)) + " ;")
     nets.append("- hclk ( PIN hclk ) " + " ".join(f"( hclk_flop{index} CLK )" for index in range(HCLK_FLOPS)) + " ;")
     for chain in range(CHAINS):
-        nets.append(f"- scan_in[{chain}] ( PIN scan_in[{chain}] ) ( head{chain} SI ) ;")
-        nets.append(f"- into[{chain}] ( head{chain} QN ) ( u_part0 scan_in[{chain}] ) ;")
         for index in range(1, 4):
             nets.append(f"- link{index}[{chain}] ( u_part{index - 1} scan_out[{chain}] ) ( u_part{index} scan_in[{chain}] ) ;")
-        nets.append(f"- scan_out[{chain}] ( u_part3 scan_out[{chain}] ) ( PIN scan_out[{chain}] ) ;")
+        if top_first:
+            nets.append(f"- scan_in[{chain}] ( PIN scan_in[{chain}] ) ( head{chain} SI ) ;")
+            nets.append(f"- into[{chain}] ( head{chain} QN ) ( u_part0 scan_in[{chain}] ) ;")
+            nets.append(f"- scan_out[{chain}] ( u_part3 scan_out[{chain}] ) ( PIN scan_out[{chain}] ) ;")
+        else:
+            nets.append(f"- scan_in[{chain}] ( PIN scan_in[{chain}] ) ( u_part0 scan_in[{chain}] ) ;")
+            nets.append(f"- tail[{chain}] ( u_part3 scan_out[{chain}] ) ( head{chain} SI ) ;")
+            nets.append(f"- scan_out[{chain}] ( head{chain} QN ) ( PIN scan_out[{chain}] ) ;")
     chain8 = [f"scan_in[{CHAINS}]"] + [f"hclk_link{index}" for index in range(1, HCLK_FLOPS)] + [f"scan_out[{CHAINS}]"]
     for index in range(HCLK_FLOPS):
         start = f"( PIN {chain8[index]} )" if index == 0 else f"( hclk_flop{index - 1} QN )"
@@ -128,12 +134,13 @@ center = DIE[0] // 2
 pin_row = SENSOR_ABOVE + sizes["td_sensor"][1] - 1000
 enable = f"M5 ( {center} 60000 ) ( {center} {pin_row} )"
 variants = {
-    "top.def": (CHANNEL, enable),
-    "top_wide_channel.def": (WIDE_CHANNEL, enable),
-    "top_sensor_m3.def": (CHANNEL, f"M3 ( {center} 60000 ) ( {center} 20000 )"),
-    "top_sensor_via.def": (CHANNEL, f"M5 ( {center} 60000 ) ( {center} 20000 ) VIA45"),
+    "top.def": (CHANNEL, enable, False),
+    "top_wide_channel.def": (WIDE_CHANNEL, enable, False),
+    "top_sensor_m3.def": (CHANNEL, f"M3 ( {center} 60000 ) ( {center} 20000 )", False),
+    "top_sensor_via.def": (CHANNEL, f"M5 ( {center} 60000 ) ( {center} 20000 ) VIA45", False),
+    "top_scan_ahead.def": (CHANNEL, enable, True),
 }
 out = Path(args.out)
 out.mkdir(parents=True, exist_ok=True)
-for name, (last_channel, route) in variants.items():
-    (out / name).write_text(design(sizes, last_channel, route))
+for name, (last_channel, route, top_first) in variants.items():
+    (out / name).write_text(design(sizes, last_channel, route, top_first))
