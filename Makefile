@@ -2,11 +2,12 @@ LEVELS := pic_part pic_top
 BUILD_DIR ?= build
 
 json = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))$(2)))')
+json_text = $(shell python3 -c 'import json; print(json.load(open("designs/$(1).json"))$(2))')
 
 RTL_pic_part := $(call json,pic_part,["files"])
 RTL_pic_top := $(wildcard $(call json,pic_top,["files"]))
-BENCH_TOP_pic_top := $(call json,pic_top,["bench"]["top"])
-BENCH_TOP_pic_part := $(call json,pic_part,["bench"]["top"])
+BENCH_TOP_pic_top := $(call json_text,pic_top,["bench"]["top"])
+BENCH_TOP_pic_part := $(call json_text,pic_part,["bench"]["top"])
 BENCH_pic_top := tb/pic_tb_sensor_pkg.sv $(RTL_pic_top) $(wildcard sim/*.sv) $(call json,pic_top,["bench"]["files"])
 BENCH_pic_part := $(RTL_pic_part) $(wildcard sim/fakeregfile_128x64.sv) $(call json,pic_part,["bench"]["files"])
 
@@ -34,8 +35,8 @@ views: views/make_views.py
 	python3 views/make_views.py
 
 # the last layout of each level in CI, which the gate and the equivalence check read: the partition
-# is finished, since the top needs its views, and the top is taken through detailed routing, the
-# skew stage and the ECO on the routed database
+# is finished, since the top needs its views, and the top is taken through detailed routing and
+# the ECO on the routed database
 GATE_DB_pic_part ?= $(BUILD_DIR)/pic_part/final.odb
 GATE_DRC_pic_part ?= $(BUILD_DIR)/pic_part/7_eco_drc.rpt
 LAYOUT_NETLIST_pic_part ?= $(BUILD_DIR)/pic_part/final.v

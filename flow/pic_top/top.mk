@@ -68,14 +68,8 @@ $(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/5_2_hold.odb \
     $(call stage_inputs,pic_top,route,$(FLOW_SCRIPTS)/route.tcl $(TOP_FLOW)/route.tcl)
 	$(call flow_stage,pic_top,route,$<)
 
-# useful skew on single registers of the routed layout, ahead of the ECO
-$(TOP_BUILD)/6_3_skew.odb: $(TOP_BUILD)/6_route.odb $(call stage_inputs,pic_top,skew,$(TOP_FLOW)/skew.tcl)
-	FLOW_LEVEL=pic_top FLOW_BUILD=$(TOP_BUILD) FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) \
-	FLOW_LIBS="$(LIBS_pic_top)" FLOW_SDC=$(SDC_pic_top) FLOW_INPUT_DB=$< \
-	$(PNR) -log $(TOP_BUILD)/skew.log $(TOP_FLOW)/skew.tcl
-
 # ECO on the routed layout, one corner a session, as for the partition
-$(TOP_BUILD)/7_1_eco_slow.odb: $(TOP_BUILD)/6_3_skew.odb \
+$(TOP_BUILD)/7_1_eco_slow.odb: $(TOP_BUILD)/6_route.odb \
     $(call stage_inputs,pic_top,eco,$(FLOW_SCRIPTS)/eco.tcl $(TOP_FLOW)/eco.tcl)
 	$(call flow_stage,pic_top,eco,$<,eco_slow,FLOW_CORNER=ss FLOW_ECO_OUTPUT=7_1_eco_slow \
 	  FLOW_ECO_DRC=$(TOP_BUILD)/6_route_drc.rpt)
