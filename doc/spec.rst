@@ -383,10 +383,14 @@ Clock gates sit behind ``pic_clkgate`` (an ASAP7 ICG with its test enable on
 ``pic_reset_sync``. Every lane's registers are gated by the stall register.
 Scan ports stand in the RTL of both levels with their outputs tied low until
 stitching: each partition has ``scan_in[7:0]`` and ``scan_out[7:0]``, the top
-``scan_in[8:0]`` and ``scan_out[8:0]``. Top chain i (0 to 7) runs through a
-segment of the top's core_clk registers and then chain i of u_part0 to
-u_part3; chain 8 holds the hclk registers. No chain ends on a synchronizer's
-first stage.
+``scan_in[8:0]`` and ``scan_out[8:0]``. Top chain i (0 to 7) runs from
+``scan_in[i]`` through chain i of u_part0 to u_part3, as the RTL connects
+them, and then through a segment of the top's core_clk registers to
+``scan_out[i]``. Stitching therefore rewires only the scan outputs, and the
+partitions' scan inputs keep their RTL connection. Each segment is stitched
+by location in the south band, from the east end under u_part3 to the west
+end beside the scan ports. Chain 8 holds the hclk registers. No chain ends on
+a synchronizer's first stage.
 
 Timing
 ======
