@@ -297,15 +297,61 @@ queue and the AXI master keep draining under hold.
 Droop stall
 -----------
 
-The sensor launches ``droop_alert`` at edge 0. Edge 1 captures it beside the
-sensor. Edge 2 captures it in the distribution registers under each
-partition and beside the walker, all at the same depth. Edge 3 captures it
-in the stall register inside each partition and at the walker; this register
-drives the enables of the clock gates. At edge 4 no lane register changes and
-no bin-state SRAM is read or written, the walker and dispatch hold, and no
-primitive is accepted. The droop latency is therefore 4 cycles. The stall
+The droop latency runs from the edge at which the sensor launches
+``droop_alert`` to the first edge at which no lane register changes, and it
+must be at most 4 core_clk cycles. The path has one register stage a cycle,
+all on core_clk:
+
+====  =========================  ==========================================  =====
+edge  stage                      registers or pins                           count
+====  =========================  ==========================================  =====
+0     sensor output              ``droop_alert`` of ``u_sensor``             1
+1     sensor register            ``droop`` in ``u_sensor_if``, beside the    1
+                                 sensor
+2     distribution registers     ``stall`` in ``u_stall.g_part[0]`` to       4
+                                 ``[3].u_stage``, one under each partition
+3     partition stall registers  ``stall_q`` in each of ``u_part0`` to       4
+                                 ``u_part3``
+4     lane clock-gate enables    ``ENA`` of ``u_clock_gate`` in              8
+                                 ``g_lane[0]`` and ``g_lane[1]`` of each
+                                 partition
+====  =========================  ==========================================  =====
+
+Edge 2 takes the OR of ``droop`` and the registered hold, and the clock gates
+take the inverse of ``stall_q`` as ``advance``. The gate latches its enable
+while core_clk is low, so an enable that falls after edge 3 and meets the
+gate's setup suppresses edge 4 of the gated clock. At edge 4 no lane register
+changes and no bin-state SRAM is read or written. The walker and the dispatch
+registers follow at the same depth: edge 2 captures the alert in
+``walker_stall`` and edge 3 in ``walker_freeze`` and in the ``freeze``
+register of each ``u_stage``, so at edge 4 the walker and dispatch hold and
+no primitive is accepted. The droop latency is therefore 4 cycles. The stall
 lasts while the alert is high and releases with the same latency. The hold
 uses the same distribution.
+
+Every stage must be a single-cycle path of core_clk with no timing
+exception, since a stage that took a second cycle would add one to the
+latency. The droop path check (``make check-droop-path-pic_top``) times each
+path of the table in flat timing over both levels, each partition copy with
+its own parasitics, in the functional mode. It fails when a stage's register
+or pin is not found by name, when a path is missing, when a setup path is not
+captured one period after its launch or a hold path on its launch edge, and
+when a slack is negative. The walker and dispatch registers are not in this
+check and are timed only within the flat timing of the whole design.
+
+The figures below come from the layouts judged by the partition's sign-off
+run 10 and the top's sign-off run 3, with the netlists and parasitics that
+sign-off exported from them. Sign-off extracts one set of parasitics for all
+corners, so the FF figures differ from the SS ones in the cell models only.
+
+=========================  =====  ========  ========  ========  ========
+stage                      paths  setup SS  hold SS   setup FF  hold FF
+=========================  =====  ========  ========  ========  ========
+1 sensor register          1      538.4 ps  168.9 ps  589.4 ps  145.1 ps
+2 distribution registers   4      292.6 ps  158.3 ps  545.9 ps  74.4 ps
+3 partition stall          4      434.0 ps  172.5 ps  619.2 ps  62.5 ps
+4 lane clock-gate enables  8      415.9 ps  296.6 ps  589.1 ps  166.5 ps
+=========================  =====  ========  ========  ========  ========
 
 A lane that is frozen keeps every entry. A bin-state read that was issued at
 the edge before the freeze is kept at the SRAM's output, which does not

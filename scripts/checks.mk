@@ -82,6 +82,14 @@ $(CHECK_DIR)/clock/%.log: $(ESTIMATES) FORCE
 
 check-clock-tree-pic_top: $(CHECK_DIR)/clock/ss.log $(CHECK_DIR)/clock/ff.log
 
+# each stage of the droop stall, setup and hold at both corners
+$(CHECK_DIR)/droop/%.log: $(ESTIMATES) FORCE
+	$(call flat_session,scripts/droop_path.tcl,func,$*,setup hold,$@)
+
+check-droop-path-pic_top: $(CHECK_DIR)/droop/ss.log $(CHECK_DIR)/droop/ff.log
+
+.PHONY: check-droop-path-pic_top
+
 # static IR drop from the sign-off run's voltage files, at its power corner
 IR_LIBERTY ?= $(PLATFORM_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 
@@ -336,7 +344,7 @@ check-faults-floorplan:
 	@grep -q 'final floorplan additions for pic_top: 0 failed' $(CHECK_DIR)/faults/floorplan_top_good.log \
 	  && echo "passed as expected: floorplan_top_good.log"
 
-CHECKS += check-flat-timing-pic_top check-clock-tree-pic_top check-ir-sensor-pic_top check-ir-total-pic_top \
+CHECKS += check-flat-timing-pic_top check-clock-tree-pic_top check-droop-path-pic_top check-ir-sensor-pic_top check-ir-total-pic_top \
 	check-ir-grid-pic_top check-ir-sensor-grid-pic_top check-ir-total-grid-pic_top \
 	check-vt-mix-pic_part check-vt-mix-pic_top check-floorplan-final-pic_part check-floorplan-final-pic_top \
 	check-xprop-rtl-pic_top check-xprop-netlist-pic_top check-scan-pic_part check-scan-pic_top
@@ -432,5 +440,7 @@ check-gate-faults: $(GATE_FAULT_CASES) gate-fault-listed
 
 # every fault target
 check-faults: check-faults-flat check-faults-ir check-faults-ir-grid check-gate-faults check-faults-scan check-faults-vt-mix \
-	check-faults-xprop check-faults-floorplan
+	check-faults-xprop check-faults-floorplan check-faults-droop
 	@echo "PASS every check failed on its bad inputs"
+
+include tests/faults/droop/faults.mk
