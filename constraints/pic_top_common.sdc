@@ -29,17 +29,30 @@ set_load 5.0 [all_outputs]
 
 # port budgets, counted from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival core_clk]
-set fabric_outside [at_mean_arrival hclk]
+
+# Sign-off times a port against the reference register's late arrival for setup and its early one
+# for hold, with no reconvergence credit. A timer that takes the reference on the capture side reads
+# outputs differently, so such a session can measure the register itself once its parasitics are
+# read and set port_reference_arrival(CLOCK) to {early late}. The budgets then count from these
+# numbers against the ideal clock edge.
+proc budget_reference {clock} {
+  if {[info exists ::port_reference_arrival($clock)]} {
+    return [list [list -clock $clock] {*}$::port_reference_arrival($clock)]
+  }
+  return [list [at_mean_arrival $clock] 0.0 0.0]
+}
+set core_outside [budget_reference core_clk]
+set fabric_outside [budget_reference hclk]
 
 proc budget {outside inputs input_max outputs output_max} {
+  lassign $outside words early late
   if {[llength $inputs]} {
-    set_input_delay {*}$outside -max $input_max [get_ports $inputs]
-    set_input_delay {*}$outside -min 0 [get_ports $inputs]
+    set_input_delay {*}$words -max [expr {$input_max + $late}] [get_ports $inputs]
+    set_input_delay {*}$words -min [expr {0 + $early}] [get_ports $inputs]
   }
   if {[llength $outputs]} {
-    set_output_delay {*}$outside -max $output_max [get_ports $outputs]
-    set_output_delay {*}$outside -min 0 [get_ports $outputs]
+    set_output_delay {*}$words -max [expr {$output_max - $late}] [get_ports $outputs]
+    set_output_delay {*}$words -min [expr {0 - $early}] [get_ports $outputs]
   }
 }
 

@@ -460,8 +460,8 @@ registered on both sides of the boundary.
 
 Hold repair on the routed top aims at 10 ps at FF. In run 3 the router's
 extraction read 5.05 ps of hold after its last repair where sign-off read
-0.3 ps, and flat timing 1.2 ps, so 10 ps leaves about 5 ps after sign-off's
-extraction. The partition keeps its own 6.6 ps, since hold inside a block
+0.3 ps, and flat timing 0.1 ps with the ports counted from the same reference
+(runs/reference-1), so 10 ps leaves about 5 ps after sign-off's extraction. The partition keeps its own 6.6 ps, since hold inside a block
 reads a few picoseconds worse in flat timing than alone.
 
 The window match is the critical path. The bin-state SRAM's read data

@@ -119,6 +119,63 @@ if {$propagated} {
   set_propagated_clock [all_clocks]
 }
 
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow scripts port_reference.tcl]
+
+# The top's port budgets count from the register nearest the mean clock arrival over the top's own
+# registers, as in the top's sign-off timing, where the partitions are timing views. Read flat, the
+# constraints would take the mean over the partitions' registers too, and this timer would take the
+# reference on the capture side. The register is found here among the top's standard-cell
+# registers (no memories, macros or clock gates), and its early and late arrivals are handed to
+# the constraints as numbers, which are then read again.
+if {$propagated} {
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set arrivals [dict create]
+    set unread 0
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+      set cell [get_cells -of_objects $pin]
+      if {[lindex [split [get_full_name $cell] /] 0] in $partitions} {
+        continue
+      }
+      set master [get_lib_cells -of_objects $cell]
+      if {[get_property $master is_macro] || [get_property $master is_memory]} {
+        continue
+      }
+      if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} {
+        continue
+      }
+      set times [rising_arrival $name $pin]
+      if {[llength $times]} {
+        dict set arrivals $pin $times
+      } else {
+        incr unread
+      }
+    }
+    if {$unread} {
+      puts "note: $unread registers of $name without a rising arrival from its rising edge are left out of the mean"
+    }
+    if {![dict size $arrivals]} {
+      puts "note: $name reaches none of the top's registers on a rising edge, so its budgets count as the constraints find them"
+      continue
+    }
+    set sum 0.0
+    dict for {pin times} $arrivals {
+      set sum [expr {$sum + [tcl::mathop::+ {*}$times] / 2}]
+    }
+    set mean [expr {$sum / [dict size $arrivals]}]
+    set ranked {}
+    dict for {pin times} $arrivals {
+      lappend ranked [list [expr {abs([tcl::mathop::+ {*}$times] / 2 - $mean)}] [get_full_name $pin] $times]
+    }
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off reference times
+    set ::port_reference_arrival($name) $times
+    puts [format "port budgets of %s: mean arrival %.2f over %d top registers, from %s (early %.2f, late %.2f)" \
+      $name $mean [dict size $arrivals] $reference {*}$times]
+  }
+  read_sdc $::env(CHECK_SDC)
+  set_propagated_clock [all_clocks]
+}
+
 # extracted parasitics must cover every driven net; estimated ones leave out the clock nets
 sta::redirect_string_begin
 report_parasitic_annotation

@@ -34,8 +34,7 @@ foreach check $::env(CHECK_CHECKS) {
   incr failed [expr {$worst < 0}]
   puts [format "%s %s %s: worst slack %.1f ps, TNS %.1f ps %s" $mode $corner $check $worst $tns $verdict]
 
-  # Port paths count from the mean arrival over both levels' registers, where the top's own run takes
-  # only the top's, so the worst path between registers is given apart. It is not judged on its own.
+  # the worst path between registers, apart from the port paths and not judged on its own
   set inner [find_timing_paths -path_delay $delay -from [all_registers -clock_pins] -to [all_registers -data_pins] \
     -group_path_count 1 -sort_by_slack]
   if {[llength $inner]} {

@@ -23,11 +23,12 @@ signoff/pending lists a known fault for both:
   LEVEL:slack:hold/func/CORNER        worst hold slack, likewise; both fail only when no path is timed
   LEVEL:gate:session                  a session that did not finish or wrote a line not understood
 
-Slack is shown and not judged here, since the port budgets count from a register at the mean clock
-arrival, and the constraints' procedure at_mean_arrival finds that register differently in the
-router's timer and in sign-off's: on the top of runs/signoff-top-2 the router's timer took a
-register whose clock arrives at 430 ps and sign-off one at 504 ps, and scan_out[3] read -16.95 ps
-where sign-off read +24.1 ps. Sign-off's own slack check judges slack in CI.
+Slack is shown and not judged here. Sign-off's own slack check judges slack in CI. The session
+hands the reference register's early and late clock arrivals to the constraints as numbers, because
+the router's timer takes a reference pin on the capture side (early for setup, with reconvergence
+credit) where sign-off takes its late arrival. On the routed top of sign-off run 3, with sign-off's
+parasitics, scan_out[3] read -20.77 ps against sign-off's +24.07 ps before, and the worst 20 setup
+endpoints now agree with sign-off's within 0.9 ps.
 
 A row lists an item when its level matches (with *), its check is equal and its item, if given,
 matches (with *). Rows of the early checks (early/...) and rows without a colon, the project's

@@ -186,10 +186,15 @@ if {[file exists $::env(GATE_SPEF)]} {
   write_spef $::env(GATE_SPEF)
   read_spef $::env(GATE_SPEF)
 }
-# The port budgets count from the mean clock arrival at the registers, at the register that the
-# constraints find nearest to it. Read before the wires had parasitics, they found it by the clock
-# tree's cells alone, so they are read again on the parasitics, as sign-off reads them (on the top
-# of runs/signoff-top-2 the fast corner's hold then reads +2.06 ps, not +5.05 ps).
+# The port budgets count from the register nearest the mean clock arrival. Read before the wires
+# had parasitics, the constraints measured the clock tree's cells alone, so they are read again on
+# the parasitics, as sign-off reads them (on the top of runs/signoff-top-2 the fast corner's hold
+# then reads +2.06 ps, not +5.05 ps), with the reference register's arrivals taken as sign-off takes
+# them.
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow scripts port_reference.tcl]
+dict for {name problem} [measure_port_reference] {
+  result slack reference/$name none $problem
+}
 read_sdc $::env(GATE_SDC)
 set_propagated_clock [all_clocks]
 

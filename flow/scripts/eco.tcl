@@ -26,6 +26,14 @@ proc report_state {} {
 }
 
 extract ${output}_before
+if {$port_reference_measured} {
+  source [file join [file dirname [info script]] port_reference.tcl]
+  dict for {name problem} [measure_port_reference] {
+    error "eco: $problem"
+  }
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+}
 report_state
 
 # nets the router left with violations are routed again
