@@ -44,9 +44,9 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=escapes",
-      "+test=evenq",
+      "+test=evenq,outstanding",
       "+test=axierr",
-      "+test=flush",
+      "+test=flush,flushdone",
       "+test=pool",
       "+test=core_reset",
       "+test=hreset",

@@ -151,6 +151,15 @@ While CORE_RESET is set, bits 1 to 5, 9 and 10 and the registers POOL_USED
 and EMPTY_BOXES read 0. The copies in POOL_USED and EMPTY_BOXES are cleared
 when the core reset is seen, so they read 0 after it until the next DONE.
 
+TEMPERATURE is loaded through the temperature crossing (specification,
+Crossings). The core registers the sensor's code beside the sensor, holds it
+and toggles a request, which is detected after three hclk flip-flops. The
+register is loaded on the next hclk edge, which also returns the acknowledge.
+With no earlier code still crossing, a code that the core takes from the
+sensor at a core_clk edge (``temp_valid`` high) is first returned by the read
+whose data phase ends at the fifth or the sixth hclk edge after that edge,
+depending on the phase of the two clocks, and by every read after it.
+
 Commands
 --------
 
@@ -279,9 +288,9 @@ two writes to one 32-byte block                 This happens when words of one b
 a write with 128 outstanding                    No further write is offered until a B response
                                                 frees a count. The response is registered at
                                                 the port and frees its count one core_clk cycle
-                                                after its handshake, so after a full count the
-                                                next AW and W are offered from the second cycle
-                                                after that handshake.
+                                                after its handshake. After a full count, the
+                                                next AW and W are offered at the third core_clk
+                                                edge after that handshake.
 a B response in the cycle of a new write        The count is unchanged. A write is counted from
                                                 the cycle in which it leaves the write queue,
                                                 and a response from the cycle after its
@@ -363,9 +372,12 @@ an access right after a write                   The access sees the write's effe
                                                 the same register returns the written value, and
                                                 a STATUS read after a CONTROL write shows the
                                                 BUSY or REFUSED that it caused.
-a temperature code during a crossing            The new code is dropped. TEMPERATURE always
-                                                holds one whole code, and a read returns the old
-                                                or the new code, never a mix.
+a temperature code during a crossing            The newest code waits at the core and crosses
+                                                once the open crossing is acknowledged. Codes
+                                                that arrive while one waits replace it, so
+                                                TEMPERATURE skips them. It always holds one
+                                                whole code, and a read returns the old or the
+                                                new code, never a mix.
 ==============================================  ================================================
 
 Resets

@@ -109,6 +109,14 @@ A clear, whether from the walk after reset or from a flush, sets every field
 to zero. This is the first-frame state: an empty window, ``L = 0``, an empty
 partial word.
 
+A lane holds the states of its 128 bins in its ten ``fakeregfile_128x64``, one
+address a bin, and reads them once for each entry and at no other time. The
+read is issued at the edge after the entry is taken into the lane's entry
+register, and is put off for as long as the stall register freezes the lane.
+In a cycle whose entry register holds no valid entry, and in every frozen
+cycle, the read enables of all ten macros are low, so an idle or stalled lane
+draws no read power.
+
 Codes
 -----
 

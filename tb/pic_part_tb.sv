@@ -295,6 +295,10 @@ module pic_part_tb;
     end
   end
 
+  // The register files' read enables are not seen at the ports, and the bench may not reach inside
+  // the design, so the rule that a lane reads them only for an entry (specification, Bin state) is
+  // not checked here.
+
   // entry registers freeze on the same edge as the lanes
   logic [LANES-1:0] entry_valid_q = '0;
   logic [2*LANES-1:0] entry_kind_q = '0;

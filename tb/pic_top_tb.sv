@@ -285,11 +285,16 @@ module pic_top_tb;
     note($sformatf("empty frame: %0d empty boxes, EMPTY_BOXES to read %0d", empty_boxes, expected_empty_boxes));
   endfunction
 
-  // core edge count
+  // edge counts
   longint core_edge = 0;
+  longint hclk_edge = 0;
 
   always @(posedge core_clk) begin
     core_edge <= core_edge + 1;
+  end
+
+  always @(posedge hclk) begin
+    hclk_edge <= hclk_edge + 1;
   end
 
   // primitive source
@@ -529,6 +534,8 @@ module pic_top_tb;
   int unsigned awready_percent = 100;
   int unsigned wready_percent = 100;
   bit axi_block = 1'b0;
+  bit aw_block = 1'b0;
+  bit w_block = 1'b0;
   int unsigned ready_pattern = 0;
   int unsigned pattern_phase = 0;
   int unsigned response_latency = 64;
@@ -561,6 +568,9 @@ module pic_top_tb;
   // responses beyond the limit wait until it is lifted, -1 for none
   int response_limit = -1;
   int unsigned responses_given = 0;
+
+  // the youngest paired write keeps its response, so the last write of a frame can be held back
+  bit keep_last_response = 1'b0;
 
   int unsigned words_stored = 0;
 
@@ -710,7 +720,8 @@ module pic_top_tb;
       if (bvalid_q && !axi_bready) begin
         // hold the response until it is taken
       end else if (response_due.size() != 0 && response_due[0] <= core_edge
-                   && (response_limit < 0 || responses_given < response_limit)) begin
+                   && (response_limit < 0 || responses_given < response_limit)
+                   && !(keep_last_response && response_due.size() < 2)) begin
         bvalid_q <= 1'b1;
         responses_given++;
         if (forced_errors != 0) begin
@@ -736,9 +747,100 @@ module pic_top_tb;
         awready_q <= pattern_ready(ready_pattern, pattern_phase);
         wready_q <= pattern_ready(ready_pattern, pattern_phase);
       end else begin
-        awready_q <= awready_percent >= 100 || random_chance(awready_percent);
-        wready_q <= wready_percent >= 100 || random_chance(wready_percent);
+        awready_q <= !aw_block && (awready_percent >= 100 || random_chance(awready_percent));
+        wready_q <= !w_block && (wready_percent >= 100 || random_chance(wready_percent));
       end
+    end
+  end
+
+  // open writes as the ports show them
+  // A write is open from the first cycle in which AW or W offers it. A response frees its count one
+  // cycle after its handshake and the freed write can be offered one cycle after that, so a write
+  // offered at edge e may count only the responses handshaked at edge e - 2 or earlier.
+  longint aw_handshakes = 0;
+  longint w_handshakes = 0;
+  longint b_handshakes = 0;
+  longint b_before_last = 0;
+  longint b_before_previous = 0;
+  longint offered_peak = 0;
+  int unsigned open_peak = 0;
+  int unsigned open_now = 0;
+  int unsigned window_full_edges = 0;
+  int unsigned aw_ahead_edges = 0;
+  int unsigned w_ahead_edges = 0;
+  int unsigned meet_aw = 0;
+  int unsigned meet_w = 0;
+  longint gap_from_edge = -1;
+  int unsigned full_gap_count = 0;
+  int unsigned full_gap_min = 0;
+  int unsigned full_gap_max = 0;
+  int last_gap = -1;
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      aw_handshakes = 0;
+      w_handshakes = 0;
+      b_handshakes = 0;
+      b_before_last = 0;
+      b_before_previous = 0;
+      offered_peak = 0;
+      window_full_edges = 0;
+      open_now = 0;
+      gap_from_edge = -1;
+    end else begin
+      longint offered_aw;
+      longint offered_w;
+      longint offered;
+      longint open_writes;
+      bit response;
+
+      offered_aw = aw_handshakes + longint'(axi_awvalid);
+      offered_w = w_handshakes + longint'(axi_wvalid);
+      offered = offered_aw > offered_w ? offered_aw : offered_w;
+      open_writes = offered - b_before_previous;
+      response = axi_bvalid && axi_bready;
+
+      if (open_writes > 128) begin
+        fail($sformatf("write %0d offered with %0d writes open (AW %0d, W %0d offered, %0d responses two cycles back)",
+                       offered, open_writes, offered_aw, offered_w, b_before_previous));
+      end
+      open_now = int'(open_writes);
+      if (open_writes > longint'(open_peak)) begin
+        open_peak = int'(open_writes);
+      end
+      if (offered_aw > offered_w + 1 || offered_w > offered_aw + 1) begin
+        fail($sformatf("AW has offered %0d writes and W %0d, more than one apart", offered_aw, offered_w));
+      end
+      aw_ahead_edges += offered_aw > offered_w;
+      w_ahead_edges += offered_w > offered_aw;
+      meet_aw += response && axi_awvalid && axi_awready;
+      meet_w += response && axi_wvalid && axi_wready;
+
+      // cycles from a response that frees a full count to the next write offered
+      if (offered > offered_peak && gap_from_edge >= 0) begin
+        last_gap = int'(core_edge - gap_from_edge);
+        full_gap_min = full_gap_count == 0 || last_gap < int'(full_gap_min) ? last_gap : full_gap_min;
+        full_gap_max = full_gap_count == 0 || last_gap > int'(full_gap_max) ? last_gap : full_gap_max;
+        full_gap_count++;
+        gap_from_edge = -1;
+      end
+      if (open_writes == 128 && !axi_awvalid && !axi_wvalid) begin
+        window_full_edges++;
+      end else begin
+        window_full_edges = 0;
+      end
+      if (response && window_full_edges > 16 && gap_from_edge < 0) begin
+        gap_from_edge = core_edge;
+      end
+      if (offered > offered_peak) begin
+        offered_peak = offered;
+      end
+
+      aw_handshakes += axi_awvalid && axi_awready;
+      w_handshakes += axi_wvalid && axi_wready;
+      b_before_previous = b_before_last;
+      b_handshakes += response;
+      b_before_last = b_handshakes;
     end
   end
 
@@ -1094,6 +1196,8 @@ module pic_top_tb;
   localparam int KIND_BOTH = 3;
 
   bit watch_phase = 1'b0;
+  bit watch_skip = 1'b0;
+  bit storm_active = 1'b0;
   bit watch_write;
   bit watch_word;
   logic [5:0] watch_offset;
@@ -1275,7 +1379,7 @@ module pic_top_tb;
     end else begin
       if (watch_phase && ahb_hreadyout) begin
         watch_phase = 1'b0;
-        if (watch_word && !ahb_hresp) begin
+        if (watch_word && !ahb_hresp && !watch_skip) begin
           if (watch_write) begin
             register_written(watch_offset, ahb_hwdata);
           end else if (watch_offset == REG_STATUS[7:2]) begin
@@ -1285,6 +1389,7 @@ module pic_top_tb;
       end
       if (ahb_hsel && ahb_htrans[1] && ahb_hready) begin
         watch_phase = 1'b1;
+        watch_skip = storm_active;
         watch_write = ahb_hwrite;
         watch_word = ahb_hsize == 3'd2;
         watch_offset = ahb_haddr[7:2];
@@ -2579,7 +2684,534 @@ module pic_top_tb;
     check_frame(1'b0, 1'b0);
   endtask
 
+  // temperature latency
+  // Reads of TEMPERATURE run back to back, one data phase every hclk cycle, while the sensor sends
+  // one code. The latency is counted in hclk edges from the core_clk edge that takes temp_valid to
+  // the edge that ends the data phase of the first read returning the code.
+  localparam int TEMPERATURE_LATENCY_MIN = 5;
+  localparam int TEMPERATURE_LATENCY_MAX = 6;
+
+  int unsigned temperature_latency_low = 0;
+  int unsigned temperature_latency_high = 0;
+  int unsigned temperature_latency_count = 0;
+
+  task automatic temperature_latency(logic [9:0] value, int unsigned delay);
+    logic [31:0] expected;
+    logic [31:0] earlier;
+    logic [31:0] data;
+    longint code_edge;
+    longint shown_edge;
+    bit code_taken;
+    int latency;
+
+    ahb_read(REG_TEMPERATURE, earlier);
+    expected = {15'd0, 1'b1, 6'd0, value};
+    code_edge = -1;
+    shown_edge = -1;
+    code_taken = 1'b0;
+    hclk_step();
+    hsel_q = 1'b1;
+    haddr_q = {24'd0, REG_TEMPERATURE};
+    htrans_q = 2'd2;
+    hwrite_q = 1'b0;
+    hsize_q = 3'd2;
+    fork
+      begin
+        repeat (delay) @(posedge core_clk);
+        @(negedge core_clk);
+        pic_tb_sensor_pkg::temp_value = value;
+        pic_tb_sensor_pkg::temp_requests++;
+        // the sensor drives the code after the next edge, and the core takes it at the one after
+        @(posedge core_clk);
+        @(posedge core_clk);
+        code_edge = hclk_edge;
+        code_taken = 1'b1;
+      end
+      begin
+        int unsigned cycles;
+        cycles = 0;
+        while (shown_edge < 0) begin
+          @(posedge hclk);
+          #(hclk_period * 0.6);
+          data = ahb_hrdata;
+          if (!ahb_hreadyout) begin
+            fail("TEMPERATURE read with a wait state");
+          end
+          if (data === expected) begin
+            shown_edge = hclk_edge + 1;
+            if (!code_taken) begin
+              fail($sformatf("TEMPERATURE reads %h before the sensor sent it", data));
+            end
+          end else if (data !== earlier) begin
+            fail($sformatf("TEMPERATURE reads %h, neither the old %h nor the new %h", data, earlier, expected));
+          end
+          cycles++;
+          if (cycles > 400) begin
+            fail($sformatf("TEMPERATURE never showed code %h", value));
+            break;
+          end
+        end
+      end
+    join
+    @(posedge hclk);
+    #(hclk_period * 0.2);
+    hsel_q = 1'b0;
+    htrans_q = 2'd0;
+    hclk_step();
+    if (shown_edge < 0) begin
+      return;
+    end
+    latency = int'(shown_edge - code_edge);
+    if (temperature_latency_count == 0 || latency < int'(temperature_latency_low)) begin
+      temperature_latency_low = latency;
+    end
+    if (temperature_latency_count == 0 || latency > int'(temperature_latency_high)) begin
+      temperature_latency_high = latency;
+    end
+    temperature_latency_count++;
+    if (latency < TEMPERATURE_LATENCY_MIN || latency > TEMPERATURE_LATENCY_MAX) begin
+      fail($sformatf("code %h shown %0d hclk edges after the core took it, expected %0d to %0d",
+                     value, latency, TEMPERATURE_LATENCY_MIN, TEMPERATURE_LATENCY_MAX));
+    end
+  endtask
+
+  // write window
+  task automatic wait_window_full(string what);
+    int unsigned waited;
+    waited = 0;
+    while (window_full_edges < 300) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 20000) begin
+        fail($sformatf("%s: the write window did not fill, %0d writes open", what, open_now));
+        abort_run();
+        return;
+      end
+    end
+  endtask
+
+  // one response from a full window, and the next write must be offered in the second cycle after it
+  task automatic release_one_response(string what);
+    longint responses_before;
+    int unsigned gaps_before;
+    int unsigned waited;
+    responses_before = b_handshakes;
+    gaps_before = full_gap_count;
+    @(negedge core_clk);
+    response_limit = responses_given + 1;
+    waited = 0;
+    while (full_gap_count == gaps_before) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 200) begin
+        fail($sformatf("%s: no write offered within 200 cycles of a response that freed a full count (%0d responses taken)",
+                       what, b_handshakes - responses_before));
+        return;
+      end
+    end
+    if (last_gap != 3) begin
+      fail($sformatf("%s: the next write was offered %0d cycles after the response handshake, expected 3", what, last_gap));
+    end
+  endtask
+
+  // responses in a pattern that lands their handshakes on cycles with new writes
+  task automatic release_pattern(int unsigned pattern, int unsigned cycles);
+    for (int unsigned cycle = 0; cycle < cycles; cycle++) begin
+      bit give;
+      @(negedge core_clk);
+      case (pattern)
+        0: give = 1'b1;
+        1: give = cycle % 2 == 0;
+        2: give = cycle % 8 < 4;
+        default: give = cycle % 3 != 1;
+      endcase
+      if (give) begin
+        response_limit = responses_given + 1;
+      end
+    end
+    @(negedge core_clk);
+    response_limit = responses_given;
+  endtask
+
+  task automatic stall_channel(bit address_channel, int unsigned cycles);
+    @(negedge core_clk);
+    aw_block = address_channel;
+    w_block = !address_channel;
+    repeat (cycles) @(posedge core_clk);
+    @(negedge core_clk);
+    aw_block = 1'b0;
+    w_block = 1'b0;
+  endtask
+
+  // a withheld last response keeps DONE low however long it waits
+  task automatic hold_last_response(int unsigned quiet_cycles, int unsigned hold_polls);
+    logic [31:0] status;
+    int unsigned quiet;
+    int unsigned waited;
+    longint responses_before;
+    realtime released;
+    realtime response_time;
+
+    quiet = 0;
+    waited = 0;
+    while (quiet < quiet_cycles) begin
+      @(posedge core_clk);
+      if (outstanding == 1 && response_due.size() == 1 && !axi_awvalid && !axi_wvalid && !axi_bvalid) begin
+        quiet++;
+      end else begin
+        quiet = 0;
+      end
+      waited++;
+      if (waited > 40000) begin
+        fail($sformatf("flush: the writes never settled with one response held, %0d outstanding", outstanding));
+        abort_run();
+        return;
+      end
+    end
+    for (int unsigned poll = 0; poll < hold_polls; poll++) begin
+      read_status(status);
+      if (status[STATUS_DONE] || !status[STATUS_FLUSHING]) begin
+        fail($sformatf("STATUS %h with the last response held back: DONE must be low and FLUSHING high", status));
+        break;
+      end
+    end
+    note($sformatf("last response held for %0d STATUS reads after the writes settled, DONE low throughout", hold_polls));
+
+    responses_before = b_handshakes;
+    @(negedge core_clk);
+    keep_last_response = 1'b0;
+    released = $realtime;
+    while (b_handshakes == responses_before) begin
+      @(posedge core_clk);
+    end
+    response_time = $realtime;
+    do begin
+      read_status(status);
+    end while (!status[STATUS_DONE] && $realtime - released < 2000.0);
+    if (!status[STATUS_DONE]) begin
+      fail("DONE not set within 2 us of the last response");
+    end
+    note($sformatf("last response taken %0.1f ns after its release, DONE read %0.1f ns after it",
+                   response_time - released, $realtime - response_time));
+  endtask
+
+  task automatic test_outstanding();
+    int unsigned writes_before;
+    load_case("workload");
+    reset_both();
+    awready_percent = 100;
+    wready_percent = 100;
+    ready_pattern = 0;
+    axi_block = 1'b0;
+    aw_block = 1'b0;
+    w_block = 1'b0;
+    response_latency = 1;
+    response_jitter = 0;
+    error_percent = 0;
+    forced_errors = 0;
+    gap_percent = 0;
+    keep_last_response = 1'b0;
+    meet_aw = 0;
+    meet_w = 0;
+    aw_ahead_edges = 0;
+    w_ahead_edges = 0;
+    open_peak = 0;
+    full_gap_count = 0;
+    writes_before = writes_accepted;
+
+    wait_status(STATUS_CORE_RESET, 1'b0, 200, "after reset");
+    for (int transfer = 0; transfer < 8; transfer++) begin
+      temperature_latency(10'(32'h1c7 + 32'h91 * transfer), transfer);
+    end
+    note($sformatf("TEMPERATURE latency %0d to %0d hclk edges over %0d codes", temperature_latency_low,
+                   temperature_latency_high, temperature_latency_count));
+    if (temperature_latency_low == temperature_latency_high) begin
+      fail("the temperature codes met only one phase of the clocks");
+    end
+
+    restart_feed();
+    feed_enable = 1'b1;
+    configure(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
+    response_limit = int'(responses_given);
+    start_frame(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
+
+    // single responses into a full window
+    for (int release_index = 0; release_index < 8; release_index++) begin
+      wait_window_full($sformatf("before single response %0d", release_index));
+      release_one_response($sformatf("single response %0d", release_index));
+    end
+
+    // responses on cycles with new writes, and the window must fill again to exactly 128
+    for (int pattern = 0; pattern < 4; pattern++) begin
+      wait_window_full($sformatf("before response pattern %0d", pattern));
+      release_pattern(pattern, 120);
+    end
+    wait_window_full("after the response patterns");
+    note($sformatf("%0d writes taken with 128 open at most, %0d response handshakes in an AW handshake cycle, %0d in a W handshake cycle, next write %0d to %0d cycles after a full-window response (%0d times)",
+                   writes_accepted - writes_before, meet_aw, meet_w, full_gap_min, full_gap_max, full_gap_count));
+    if (meet_aw < 100 || meet_w < 100) begin
+      fail($sformatf("only %0d and %0d response handshakes met an AW or W handshake", meet_aw, meet_w));
+    end
+
+    // one channel stalled while the other is ready
+    response_limit = -1;
+    response_latency = 8;
+    for (int stall = 0; stall < 6; stall++) begin
+      stall_channel(stall % 2 == 0, random_range(150, 400));
+      repeat (random_range(20, 80)) @(posedge core_clk);
+    end
+    awready_percent = 50;
+    wready_percent = 50;
+    repeat (600) @(posedge core_clk);
+    awready_percent = 100;
+    wready_percent = 100;
+    note($sformatf("channel stalls: AW one write ahead on %0d edges, W one write ahead on %0d edges", aw_ahead_edges, w_ahead_edges));
+    if (aw_ahead_edges == 0 || w_ahead_edges == 0) begin
+      fail("the stalls never left one channel a write ahead of the other");
+    end
+
+    // the flush, with the last response held back
+    wait_all_accepted(prim_count * 300 + 20000);
+    keep_last_response = 1'b1;
+    flush_frame();
+    hold_last_response(1500, 400);
+    wait_done(200);
+    feed_enable = 1'b0;
+    check_frame(1'b0, 1'b0);
+    note($sformatf("frame: %0d writes, at most %0d open", writes_accepted - writes_before, open_peak));
+    if (open_peak != 128) begin
+      fail($sformatf("at most %0d writes were open, the window is 128", open_peak));
+    end
+  endtask
+
+  // FLUSH at DONE
+  // From the acknowledge of the frame's FLUSH until well after DONE, FLUSH is written in groups
+  // (CLEAR is a W1C of REFUSED), each followed by a STATUS read that must show REFUSED with BUSY clear.
+  localparam int STORM_FLUSH = 0;
+  localparam int STORM_CLEAR = 1;
+  localparam int STORM_READ = 2;
+  localparam int STORM_AFTER_DONE = 60;
+
+  int unsigned storm_flushes = 0;
+  int unsigned storm_reads = 0;
+  int unsigned storm_done_reads = 0;
+  int unsigned storm_done_first = 0;
+  bit last_response_taken = 1'b0;
+
+  task automatic storm_group(ref int ops [$]);
+    int unsigned group;
+    group = random_range(0, 3);
+    if (group == 1 || group == 2) begin
+      ops.push_back(STORM_CLEAR);
+    end
+    ops.push_back(STORM_FLUSH);
+    if (group >= 2) begin
+      ops.push_back(STORM_FLUSH);
+    end
+    if (group == 3) begin
+      ops.push_back(STORM_FLUSH);
+    end
+    ops.push_back(STORM_READ);
+  endtask
+
+  task automatic flush_storm(string what);
+    int ops [$];
+    int current;
+    int previous;
+    bit current_judged;
+    bit previous_judged;
+    bit started;
+    bit done_seen;
+    bit flushing_fell;
+    bit open_fell;
+    int unsigned after_done;
+    int unsigned cycles;
+    int unsigned writes_at_done;
+    logic [31:0] status;
+
+    started = 1'b0;
+    done_seen = 1'b0;
+    flushing_fell = 1'b0;
+    open_fell = 1'b0;
+    after_done = 0;
+    cycles = 0;
+    writes_at_done = 0;
+    previous = -1;
+    previous_judged = 1'b0;
+    hclk_step();
+    // the last group ends with its read, so REFUSED is set at the end
+    while (after_done < STORM_AFTER_DONE || ops.size() != 0) begin
+      logic [31:0] upper;
+      upper = random_word();
+
+      // address phase: STATUS reads until BUSY is seen clear, then the groups
+      if (ops.size() == 0) begin
+        if (started) begin
+          storm_group(ops);
+        end else begin
+          ops.push_back(STORM_READ);
+        end
+      end
+      current = ops.pop_front();
+      if (current != STORM_READ) begin
+        storm_active = 1'b1;
+      end
+      current_judged = storm_active;
+      hsel_q = 1'b1;
+      haddr_q = {upper[23:0], current == STORM_READ ? REG_STATUS : current == STORM_CLEAR ? REG_STATUS : REG_CONTROL};
+      htrans_q = 2'd2;
+      hwrite_q = current != STORM_READ;
+      hsize_q = 3'd2;
+      hwdata_q = previous == STORM_FLUSH ? COMMAND_FLUSH : previous == STORM_CLEAR ? status_bit(STATUS_REFUSED) : upper;
+      storm_flushes += current == STORM_FLUSH;
+
+      // data phase of the transfer before
+      #(hclk_period * 0.4);
+      if (!ahb_hreadyout || ahb_hresp) begin
+        fail($sformatf("%s: FLUSH storm transfer with a wait state or an ERROR", what));
+      end
+      if (previous == STORM_READ) begin
+        status = ahb_hrdata;
+        if (!started) begin
+          if (!status[STATUS_BUSY]) begin
+            started = 1'b1;
+            if (!(status[STATUS_FLUSHING] || status[STATUS_DONE])) begin
+              fail($sformatf("%s: STATUS %h once the FLUSH was acknowledged, FLUSHING or DONE must be set", what, status));
+            end
+          end
+        end else if (previous_judged) begin
+          storm_reads++;
+          if (status[STATUS_BUSY] || !status[STATUS_REFUSED] || status[STATUS_CORE_RESET]) begin
+            fail($sformatf("%s: STATUS %h after a FLUSH at DONE, REFUSED must be set and BUSY clear", what, status));
+          end
+          if (done_seen && !status[STATUS_DONE]) begin
+            fail($sformatf("%s: STATUS %h, DONE fell again", what, status));
+          end
+          if (status[STATUS_DONE] && !done_seen) begin
+            done_seen = 1'b1;
+            writes_at_done = writes_accepted;
+            storm_done_first = storm_reads;
+            if (!last_response_taken) begin
+              fail($sformatf("%s: DONE read before the last response was given", what));
+            end
+          end
+          if (flushing_fell && status[STATUS_FLUSHING]) begin
+            fail($sformatf("%s: STATUS %h, FLUSHING set again", what, status));
+          end
+          if (open_fell && status[STATUS_FRAME_OPEN]) begin
+            fail($sformatf("%s: STATUS %h, FRAME_OPEN set again", what, status));
+          end
+          flushing_fell = flushing_fell || !status[STATUS_FLUSHING];
+          open_fell = open_fell || !status[STATUS_FRAME_OPEN];
+          if (done_seen) begin
+            after_done++;
+            storm_done_reads++;
+          end
+        end
+      end
+
+      @(posedge hclk);
+      #(hclk_period * 0.2);
+      previous = current;
+      previous_judged = current_judged;
+      cycles++;
+      if (cycles > 40000) begin
+        fail($sformatf("%s: DONE not seen after %0d hclk cycles of FLUSH writes", what, cycles));
+        break;
+      end
+    end
+
+    // last data phase, then the bus idles
+    hsel_q = 1'b0;
+    htrans_q = 2'd0;
+    hwrite_q = 1'b0;
+    hwdata_q = previous == STORM_FLUSH ? COMMAND_FLUSH : previous == STORM_CLEAR ? status_bit(STATUS_REFUSED) : 32'd0;
+    hclk_step();
+    storm_active = 1'b0;
+    if (writes_accepted != writes_at_done || outstanding != 0) begin
+      fail($sformatf("%s: %0d writes after DONE, %0d outstanding", what, writes_accepted - writes_at_done, outstanding));
+    end
+    ahb_expect(REG_STATUS, status_bit(STATUS_BUSY) | status_bit(STATUS_REFUSED) | status_bit(STATUS_DONE)
+               | status_bit(STATUS_FLUSHING) | status_bit(STATUS_FRAME_OPEN) | status_bit(STATUS_READY),
+               status_bit(STATUS_REFUSED) | status_bit(STATUS_DONE) | status_bit(STATUS_READY), {what, ", STATUS after the storm"});
+    clear_refused();
+  endtask
+
+  task automatic flush_storm_frame(int unsigned release_step, string what);
+    restart_feed();
+    feed_enable = 1'b1;
+    start_frame(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
+    wait_all_accepted(prim_count * 300 + 20000);
+    last_response_taken = 1'b0;
+    keep_last_response = 1'b1;
+    send_flush();
+    fork
+      flush_storm(what);
+      begin
+        int unsigned quiet;
+        longint responses_before;
+        quiet = 0;
+        while (quiet < 300) begin
+          @(posedge core_clk);
+          quiet = (outstanding == 1 && response_due.size() == 1 && !axi_awvalid && !axi_wvalid && !axi_bvalid) ? quiet + 1 : 0;
+        end
+        repeat (release_step) @(posedge core_clk);
+        responses_before = b_handshakes;
+        @(negedge core_clk);
+        keep_last_response = 1'b0;
+        while (b_handshakes == responses_before) begin
+          @(posedge core_clk);
+        end
+        last_response_taken = 1'b1;
+      end
+    join
+    start_pending = 1'b1;
+    feed_enable = 1'b0;
+    check_frame(1'b0, 1'b0);
+  endtask
+
+  task automatic test_flushdone();
+    load_case("flush");
+    reset_both();
+    awready_percent = 100;
+    wready_percent = 100;
+    ready_pattern = 0;
+    axi_block = 1'b0;
+    response_latency = 16;
+    response_jitter = 0;
+    response_limit = -1;
+    error_percent = 0;
+    forced_errors = 0;
+    gap_percent = 0;
+    configure(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
+    flush_storm_frame(0, "case flush");
+
+    load_empty_frame(0);
+    for (int step = 0; step < 6; step++) begin
+      flush_storm_frame(step, $sformatf("empty frame, last response %0d cycles after the writes settled", step));
+    end
+    note($sformatf("FLUSH storm: %0d FLUSH writes refused at the bus, %0d STATUS reads, %0d of them after DONE",
+                   storm_flushes, storm_reads, storm_done_reads));
+    if (storm_done_first == 0) begin
+      fail("no STATUS read of the storm came before DONE");
+    end
+  endtask
+
   // run selection
+  // A run may chain tests, separated by commas, each from its own reset.
+  string test_list [$];
+
+  function automatic void split_tests(string names);
+    int start;
+    start = 0;
+    for (int position = 0; position <= names.len(); position++) begin
+      if (position == names.len() || names[position] == ",") begin
+        test_list.push_back(names.substr(start, position - 1));
+        start = position + 1;
+      end
+    end
+  endfunction
+
   initial begin
     int unsigned seed;
     real watchdog_us;
@@ -2587,6 +3219,7 @@ module pic_top_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
+    split_tests(test_name);
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -2594,12 +3227,15 @@ module pic_top_tb;
       case_dir = "tests/cases";
     end
     if (!$value$plusargs("watchdog_us=%f", watchdog_us)) begin
-      watchdog_us = test_name == "pool" ? 600.0 : 200.0;
+      watchdog_us = 0.0;
+      foreach (test_list[i]) begin
+        watchdog_us += test_list[i] == "pool" ? 600.0 : 200.0;
+      end
     end
     random_seed(seed);
 
     // some runs take hclk off the 3:1 ratio, so that the crossings meet every phase of core_clk
-    case (test_name)
+    case (test_list[0])
       "core_reset": hclk_period = 2.53;
       "hreset": hclk_period = 2.47;
       "random": hclk_period = seed % 2 == 0 ? 2.515 : 2.5;
@@ -2616,20 +3252,27 @@ module pic_top_tb;
       end
     join_none
 
-    case (test_name)
-      "workload": test_workload();
-      "droop": test_droop();
-      "random": test_random(seed);
-      "escapes": test_escapes();
-      "evenq": test_evenq();
-      "axierr": test_axierr();
-      "flush": test_flush();
-      "pool": test_pool();
-      "core_reset": test_core_reset();
-      "hreset": test_hreset();
-      "samebin": test_samebin();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (test_list[i]) begin
+      if (test_list.size() > 1) begin
+        note($sformatf("part %0d of the run: %s", i + 1, test_list[i]));
+      end
+      case (test_list[i])
+        "workload": test_workload();
+        "droop": test_droop();
+        "random": test_random(seed);
+        "escapes": test_escapes();
+        "evenq": test_evenq();
+        "axierr": test_axierr();
+        "flush": test_flush();
+        "pool": test_pool();
+        "core_reset": test_core_reset();
+        "hreset": test_hreset();
+        "samebin": test_samebin();
+        "outstanding": test_outstanding();
+        "flushdone": test_flushdone();
+        default: fail($sformatf("unknown test %s", test_list[i]));
+      endcase
+    end
     finish_bench();
   end
 
