@@ -8,7 +8,11 @@ area, timing, clock and power budgets. Each finding below has a failing case
 and was accepted. Findings R1 to R10 changed the architecture, and the
 specification carries their fixes. Findings S1 to S5 came from a second
 reading of the architecture against its frame and reset rules, and were
-resolved by rules of the specification. No requirement was relaxed.
+resolved by rules of the specification. Findings L1 to L4 came from the
+layouts, sign-off runs and benches of the top after the RTL freeze, each
+with the report line or test that shows its failing case, and each RTL
+change among them is listed under RTL freeze in the specification.
+No requirement was relaxed.
 
 Top-level testbench runs are named by their ``+test`` value and partition
 runs by their own name. The state is that of the sign-off command's function
@@ -97,6 +101,32 @@ S5    A chunk fills when the pool is empty. No      hang         The null link i
       stops the lane, then the hold, then the                    POOL_OVERFLOW is set and the flush
       flush, so DONE never comes.                                completes (specification, Pool
                                                                  exhaustion).
+L1    The top's scan segment of chain i stood       sign-off     Chain i runs from ``scan_in[i]`` through    sign-off equiv and rtl on the   passed
+      ahead of u_part0, so stitching rewired        blocked,     the four partitions, as the RTL connects    routed top (6 of 6 each), the
+      u_part0's scan inputs. Sign-off's equiv and   timing       it, then through the top's segment to       floorplan check's chain rule
+      rtl checks compare those macro inputs with                 ``scan_out[i]`` (specification, Clock       and its bad input
+      the RTL and failed on them. The partition's                gating and scan). Only scan outputs are     top_scan_ahead, scan shift
+      chain 3 also ends on its registered reset,                 rewired, and a partition chain end drives   through nine chains
+      so scan_out[3] left 100 ps after the others                a top flop in shift mode only.
+      and missed flat setup by 3.1 ps.
+L2    An AXI B response with its 420 ps input       timing       The B response is registered at the port,   outstanding, flushdone; flat    passed
+      delay went straight into the 8-bit count of                and AW and W each get an output and a skid  timing of the routed top
+      writes in flight: flat setup -6.4 ps into                  register, so AWREADY and WREADY steer only
+      in_flight[7], rescued only by a delayed                    their output register's enable. The count
+      clock. AWREADY into data_valid had 13.5 ps,                frees one cycle later (interface, Lanes,
+      and another placement missed by 40 ps on                   lists and writes).
+      WREADY into the channel clock gate.
+L3    At DONE, FRAME_OPEN and FLUSHING fall on      wrong        The core sends one more level, set exactly  flushdone                       passed
+      separate synchronizers. FLUSHING can read 0   outcome      in RUN, and the bus judges FLUSH on it
+      one hclk cycle before FRAME_OPEN, and a                    alone (interface, Commands).
+      FLUSH written then reached an idle core
+      instead of being refused at the bus.
+L4    A clock gate stood wherever the placer put    hold and     Each gate is copied per region of its       clock check of the tree and     passed
+      it, with a tree as deep as its registers      timing       registers (45 um, 128 registers) at their   hold stages on three
+      were spread. On other placements the write                 centroid, and every gate gets a chain of    placements (runs/clock-tree-1)
+      queue's side-band groups came 110 to 212 ps                its own from its quarter's gate tap
+      late and hold repair ran out of buffers                    (specification, Clocking). The tree stage
+      (RSZ-0060).                                                fails when a group is out of budget.
 ====  ============================================  ===========  ==========================================  ==============================  =======
 
 The review found no fault in the following:

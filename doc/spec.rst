@@ -567,8 +567,62 @@ Clocking
 core_clk enters at the southwest corner. A trunk of placed buffers runs east
 in the gap between the south band and the partitions, north of the sensor's
 keep-out, to the die's centre, and splits symmetrically to the clock pins at
-the centre of each partition's south edge. The top's own registers hang off
-the same trunk and are balanced to the partitions' internal insertion delay.
+the centre of each partition's south edge. Beside each leaf of the H stand
+two taps for the top's own sinks: a register tap on the leaf net and a gate
+tap one level earlier, on the branch net. Every top sink belongs to one
+group, and every group is brought to the partitions' mean register arrival,
+which is the arrival at the partition clock pin plus the mean of the minimum
+and maximum clock tree path of the partition's timing view.
+
+===============  ======================================  =====================================
+group            sinks                                   path below the trunk
+===============  ======================================  =====================================
+register tap     ungated registers of one quarter        register tap, tree, pad buffers
+memory           clock pins of one memory                register tap, tree, a buffer beside
+                                                         the pins
+clock gate       registers behind one gate or one of     gate tap, tree along the band's top
+                 its copies                              row, chain of two buffers, gate, tree
+===============  ======================================  =====================================
+
+Clock gates are laid out by their registers, not by the placer. A gate
+whose registers span more than 45 um or number more than 128 is copied, and
+its registers are halved along the longer side of their box until every part
+fits, with no part below 8 registers. A copy takes the gate's name with the
+suffix ``_regionN`` (``u_writer.u_queue.g_side[3].u_gate.u_icg_region1``) and
+the same enable and test enable (``scan_en``). Each gate is sized by its
+fanout (ICGx2 up to 16 registers, ICGx4 up to 48, ICGx8DC above) and placed
+at the centroid of its registers.
+
+Each gate has its own chain of two buffers from the gate tap of its quarter.
+The chain starts in the band's top row directly above the gate and runs
+straight down to it, so every gated register is the same number of stages
+below the trunk wherever the placer put it. The chain cell is chosen by the
+length of one stage (BUFx4f up to 12 um, BUFx6f up to 24 um, BUFx8 beyond).
+The tree builder then builds the trees of the taps along the row and the
+trees behind the gates. Groups that arrive early are delayed whole by
+buffers ahead of the gate, and the leaf nets are padded up to the target. A
+group that still arrives more than 10 ps late takes its gate's clock from
+higher up its own chain, and the gate's enable is then timed against the
+earlier clock.
+
+The clock tree stage ends with a check of every group at SS. The same check
+can run in a later session, at FF in the hold stage's. It lists each group
+with its sinks, its earliest and latest rise arrival and its skew, with the
+partitions' registers taken from their timing view at the slew on their
+clock pin. A group is out of budget when its latest sink passes the
+insertion limit of the table below, or when one of its sinks lies further
+than the skew limit from the partitions' registers, counted from their
+earliest register for a late sink and from their latest for an early one.
+The stage fails when a group is out or when the skew over all sinks of both
+levels passes its limit. Groups more than 40 ps outside the partitions'
+registers are counted but do not fail the stage. The memories are the
+latest of them, because their buffer follows the padded leaf.
+
+On three placements (run record Clock tree, run 1) the top's registers
+spread over 34.5 to 36.8 ps at SS, against 73.3 to 101.3 ps with one tree
+shared by all gates of a quarter. The skew over both levels was 69.4 to
+71.0 ps at SS and 40.7 to 45.7 ps at FF, the latest sink 542.1 ps at SS.
+
 After routing, the top bit of the AXI master's count of writes in flight gets
 one buffer ahead of its clock pin, because its path from the response port's
 420 ps input delay missed setup by 9.9 ps with its clock 70 ps ahead of the

@@ -130,15 +130,20 @@ proc rows_at {y} {
 }
 
 proc nearest_row_spot {x y width} {
+  if {![info exists ::row_boxes]} {
+    set ::row_boxes {}
+    foreach row [$::block getRows] {
+      set box [$row getBBox]
+      lappend ::row_boxes [list [um [$box xMin]] [um [$box xMax]] [um [$box yMin]] [um [$box dy]]]
+    }
+  }
   set best {}
-  foreach row [$::block getRows] {
-    set box [$row getBBox]
-    set lx [um [$box xMin]]
-    set ux [expr {[um [$box xMax]] - $width}]
+  foreach row $::row_boxes {
+    lassign $row lx row_ux spot_y height
+    set ux [expr {$row_ux - $width}]
     set spot_x [expr {min(max($x, $lx), $ux)}]
     set spot_x [expr {$lx + floor(($spot_x - $lx) / $::site_width) * $::site_width}]
-    set spot_y [um [$box yMin]]
-    set distance [expr {abs($spot_x - $x) + abs($spot_y + [um [$box dy]] / 2 - $y)}]
+    set distance [expr {abs($spot_x - $x) + abs($spot_y + $height / 2 - $y)}]
     if {$best eq {} || $distance < [lindex $best 2]} {
       set best [list $spot_x $spot_y $distance]
     }
@@ -320,49 +325,167 @@ foreach side {0 1} {
   }
 }
 
-# sinks to the tap of their quarter
+# sinks to the tap of their quarter, clock gates aside
 set bounds {}
 for {set part 1} {$part < $partition_count} {incr part} {
   lappend bounds [expr {([lindex $pin_x [expr {$part - 1}]] + [lindex $pin_x $part]) / 2.0}]
 }
-set gated_nets {}
-set gate_registers [dict create]
-set tap_pins [dict create]
-set counts [lrepeat $partition_count 0]
-foreach iterm $sinks {
-  set inst [$iterm getInst]
-  set box [$inst getBBox]
-  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+proc quarter_of {x} {
   set part 0
-  foreach bound $bounds {
+  foreach bound $::bounds {
     if {$x > $bound} {
       incr part
     }
   }
-  # registers behind a clock gate count for the tap too, and the gated net gets a tree of its own
-  set registers [list "[$inst getName]/[[$iterm getMTerm] getName]"]
-  set gated [$inst findITerm GCLK]
-  $iterm disconnect
-  if {$gated ne "NULL"} {
-    $iterm connect [lindex $gate_taps $part]
-  } else {
-    $iterm connect [lindex $taps $part]
-    lset counts $part [expr {[lindex $counts $part] + 1}]
+  return $part
+}
+set gates {}
+set tap_pins [dict create]
+set counts [lrepeat $partition_count 0]
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  if {[$inst findITerm GCLK] ne "NULL"} {
+    lappend gates $inst
+    continue
   }
-  if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
-    lappend gated_nets [$gated getNet]
-    set registers {}
-    foreach load [[$gated getNet] getITerms] {
-      if {![$load isOutputSignal]} {
-        lappend registers "[[$load getInst] getName]/[[$load getMTerm] getName]"
+  set box [$inst getBBox]
+  set part [quarter_of [um [expr {([$box xMin] + [$box xMax]) / 2}]]]
+  $iterm disconnect
+  $iterm connect [lindex $taps $part]
+  lset counts $part [expr {[lindex $counts $part] + 1}]
+  dict lappend tap_pins $part "[$inst getName]/[[$iterm getMTerm] getName]"
+}
+puts "clock trunk: sinks a tap [join $counts {, }], [llength $gates] clock gates"
+$root_net setSigType CLOCK
+
+# A cell placed inside a placement region must belong to it, or the legalizer takes it out of the
+# region and away from the spot it was given.
+proc join_region {inst} {
+  set region [$inst getRegion]
+  if {$region ne "NULL"} {
+    $region removeInst $inst
+  }
+  lassign [$inst getLocation] x y
+  foreach region [$::block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $region addInst $inst
+        return
       }
     }
-    dict set gate_registers [$inst getName] $registers
   }
-  dict lappend tap_pins $part {*}$registers
 }
-puts "clock trunk: sinks a tap [join $counts {, }], [llength $gated_nets] clock gates"
-$root_net setSigType CLOCK
+
+proc pick_by {table value} {
+  foreach {bound cell} $table {
+    if {$value <= $bound} {
+      return $cell
+    }
+  }
+  return [lindex $table end]
+}
+
+# registers of a gate, halved along the longer side of their box until each part is small enough
+proc sink_regions {points} {
+  set count [llength $points]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set dx [expr {[::tcl::mathfunc::max {*}$xs] - [::tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[::tcl::mathfunc::max {*}$ys] - [::tcl::mathfunc::min {*}$ys]}]
+  if {$count < 2 * $::gate_region_least ||
+      ($count <= $::gate_region_sinks && max($dx, $dy) <= $::gate_region_span)} {
+    return [list $points]
+  }
+  set sorted [lsort -real -index [expr {$dx >= $dy ? 1 : 2}] $points]
+  set half [expr {$count / 2}]
+  concat [sink_regions [lrange $sorted 0 [expr {$half - 1}]]] [sink_regions [lrange $sorted $half end]]
+}
+
+# Clock gates by region. The first region keeps the gate itself, every further region gets a copy
+# named after it, with the same enable and test enable. Each gate is sized for its registers and
+# placed at their centroid.
+set gate_registers [dict create]
+set gate_spots {}
+set copies 0
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set points {}
+  if {$gated ne "NULL"} {
+    foreach load [$gated getITerms] {
+      if {![$load isOutputSignal]} {
+        lassign [$load getAvgXY] found x y
+        lappend points [list $load [um $x] [um $y]]
+      }
+    }
+  }
+  if {![llength $points]} {
+    puts "clock trunk: [$gate getName] drives no register and stays on the gate tap of quarter 0"
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect [lindex $gate_taps 0]
+    continue
+  }
+  set enable [[$gate findITerm ENA] getNet]
+  set test_enable [[$gate findITerm SE] getNet]
+  set index 0
+  foreach region [sink_regions $points] {
+    if {$index == 0} {
+      set cell $gate
+    } else {
+      set cell [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_region$index"]
+      [$cell findITerm ENA] connect $enable
+      [$cell findITerm SE] connect $test_enable
+      set gated [clock_net clknet_gate_$copies]
+      [$cell findITerm GCLK] connect $gated
+      foreach point $region {
+        [lindex $point 0] disconnect
+        [lindex $point 0] connect $gated
+      }
+      incr copies
+    }
+    $cell swapMaster [master [pick_by $gate_sizes [llength $region]]]
+    set cx [expr {[::tcl::mathop::+ {*}[lmap point $region {lindex $point 1}]] / [llength $region]}]
+    set cy [expr {[::tcl::mathop::+ {*}[lmap point $region {lindex $point 2}]] / [llength $region]}]
+    lassign [nearest_row_spot $cx $cy [um [[$cell getMaster] getWidth]]] gx gy
+    $cell setLocation [expr {round($gx * $dbu)}] [expr {round($gy * $dbu)}]
+    $cell setPlacementStatus PLACED
+    join_region $cell
+    lappend gate_spots [list $cell $cx $cy]
+    set names [lmap point $region {format %s/%s [[[lindex $point 0] getInst] getName] [[[lindex $point 0] getMTerm] getName]}]
+    dict set gate_registers [$cell getName] $names
+    dict lappend tap_pins [quarter_of $cx] {*}$names
+    incr index
+  }
+}
+puts "clock trunk: [dict size $gate_registers] clock gates by region, $copies of them copies"
+
+# Each gate gets its own chain from the gate tap of its quarter, straight up to the top row of the
+# band under the trunk. Every chain cell takes the row spot nearest to its point on that line,
+# because rows end short of the partitions and the macros, and a cell left off the rows was moved
+# up to 45 um by the legalizer, out of the column regions.
+set chain_count 0
+foreach spot $gate_spots {
+  lassign $spot cell cx cy
+  set clock_pin [$cell findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect [lindex $gate_taps [quarter_of $cx]]
+  set top [lindex [nearest_row_spot $cx $trunk_y 0.0] 1]
+  set step [expr {max(0.0, $top - $cy) / $gate_chain_stages}]
+  set chain_cell [pick_by $gate_chain_cells $step]
+  set chain_width [um [[master $chain_cell] getWidth]]
+  set loads [get_pins "[$cell getName]/CLK"]
+  for {set stage 1} {$stage <= $gate_chain_stages} {incr stage} {
+    set buffer [insert_buffer -buffer_cell $chain_cell -load_pins $loads \
+      -location [nearest_row_spot $cx [expr {$cy + $step * $stage}] $chain_width] \
+      -buffer_name clk_chain -net_name clknet_chain]
+    if {[catch {get_full_name $buffer} buffer_name]} {
+      set buffer_name [$buffer getName]
+    }
+    join_region [$block findInst $buffer_name]
+    set loads [get_pins $buffer_name/A]
+    incr chain_count
+  }
+}
+puts "clock trunk: [llength $gate_spots] gate chains of $gate_chain_stages stages, $chain_count buffers"
 
 # wide, spaced wires on the trunk
 create_ndr -name $trunk_ndr_name -width *2 -spacing *2
@@ -376,6 +499,7 @@ foreach inst $trunk_cells {
 }
 
 # register trees from the taps and from the fabric clock's port
+set gated_nets [lmap gate [dict keys $gate_registers] {[[$block findInst $gate] findITerm GCLK] getNet}]
 set tree_nets {}
 foreach net [concat $taps $gate_taps $gated_nets] {
   if {[llength [$net getITerms]] > 1} {
@@ -472,14 +596,14 @@ proc drop_unloaded {net} {
   }
 }
 
-# The trees of the gate taps and those behind the gates are built apart, and a gate with a deep tree
-# of its own puts its registers late, where padding cannot help. Such a gate takes its clock from
-# the buffer up its tap's tree that is early enough by what its registers are late, or from the tap
-# itself, and padding then brings its registers up to the target with the rest. The enable of a
-# gate so moved is timed against the earlier clock.
+# Padding cannot help a group that comes late. Its gate takes its clock from the cell up its chain,
+# or up the gate tap's tree, that is early enough by what its registers are late, and the chain
+# cells below go. The enable of a gate so moved is timed against the earlier clock.
 set early_gates 0
+set latest_group 0.0
 dict for {gate registers} $gate_registers {
   set late [expr {[max_arrival $registers] - $target - $pad_tolerance}]
+  set latest_group [expr {max($latest_group, $late)}]
   if {$late <= 0} {
     continue
   }
@@ -503,7 +627,8 @@ dict for {gate registers} $gate_registers {
   incr early_gates
 }
 estimate_parasitics -placement
-puts "clock trunk: $early_gates clock gates take their clock from further up the tree"
+puts [format "clock trunk: %d clock gates take their clock from further up their chain, the latest group %.1f ps past the tolerance" \
+  $early_gates $latest_group]
 
 # Whole trees come up first. A chain of buffers after each register tap, and one ahead of each
 # clock gate, delays every register of that tree alike, so the clock paths between them stay in
@@ -676,5 +801,11 @@ report_worst_slack -min
 report_tns
 report_wns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# A tree out of budget fails the stage, and its layout is kept under another name to be looked at.
+if {[catch {source $flow_dir/$level/clock_check.tcl} message]} {
+  checkpoint 5_cts_out
+  error $message
+}
 checkpoint 5_cts
 write_view 5_cts

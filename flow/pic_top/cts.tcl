@@ -36,6 +36,27 @@ set clock_cluster_size 24
 set clock_cluster_diameter 40
 set clock_ndr half
 
+# Clock gates are copied per region of their registers and each copy stands at the centroid of its
+# own. A region is split in two along its longer side while it spans more than gate_region_span or
+# holds more than gate_region_sinks, and never below gate_region_least.
+set gate_region_span 45.0
+set gate_region_sinks 128
+set gate_region_least 8
+set gate_sizes {16 ICGx2_ASAP7_75t_L 48 ICGx4_ASAP7_75t_L 1000000 ICGx8DC_ASAP7_75t_L}
+
+# Every gate has a chain of its own from the gate tap of its quarter, headed in the band's top row
+# above the gate and running straight down to it. All chains have the same number of stages, so that
+# the gate's depth does not depend on where the placer put its registers, and the cell is picked
+# by the length of one stage. With three stages 264 of 615 groups came in past the target on one
+# placement and had to be moved up their chains, with two it was 12.
+set gate_chain_stages 2
+set gate_chain_cells {12 BUFx4f_ASAP7_75t_SL 24 BUFx6f_ASAP7_75t_SL 1000000 BUFx8_ASAP7_75t_SL}
+
+# budget of the specification's clocking section, over both levels
+set clock_insertion_limit 650.0
+set clock_skew_limit 120.0
+set clock_group_offset_limit 40.0
+
 set macro_clock_pins {clk rclk wclk}
 set macro_clock_buffer BUFx12f_ASAP7_75t_SL
 

@@ -52,7 +52,7 @@ $(TOP_BUILD)/4_3_buffers.odb $(TOP_BUILD)/4_3_buffers.def &: $(TOP_BUILD)/4_plac
 # The top builds its own clock trunk ahead of the register trees, balanced to the insertion that the
 # partition's slow view gives, and then routes and repairs with the shared stages.
 $(TOP_BUILD)/5_cts.odb $(TOP_BUILD)/5_cts.def &: $(TOP_BUILD)/4_3_buffers.odb $(PART_LIB_SS) \
-    $(call stage_inputs,pic_top,cts,$(FLOW_SCRIPTS)/load.tcl $(TOP_FLOW)/clock_tree.tcl $(TOP_FLOW)/cts.tcl)
+    $(call stage_inputs,pic_top,cts,$(FLOW_SCRIPTS)/load.tcl $(TOP_FLOW)/clock_tree.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_check.tcl)
 	FLOW_LEVEL=pic_top FLOW_BUILD=$(TOP_BUILD) FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) \
 	FLOW_LIBS="$(LIBS_pic_top)" FLOW_SDC=$(SDC_pic_top) FLOW_INPUT_DB=$< \
 	$(PNR) -log $(TOP_BUILD)/cts.log $(TOP_FLOW)/clock_tree.tcl
@@ -61,7 +61,7 @@ $(TOP_BUILD)/5_cts.odb $(TOP_BUILD)/5_cts.def &: $(TOP_BUILD)/4_3_buffers.odb $(
 FAST_LIBS_pic_top = $(CELL_LIBS_FF) $(REGFILE_LIB) $(QUEUE_RAM_LIB) $(SENSOR_LIB_FF) $(PART_LIB_FF)
 
 $(TOP_BUILD)/5_2_hold.odb: $(TOP_BUILD)/5_cts.odb $(PART_LIB_FF) \
-    $(call stage_inputs,pic_top,hold,$(FLOW_SCRIPTS)/hold.tcl $(TOP_FLOW)/hold.tcl $(SENSOR_LIB_FF))
+    $(call stage_inputs,pic_top,hold,$(FLOW_SCRIPTS)/hold.tcl $(TOP_FLOW)/hold.tcl $(TOP_FLOW)/clock_check.tcl $(SENSOR_LIB_FF))
 	$(call flow_stage,pic_top,hold,$<,hold,FLOW_LIBS="$(FAST_LIBS_pic_top)")
 
 $(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/5_2_hold.odb \
