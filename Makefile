@@ -47,6 +47,7 @@ LAYOUT_NETLIST_pic_top ?= $(BUILD_DIR)/pic_top/7_eco.v
 include tools/tools.mk
 -include flow/flow.mk
 include scripts/checks.mk
+-include flow/handoff.mk
 
 # Make compares dates, so each level's synthesis inputs are hashed into a file that is rewritten
 # only when their content changes. It is refreshed while the Makefile is read, and a touched but

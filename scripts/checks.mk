@@ -110,28 +110,51 @@ check-ir-total-pic_top:
 	$(PYTHON) scripts/ir_total.py --part-ir $(IR_FILES_pic_part) --top-ir $(IR_FILES_pic_top) \
 	  --liberty $(IR_LIBERTY) --limit $(IR_LIMIT_TOTAL)
 
-# The top's static IR drop, solved by the router on the flow's final layout with every macro at the
-# specification's power. It stands in for the sign-off IR item, whose macro table adds to the
-# Liberty power instead of replacing it. The layout is no prerequisite, so that make never rebuilds it.
+# The top's static IR drop on the flow's final layout with every macro at the specification's power.
+# It stands in for the sign-off IR item, which takes the memories' power from their Liberty and
+# cannot be given the specification's figures. OpenROAD solves it from the DEF, because the router's
+# own solver spreads a partition's current over all its pin nodes, where sign-off draws it at the
+# nodes nearest the partition's centre (IR comparison run record). The layout is no prerequisite,
+# so that make never rebuilds it.
 IR_GRID_DIR ?= $(CHECK_DIR)/ir_grid
-IR_GRID_DB ?= $(BUILD_DIR)/pic_top/final.odb
+IR_GRID_DEF ?= $(BUILD_DIR)/pic_top/final.def
 IR_GRID_NETLIST ?= $(BUILD_DIR)/pic_top/final.v
-IR_GRID_SOURCES ?= signoff/pic_top.toml
+IR_GRID_SOURCES ?= signoff/pic_top.sources.toml
 IR_GRID_NETS ?= VDD VSS
-IR_MACRO_MW = fakeregfile_128x64=1.5 fakeram7_64x256=3.0 td_sensor=0.5
+IR_MACRO_MW ?= fakeregfile_128x64=1.5 fakeram7_64x256=3.0 td_sensor=0.5
+IR_PARTITION_MW ?=
+IR_PARTITION_REPORT ?=
 
 ir-grid-pic_top:
 	@mkdir -p $(IR_GRID_DIR)
 	rm -f $(IR_GRID_DIR)/grid.log $(addprefix $(IR_GRID_DIR)/,$(addsuffix .voltage.csv,$(IR_GRID_NETS)))
 	$(PYTHON) scripts/ir_grid.py inputs --top-power $(IR_RUN_pic_top)/power/instances.tsv \
-	  --part-power $(IR_RUN_pic_part)/power/instances.tsv --macro-mw $(IR_MACRO_MW) --sources $(IR_GRID_SOURCES) \
+	  --part-power $(IR_RUN_pic_part)/power/instances.tsv $(if $(strip $(IR_MACRO_MW)),--macro-mw $(IR_MACRO_MW)) \
+	  $(if $(IR_PARTITION_MW),--partition-mw $(IR_PARTITION_MW)) $(if $(IR_PARTITION_REPORT),--partition-report $(IR_PARTITION_REPORT)) \
+	  --sources $(IR_GRID_SOURCES) \
 	  --liberty $(IR_LIBERTY) --nets $(IR_GRID_NETS) --out $(IR_GRID_DIR)/inputs
-	IR_GRID_DB=$(IR_GRID_DB) IR_GRID_INPUTS=$(IR_GRID_DIR)/inputs IR_GRID_OUT=$(IR_GRID_DIR) \
-	  $(PNR) -log $(IR_GRID_DIR)/grid.log scripts/ir_grid.tcl > /dev/null 2>&1 || (tail -5 $(IR_GRID_DIR)/grid.log; exit 1)
+	IR_GRID_PLATFORM=$(PLATFORM_DIR) IR_GRID_LEFS="$(CHECK_LEFS_pic_top)" IR_GRID_DEF=$(IR_GRID_DEF) \
+	  IR_GRID_INPUTS=$(IR_GRID_DIR)/inputs IR_GRID_OUT=$(IR_GRID_DIR) \
+	  $(OPENROAD) -threads $(FLOW_THREADS) -log $(IR_GRID_DIR)/grid.log scripts/ir_grid.tcl > /dev/null 2>&1 \
+	  || (tail -5 $(IR_GRID_DIR)/grid.log; exit 1)
 
 check-ir-grid-pic_top: ir-grid-pic_top
 	$(PYTHON) scripts/ir_grid.py report --ir $(IR_GRID_DIR) --power $(IR_GRID_DIR)/inputs/power.tsv \
 	  --log $(IR_GRID_DIR)/grid.log --liberty $(IR_LIBERTY) --nets $(IR_GRID_NETS) --limit $(IR_LIMIT_TOP)
+
+# The own solve with the sign-off run's powers, each partition at its own run's figure as sign-off
+# counts it, against that run's solve of the same layout and feed points. The own solve stands in
+# only while the two agree.
+IR_COMPARE_DIR ?= $(CHECK_DIR)/ir_compare
+IR_COMPARE_TOLERANCE = 10
+
+ir-compare-pic_top:
+	$(MAKE) --no-print-directory ir-grid-pic_top IR_GRID_DIR=$(IR_COMPARE_DIR) IR_MACRO_MW= \
+	  IR_PARTITION_REPORT=$(IR_RUN_pic_part)/report.json
+
+check-ir-compare-pic_top: ir-compare-pic_top
+	$(PYTHON) scripts/ir_grid.py compare --ir $(IR_COMPARE_DIR) --signoff-ir $(IR_FILES_pic_top) \
+	  --liberty $(IR_LIBERTY) --nets $(IR_GRID_NETS) --tolerance $(IR_COMPARE_TOLERANCE)
 
 check-ir-sensor-grid-pic_top: ir-grid-pic_top
 	$(PYTHON) scripts/ir_sensor.py --ir $(IR_GRID_DIR) --netlist $(IR_GRID_NETLIST) \
@@ -204,6 +227,21 @@ check-faults-ir-grid:
 	  ^VDD .* FAIL$$,$(call ir_grid_fault_run,one_bump))
 	$(call expect_fault,check-ir-grid-pic_top,$(CHECK_DIR)/faults/ir_grid_off_strap.log,\
 	  ERROR [0-9]+ of [0-9]+ VDD feed points off the M9 straps,$(call ir_grid_fault_run,off_strap))
+
+# The comparison alone, on small voltage files: a worst point elsewhere, a drop far below
+# sign-off's, and a close pair that must pass.
+IR_COMPARE_FAULTS = tests/faults/ir_grid/compare
+ir_compare_fault = $(PYTHON) scripts/ir_grid.py compare --ir $(IR_COMPARE_FAULTS)/$(1) --signoff-ir $(IR_COMPARE_FAULTS)/signoff \
+	--liberty $(IR_LIBERTY) --tolerance $(IR_COMPARE_TOLERANCE)
+
+check-faults-ir-compare:
+	@mkdir -p $(CHECK_DIR)/faults
+	@if $(call ir_compare_fault,own_far) > $(CHECK_DIR)/faults/ir_compare_far.log 2>&1; then echo "ERROR the comparison passed a worst point 266 um away"; exit 1; fi
+	@grep -Eq '^VDD .* 266\.1 um  FAIL$$' $(CHECK_DIR)/faults/ir_compare_far.log && echo "failed as expected: ir_compare_far.log"
+	@if $(call ir_compare_fault,own_low) > $(CHECK_DIR)/faults/ir_compare_low.log 2>&1; then echo "ERROR the comparison passed a drop 86% low"; exit 1; fi
+	@grep -Eq '^VDD .* -86\.1%  0\.0 um  FAIL$$' $(CHECK_DIR)/faults/ir_compare_low.log && echo "failed as expected: ir_compare_low.log"
+	$(call ir_compare_fault,own_close) > $(CHECK_DIR)/faults/ir_compare_close.log 2>&1 || (cat $(CHECK_DIR)/faults/ir_compare_close.log; exit 1)
+	@grep -q 'own solve against sign-off: 0 failed' $(CHECK_DIR)/faults/ir_compare_close.log && echo "passed as expected: ir_compare_close.log"
 
 check-vt-mix-pic_part:
 	$(PYTHON) scripts/vt_mix.py --limit 35 --part $(CHECK_NETLIST_pic_part)
@@ -345,13 +383,13 @@ check-faults-floorplan:
 	  && echo "passed as expected: floorplan_top_good.log"
 
 CHECKS += check-flat-timing-pic_top check-clock-tree-pic_top check-droop-path-pic_top check-ir-sensor-pic_top check-ir-total-pic_top \
-	check-ir-grid-pic_top check-ir-sensor-grid-pic_top check-ir-total-grid-pic_top \
+	check-ir-grid-pic_top check-ir-sensor-grid-pic_top check-ir-total-grid-pic_top check-ir-compare-pic_top \
 	check-vt-mix-pic_part check-vt-mix-pic_top check-floorplan-final-pic_part check-floorplan-final-pic_top \
 	check-xprop-rtl-pic_top check-xprop-netlist-pic_top check-scan-pic_part check-scan-pic_top
 
 .PHONY: check-flat-timing-pic_top check-clock-tree-pic_top check-ir-sensor-pic_top check-ir-total-pic_top \
 	ir-grid-pic_top check-ir-grid-pic_top check-ir-sensor-grid-pic_top check-ir-total-grid-pic_top \
-	check-faults check-faults-flat check-faults-ir check-faults-ir-grid check-faults-scan check-faults-vt-mix check-faults-xprop check-faults-floorplan \
+	ir-compare-pic_top check-ir-compare-pic_top check-faults check-faults-flat check-faults-ir check-faults-ir-grid check-faults-ir-compare check-faults-scan check-faults-vt-mix check-faults-xprop check-faults-floorplan \
 	check-vt-mix-pic_part check-vt-mix-pic_top check-floorplan-final-pic_part check-floorplan-final-pic_top \
 	check-xprop-rtl-pic_top check-xprop-netlist-pic_top check-scan-pic_part check-scan-pic_top
 
@@ -439,8 +477,8 @@ check-gate-faults: $(GATE_FAULT_CASES) gate-fault-listed
 .PHONY: check-gate-faults gate-fault-listed $(GATE_FAULT_CASES)
 
 # every fault target
-check-faults: check-faults-flat check-faults-ir check-faults-ir-grid check-gate-faults check-faults-scan check-faults-vt-mix \
-	check-faults-xprop check-faults-floorplan check-faults-droop
+check-faults: check-faults-flat check-faults-ir check-faults-ir-grid check-faults-ir-compare check-gate-faults check-faults-scan check-faults-vt-mix \
+	check-faults-xprop check-faults-floorplan check-faults-droop check-faults-handoff
 	@echo "PASS every check failed on its bad inputs"
 
 include tests/faults/droop/faults.mk
