@@ -650,36 +650,126 @@ sensor's supply pins at most 1% at the top. Power is estimated at SS with
 1.5 mW a fakeregfile_128x64, 3 mW a fakeram7_64x256 and 0.5 mW for the
 sensor, and the grid is fed at the bumps stated in the integration notes.
 
+Over the band, the top's M1 and M2 rails join M5 straps (0.12 um on 2.7 um)
+and M6 straps (0.288 um on 5.4 um). M7 straps (0.288 um on 5.4 um) and M8
+straps (1.6 um on 5.2 um) run over the whole die, and each bump column has a
+group of eight 1.6 um M9 straps of its net. A partition's supply pins are its
+M6 straps, 34 a rail, 0.288 um wide on 5.4 um. Over each partition the top
+places its own M7 straps at the widest M7 width, 0.544 um, with VDD and VSS
+alternating every 0.675 um and symmetric about the partition's centre line.
+Every M6 strap therefore meets a V6 array of 4 x 7 cuts every 1.35 um, the
+M8 straps land on the M7 straps with 10 x 4 cuts at each crossing, and M8
+meets M9 with 14 x 14 cuts.
+
+The bump plan follows from the partition's current. Sign-off counts each
+partition at the power of its own run and draws that current at the pin
+nodes nearest the partition's centre line, so the whole current
+I = P / 0.63 V of a rail reaches the M6 straps near that line. The bump
+columns stand 12.5 um either side of it, which puts the nearest M9 strap of
+each rail 2.6 um from the line. The row pitch p over a partition is set by
+the drop along a column. Eight straps give 12.8 um of M9 at 0.401 ohm a
+square (r = 0.0313 ohm/um). Fed at bumps p apart and carrying I spread evenly
+over the partition's height H = 183.7 um, a column drops I r p^2 / (8 H)
+halfway between two bumps. The table takes the whole partition current
+through one column.
+
+=====================================  =======  ==============  ==============
+partition power                        I        p = 50 um       p = 25 um
+=====================================  =======  ==============  ==============
+62.3 mW, the specification's           0.099 A  5.3 mV, 0.84%   1.3 mV, 0.21%
+164.9 mW, Liberty memory power         0.262 A  14.0 mV, 2.21%  3.5 mV, 0.55%
+194.9 mW, partition's sign-off figure  0.309 A  16.5 mV, 2.62%  4.1 mV, 0.65%
+=====================================  =======  ==============  ==============
+
+At 50 um this term alone would use up the top's 2% at the power that sign-off
+counts, so the rows over the partitions are 25 um apart. That leaves about
+two thirds of the share for the via stacks and for the M8 between a column
+and the centre line.
+
+The drop at each partition's pin node, before and after this grid, is shown
+below for the runs of the IR comparison run record. Sign-off's figures are at
+its own powers (885.98 mW before and 884.42 mW after, each partition at
+194.9 mW). The own solve's are at the specification's powers (314.0 and
+312.4 mW, each partition at 62.3 mW).
+
+=========  =================  =================  =================  =================
+partition  sign-off, before   sign-off, after    own, before        own, after
+           VDD / VSS (mV)     VDD / VSS (mV)     VDD / VSS (mV)     VDD / VSS (mV)
+=========  =================  =================  =================  =================
+u_part0    12.9 / 26.5        13.7 / 14.1        4.1 / 8.5          4.4 / 4.5
+u_part1    21.9 / 18.6        13.9 / 14.1        7.0 / 6.0          4.4 / 4.5
+u_part2    26.7 / 13.1        14.1 / 14.1        8.5 / 4.2          4.5 / 4.5
+u_part3    12.8 / 26.9        13.9 / 14.5        4.1 / 8.6          4.4 / 4.6
+=========  =================  =================  =================  =================
+
+After the change, sign-off reads 2.24% (VDD) and 2.30% (VSS), which is still
+over the top's 2%, because it counts each partition at 194.9 mW. At the
+specification's power the own solve reads 1.05% and 1.09%, with the worst
+points on clock buffers in the band below the partitions. The sensor's pins
+read 0.12% and 0.29%. Added to the partition's own drop in its sign-off run
+(0.54% and 0.55%, at 194.9 mW), the sum is 1.59% and 1.63%.
+
 Partition budgets
 -----------------
 
 Every partition port is registered on both sides, so each boundary path is a
 register, the wire under the partition and a register. The budgets count
-against the mean clock arrival at the registers. Each is the top's side of the
-path on the placed top (flow/pic_top/budgets.tcl, placement of commit 395ff06,
-ideal clocks, worst of the four copies), with 40 ps kept for routing and
-rounded up to 10 ps. An input's budget is its arrival at the partition pin, an
+against the mean clock arrival at the registers of the copy that owns the
+pin. An input's budget is its latest arrival at the partition pin, an
 output's is the top's share from the pin to the capturing register, setup and
-uncertainty included. The partition's constraints and its sign-off
-configuration carry the same figures. The scan ports keep the first cut of
-250 ps, because they carry no data in functional mode.
+uncertainty included. Each is taken from the routed and extracted top at SS
+with propagated clocks, the partitions by their slow timing view, for every
+copy and port, and the worst copy is kept with 40 ps of margin, rounded up to
+10 ps. A copy's mean clock arrival is the arrival at its clock pin plus the
+mean insertion of the partition's own layout (226.3 ps at SS). The scan ports
+keep the first cut of 250 ps, because they carry no data in functional mode.
+Their figures are listed all the same, and because the chains run from copy
+to copy they hold the other copy's own share as well.
 
-=================  =========  =========  ======
-port               direction  placed     budget
-=================  =========  =========  ======
-rst_n              input      465.9 ps   510 ps
-stall              input      210.2 ps   260 ps
-entry_valid        input      246.6 ps   290 ps
-entry_kind         input      257.9 ps   300 ps
-entry_bin          input      351.2 ps   400 ps
-entry_index        input      331.8 ps   380 ps
-word_ready         input      238.7 ps   280 ps
-word_valid         output     463.4 ps   510 ps
-word_data          output     103.9 ps   150 ps
-word_bin           output     81.3 ps    130 ps
-word_last          output     79.7 ps    120 ps
-hold_req           output     335.4 ps   380 ps
-=================  =========  =========  ======
+The figures below come from flow/handoff/budgets.tcl (``make handoff``) on the
+routed top of signoff-top-3 (commit a75d5d1) and the partition of
+signoff-part-9 run 10 (commit 383e4d2). They will be taken again from the
+release layout. The present column is what the partition's constraints and
+its sign-off configuration still carry, from the placement of commit 395ff06.
+Five port groups have a routed figure above it (entry_valid, word_ready,
+hold_req, scan_in, scan_out), and six more have a new budget above it.
+
+=================  =========  =======  =======  =======  =======  ======  =======
+port               direction  u_part0  u_part1  u_part2  u_part3  budget  present
+=================  =========  =======  =======  =======  =======  ======  =======
+rst_n              input      312.7    290.7    389.5    477.6    520 ps  510 ps
+stall              input      173.7    226.9    230.0    166.8    280 ps  260 ps
+entry_valid        input      235.1    272.6    295.2    239.3    340 ps  290 ps
+entry_kind         input      274.9    280.2    294.8    279.8    340 ps  300 ps
+entry_bin          input      261.8    311.2    283.7    353.4    400 ps  400 ps
+entry_index        input      305.8    348.3    323.3    285.7    390 ps  380 ps
+word_ready         input      277.0    217.8    262.4    307.5    350 ps  280 ps
+scan_in            input      362.2    459.1    518.0    425.1    250 ps  250 ps
+word_valid         output     422.1    377.9    400.4    386.5    470 ps  510 ps
+word_data          output     97.5     84.4     89.7     97.2     140 ps  150 ps
+word_bin           output     92.2     84.6     94.7     93.3     140 ps  130 ps
+word_last          output     90.4     82.0     94.2     87.4     140 ps  120 ps
+hold_req           output     416.7    132.8    370.3    370.2    460 ps  380 ps
+scan_out           output     417.5    431.8    310.0    563.8    250 ps  250 ps
+=================  =========  =======  =======  =======  =======  ======  =======
+
+The copies' figures are in ps. The same run measures each copy's clock
+against its shares of the clock budget (Clocking). The partition's own layout
+gives 256.7 ps from the clock pin to its latest register or macro and 22.4 ps
+of skew, the same for every copy, because its clock pin slew at the top is
+not carried into it.
+
+==========  ===============  ====================  ============  ==============
+copy        clock pin        pin to registers      skew inside   both levels
+==========  ===============  ====================  ============  ==============
+u_part0     276.4 ps         256.7 ps              22.4 ps       533.1 ps
+u_part1     274.4 ps         256.7 ps              22.4 ps       531.1 ps
+u_part2     274.1 ps         256.7 ps              22.4 ps       530.8 ps
+u_part3     274.2 ps         256.7 ps              22.4 ps       530.9 ps
+share       300 ps           300 ps                50 ps         650 ps
+==========  ===============  ====================  ============  ==============
+
+The skew between the four clock pins is 2.3 ps, inside its 30 ps share.
 
 Vt mix
 ------

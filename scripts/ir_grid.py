@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 """Inputs and verdict of the project's static IR drop estimate of the top, with each macro at the
-power that the specification states and each partition at its own power counted the same way."""
+power that the specification states and each partition at its own power counted the same way, or
+with the sign-off run's own powers for a comparison with its solve."""
 
 import argparse
 import csv
+import json
 import math
 import re
 import sys
@@ -103,11 +105,31 @@ def source_size(points):
     return min(steps)
 
 
+def report_power(path):
+    """The power figure of a sign-off run, which sign-off at the top counts for each copy of the block."""
+    try:
+        with open(path) as stream:
+            figure = json.load(stream).get("figures", {}).get("power_mw")
+    except OSError as error:
+        raise ir_common.Unreadable(f"cannot read {path}: {error.strerror}")
+    except json.JSONDecodeError as error:
+        raise ir_common.Unreadable(f"{path}: {error}")
+    if not isinstance(figure, (int, float)):
+        raise ir_common.Unreadable(f"{path}: no figure power_mw")
+    return float(figure)
+
+
 def inputs(args):
     fixed = macro_powers(args.macro_mw)
     part_rows = read_power(args.part_power)
     part_used, part_groups = replace(part_rows, fixed)
     part_watts = sum(power for _, power in part_used)
+    if args.partition_report:
+        args.partition_mw = report_power(args.partition_report)
+    if args.partition_mw is not None:
+        if args.partition_mw <= 0 or not math.isfinite(args.partition_mw):
+            raise ir_common.Unreadable(f"--partition-mw {args.partition_mw}: not a power")
+        part_watts = args.partition_mw * 1e-3
 
     top_rows = read_power(args.top_power)
     top_used, top_groups = replace(top_rows, {**fixed, args.partition: part_watts})
@@ -143,7 +165,10 @@ def inputs(args):
         signoff = sum(group[1] for group in groups.values())
         used = sum(group[2] for group in groups.values())
         print(f"{level:<9} {'total':<20} {'':>7} {1e3 * signoff:12.3f} {1e3 * used:10.3f}")
-    print(f"partition power with the specification's macro figures: {1e3 * part_watts:.3f} mW")
+    if args.partition_mw is not None:
+        print(f"partition power as given: {1e3 * part_watts:.3f} mW")
+    else:
+        print(f"partition power with the macro figures given: {1e3 * part_watts:.3f} mW")
     print(f"top power with four partitions: {1e3 * sum(power for _, power in top_used):.3f} mW")
     for net in args.nets:
         layer, feed = points[net]
@@ -206,6 +231,30 @@ def report(args):
     return 1 if failed else 0
 
 
+def compare(args):
+    """Worst drop of each rail in the own solve against the sign-off solve of the same layout and
+    powers: within a share of the sign-off figure, and at the same place."""
+    supply = ir_common.supply_volts(args.liberty)
+    own_files = ir_common.voltage_files(args.ir, args.nets)
+    signoff_files = ir_common.voltage_files(args.signoff_ir, args.nets)
+    failed = 0
+    print(f"supply {supply:g} V, drops within {args.tolerance:g}% of sign-off's, worst points within {args.distance:g} um")
+    for net in args.nets:
+        own_drop, own_row = ir_common.worst(net, ir_common.read_voltages(own_files[net]), supply)
+        signoff_drop, signoff_row = ir_common.worst(net, ir_common.read_voltages(signoff_files[net]), supply)
+        if signoff_drop <= 0:
+            raise ir_common.Unreadable(f"{signoff_files[net]}: no drop on {net}")
+        difference = 100.0 * (own_drop - signoff_drop) / signoff_drop
+        distance = math.hypot(own_row[2] - signoff_row[2], own_row[3] - signoff_row[3])
+        verdict = "PASS" if abs(difference) <= args.tolerance and distance <= args.distance else "FAIL"
+        failed += verdict == "FAIL"
+        print(f"{net:<5} own {1e3 * own_drop:7.3f} mV at {own_row[0]} ({own_row[2]:g}, {own_row[3]:g})  "
+              f"sign-off {1e3 * signoff_drop:7.3f} mV at {signoff_row[0]} ({signoff_row[2]:g}, {signoff_row[3]:g})  "
+              f"{difference:+.1f}%  {distance:.1f} um  {verdict}")
+    print(f"own solve against sign-off: {failed} failed")
+    return 1 if failed else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -215,6 +264,9 @@ def main():
     write.add_argument("--part-power", required=True, help="the partition's power table of the sign-off run")
     write.add_argument("--partition", default="pic_part", help="master of the partition instances")
     write.add_argument("--macro-mw", nargs="+", default=[], help="CELL=MW, power that replaces the power table's figure for every instance of CELL")
+    given = write.add_mutually_exclusive_group()
+    given.add_argument("--partition-mw", type=float, help="power of each partition instance, in place of the partition table's sum")
+    given.add_argument("--partition-report", help="the partition's sign-off report, whose power figure each partition instance takes")
     write.add_argument("--sources", required=True, help="TOML file with [power] sources.NET = [[layer, x, y], ...]")
     write.add_argument("--liberty", required=True, help="Liberty of the analysed corner, for the supply")
     write.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
@@ -227,10 +279,17 @@ def main():
     check.add_argument("--liberty", required=True, help="Liberty of the analysed corner, for the supply")
     check.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     check.add_argument("--limit", type=float, required=True, help="largest drop in percent of the supply")
+    match = commands.add_parser("compare", help="own solve against the sign-off solve of the same layout and powers")
+    match.add_argument("--ir", required=True, help="folder of the own solve's voltage files")
+    match.add_argument("--signoff-ir", required=True, help="folder of the sign-off run's voltage files")
+    match.add_argument("--liberty", required=True, help="Liberty of the analysed corner, for the supply")
+    match.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
+    match.add_argument("--tolerance", type=float, default=10.0, help="largest difference of the worst drops, in percent of sign-off's")
+    match.add_argument("--distance", type=float, default=5.0, help="largest distance of the worst points, in um")
     args = parser.parse_args()
 
     try:
-        return inputs(args) if args.command == "inputs" else report(args)
+        return {"inputs": inputs, "report": report, "compare": compare}[args.command](args)
     except ir_common.Unreadable as error:
         print(f"ERROR {error}")
         return 1

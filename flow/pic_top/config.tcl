@@ -65,10 +65,16 @@ set case_ports {scan_en}
 set enable_slew_margin 25
 set enable_max_slew 250.0
 
-# bumps of the integration notes, VDD and VSS on one 50 um pitch, with a group of M9 straps of
-# the bump's net under each column (M8 and M9 allow no wire wider than 2 um)
+# Bumps of the integration notes, with a group of M9 straps of the bump's net under each column
+# (M8 and M9 allow no wire wider than 2 um). Columns are offsets from each partition's centre line,
+# because sign-off draws a partition's current there.
 set bump_pitch 50.0
+set bump_partition_pitch 25.0
 set bump_first {VDD 25.0 VSS 50.0}
+set bump_partition_columns {VSS -37.5 VDD -12.5 VSS 12.5 VDD 37.5}
+set bump_channel_columns {VSS VDD VSS}
+set bump_end_columns {VDD -62.5 VSS 62.5}
+set bump_pad 16.0
 set bump_strap_width 1.6
 set bump_strap_spacing 1.0
 set bump_strap_count 8

@@ -5,5 +5,7 @@ set eco_setup_margin 5
 set eco_hold_margin 5
 set eco_fast_hold_margin 10
 set case_released_ports {scan_en}
-# the port budgets count from the reference register as sign-off reads it
-set port_reference_measured 1
+# Measuring the port reference in this session left the repairs padding hold on the scan inputs
+# into u_part0 by 150 ps more than the layout needed, so the ECO keeps the constraints' own pin
+# (runs/backend-top-6, run B).
+set port_reference_measured 0

@@ -97,3 +97,11 @@ eco-pic_top: $(TOP_BUILD)/7_eco.odb
 finish-pic_top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.png
 
 .PHONY: cts-pic_top hold-pic_top route-pic_top eco-pic_top finish-pic_top
+
+# feed points of the bumps for sign-off's [power] table; the layout is no prerequisite, so that make
+# never rebuilds it for them
+bump-sources-pic_top:
+	$(PYTHON) $(TOP_FLOW)/bump_sources.py --def $(TOP_BUILD)/final.def --lef $(PART_LEF) \
+	  --config $(TOP_FLOW)/config.tcl --out signoff/pic_top.sources.toml
+
+.PHONY: bump-sources-pic_top

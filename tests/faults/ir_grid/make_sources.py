@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes bad feed point tables for the top's grid IR check from the top's sign-off configuration:
+"""Writes bad feed point tables for the top's grid IR check from the top's feed point table:
 one in which VDD is fed at a single bump, and one whose VDD points lie beside their straps."""
 
 import argparse
