@@ -35,6 +35,13 @@ signoff-part-9         6f13d70  pic_part  PASS       +60.3     0        +6.6    
 backend-top-5 3        a75d5d1  pic_top   ECO        -17 est   -        +2.1     -         0       -
 signoff-top-3          a75d5d1  pic_top   FAIL       +3.7      0        +0.3     -         0       15,022 (cells)
 signoff-part-9 run 10  383e4d2  pic_part  PASS       +60.3     0        +6.6     -         0       7,973.3 (cells)
+signoff-part-10        610f424  pic_part  FAIL       +60.3     0        +6.6     -         0       7,973.3 (cells)
+reference-1            161c834  pic_top   gate       +3.79     -        +21.3    -         -       -
+backend-top-6 A        1b1046d  pic_top   sign-off   +21.3     0        +5.8     -         0       111,586 (design)
+clock-tree-1           c251186  pic_top   hold       -         -        -        -         -       -
+backend-top-6 B        c251186  pic_top   sign-off   -114.4    -785.1   +8.6     65        0       111,936 (design)
+ir-compare-1           189e386  pic_top   ir         -         -        -        -         -       -
+backend-top-6 C        189e386  pic_top   sign-off   +26.5     0        +7.6     50        0       112,067 (design)
 =====================  =======  ========  =========  ========  =======  =======  ========  ======  ===============
 
 The synthesis slacks are the synthesis tool's layout estimates. The runs were
