@@ -11,7 +11,7 @@ INSTANCE = re.compile(rf"^({IDENT})\s+({IDENT})\s*\((.*)\)\s*$", re.S)
 CONNECTION = re.compile(rf"\.({IDENT})\s*\(\s*(\{{.*?\}}|[^()]*?)\s*\)", re.S)
 RANGE = re.compile(r"^(\S+?)\[(\d+):(\d+)\]$")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(L|R|SL)$")
-INVERTER = re.compile(r"^INV\w*_ASAP7_75t_(L|R|SL)$")
+INVERTER = re.compile(r"^(CK)?INV\w*_ASAP7_75t_(L|R|SL)$")
 SCAN_FLOP = re.compile(r"^SDFH\w*_ASAP7_75t_(L|R|SL)$")
 KEYWORDS = ("input", "output", "inout", "wire", "module", "supply0", "supply1", "tri")
 
