@@ -91,8 +91,8 @@ reason = "request and acknowledge toggles of the command and temperature handsha
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_frame_ctrl.status_ready", "u_frame_ctrl.status_frame_open", "u_frame_ctrl.status_flushing", "u_frame_ctrl.status_done", "u_writer.u_master.axi_error", "u_writer.u_pointer.pool_overflow"]
-reason = "core state bits, level signals that change one at a time, through two flip-flops"
+from = ["u_frame_ctrl.status_ready", "u_frame_ctrl.status_frame_open", "u_frame_ctrl.status_flushing", "u_frame_ctrl.status_run", "u_frame_ctrl.status_done", "u_writer.u_master.axi_error", "u_writer.u_pointer.pool_overflow"]
+reason = "core state levels, each through two flip-flops of its own; no decision at the bus reads two of them together (a FLUSH is judged on status_run alone), so their skew of a cycle at a change is harmless"
 
 [[crossing]]
 scheme = "qualified"
