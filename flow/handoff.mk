@@ -213,7 +213,7 @@ check-faults-handoff:
 	$(call handoff_fault,no_net,^ERROR 1 loaded nets without parasitics,$(call port_timing,pic_top,layout,no_net,$(HANDOFF_LEFS_pic_top),\
 	  $(HANDOFF_LIBS_ss),$(HANDOFF_DIR)/pic_top_logic.v,$(HANDOFF_FAULTS)/no_net.spef))
 	$(call sdc_endpoints,shift,no_scan_in,$(HANDOFF_FAULTS)/no_scan_in.sdc)
-	$(call handoff_fault,no_scan_in,^> .*/SI$$,diff $(HANDOFF_WORK)/sdc/flow_shift.txt $(HANDOFF_WORK)/sdc/no_scan_in_shift.txt)
+	$(call handoff_fault,no_scan_in,^> .*(/SI|/scan_in\[3\])$$,diff $(HANDOFF_WORK)/sdc/flow_shift.txt $(HANDOFF_WORK)/sdc/no_scan_in_shift.txt)
 	@echo "PASS every hand-off check failed on its bad input"
 
 .PHONY: check-faults-handoff

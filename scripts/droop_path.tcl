@@ -9,26 +9,15 @@ set period [get_property [get_clocks core_clk] period]
 
 # A stage's registers are found by name, so a renamed or merged register stops the check instead of
 # dropping out of the table.
-proc one_cell {stage pattern} {
+proc one_object {stage kind pattern} {
   global failed
-  set cells [get_cells -quiet $pattern]
-  if {[llength $cells] != 1} {
-    puts "ERROR $stage: [llength $cells] cells match $pattern, not 1"
+  set objects [get_$kind -quiet $pattern]
+  if {[llength $objects] != 1} {
+    puts "ERROR $stage: [llength $objects] $kind match $pattern, not 1"
     incr failed
     return ""
   }
-  return $cells
-}
-
-proc one_pin {stage pattern} {
-  global failed
-  set pins [get_pins -quiet $pattern]
-  if {[llength $pins] != 1} {
-    puts "ERROR $stage: [llength $pins] pins match $pattern, not 1"
-    incr failed
-    return ""
-  }
-  return $pins
+  return $objects
 }
 
 # stages in the order of their capture edges: name, then startpoint and endpoint patterns
@@ -88,8 +77,8 @@ foreach stage $stages {
     set found 0
     set worst ""
     foreach {from_pattern to_pattern} $pairs {
-      set from [one_cell $label $from_pattern]
-      set to [one_pin $label $to_pattern]
+      set from [one_object $label cells $from_pattern]
+      set to [one_object $label pins $to_pattern]
       if {$from eq "" || $to eq ""} {
         continue
       }

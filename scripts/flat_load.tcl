@@ -1,22 +1,6 @@
 # Both levels linked flat: the top's netlist with four copies of the partition's, at one corner.
 
-proc require_env {names} {
-  foreach name $names {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-      puts "ERROR $name is not set"
-      exit 1
-    }
-  }
-}
-
-proc require_files {paths} {
-  foreach path $paths {
-    if {![file readable $path]} {
-      puts "ERROR missing input $path"
-      exit 1
-    }
-  }
-}
+source [file join [file dirname [info script]] read_inputs.tcl]
 
 # The reader only warns about a net, instance or pin that the netlist lacks, and then leaves that
 # net without parasitics. Its messages are caught, so that any of them stops the check.

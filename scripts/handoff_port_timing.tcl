@@ -1,27 +1,13 @@
 # Setup and hold slack at every port of a level with the ports at zero delay from their clock,
 # either on its routed netlist (CHECK_SIDE layout) or on its timing model alone (CHECK_SIDE model).
 
-foreach name {CHECK_SIDE CHECK_TOP CHECK_CLOCKS CHECK_LEFS CHECK_LIBS CHECK_SDC CHECK_NETLIST CHECK_OUTPUT} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "ERROR $name is not set"
-    exit 1
-  }
-}
+source [file join [file dirname [info script]] read_inputs.tcl]
+require_env {CHECK_SIDE CHECK_TOP CHECK_CLOCKS CHECK_LEFS CHECK_LIBS CHECK_SDC CHECK_NETLIST CHECK_OUTPUT}
 set side $::env(CHECK_SIDE)
 set top $::env(CHECK_TOP)
-foreach path [concat $::env(CHECK_LEFS) $::env(CHECK_LIBS) $::env(CHECK_SDC) $::env(CHECK_NETLIST)] {
-  if {![file readable $path]} {
-    puts "ERROR missing input $path"
-    exit 1
-  }
-}
+require_files [concat $::env(CHECK_LEFS) $::env(CHECK_LIBS) $::env(CHECK_SDC) $::env(CHECK_NETLIST)]
 
-foreach lef $::env(CHECK_LEFS) {
-  read_lef $lef
-}
-foreach lib $::env(CHECK_LIBS) {
-  read_liberty $lib
-}
+read_views $::env(CHECK_LEFS) $::env(CHECK_LIBS)
 
 # the model side links one instance of the model under the routed netlist's own ports
 proc port_declarations {netlist} {

@@ -1,18 +1,9 @@
 # Endpoints that a set of constraints leaves unconstrained on the routed top, as a sorted list, so
 # that the written constraints can be compared with the flow's own.
 
-foreach name {CHECK_LEFS CHECK_LIBS CHECK_NETLIST CHECK_SDC CHECK_OUTPUT} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "ERROR $name is not set"
-    exit 1
-  }
-}
-foreach lef $::env(CHECK_LEFS) {
-  read_lef $lef
-}
-foreach lib $::env(CHECK_LIBS) {
-  read_liberty $lib
-}
+source [file join [file dirname [info script]] read_inputs.tcl]
+require_env {CHECK_LEFS CHECK_LIBS CHECK_NETLIST CHECK_SDC CHECK_OUTPUT}
+read_views $::env(CHECK_LEFS) $::env(CHECK_LIBS)
 read_verilog $::env(CHECK_NETLIST)
 link_design pic_top
 set ::clock_tree_built 1

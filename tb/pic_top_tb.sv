@@ -199,9 +199,20 @@ module pic_top_tb;
   int unsigned expected_entries;
   int unsigned expected_pool_chunks;
 
+  function automatic bit case_file_readable(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("case file %s cannot be read", path));
+      abort_run();
+      return 1'b0;
+    end
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
   function automatic void load_case(string name);
     string path;
-    int handle;
     int unsigned position;
 
     synthetic_empty = 1'b0;
@@ -213,13 +224,9 @@ module pic_top_tb;
     end
 
     path = {case_dir, "/", name, ".prims.hex"};
-    handle = $fopen(path, "r");
-    if (handle == 0) begin
-      fail($sformatf("case file %s cannot be read", path));
-      abort_run();
+    if (!case_file_readable(path)) begin
       return;
     end
-    $fclose(handle);
     $readmemh(path, prim_file);
     prim_count = prim_file[0][31:0];
     if (prim_count == 0 || prim_count > MAX_PRIMS) begin
@@ -229,13 +236,9 @@ module pic_top_tb;
     end
 
     path = {case_dir, "/", name, ".expect.hex"};
-    handle = $fopen(path, "r");
-    if (handle == 0) begin
-      fail($sformatf("case file %s cannot be read", path));
-      abort_run();
+    if (!case_file_readable(path)) begin
       return;
     end
-    $fclose(handle);
     $readmemh(path, expect_file);
 
     position = 0;
@@ -997,42 +1000,33 @@ module pic_top_tb;
     end
   end
 
+  task automatic ahb_request(bit write, logic [7:0] offset, logic [31:0] data, logic [2:0] size,
+                             bit first_after_reset, bit checked);
+    request_write = write;
+    request_offset = offset;
+    request_data = data;
+    request_size = size;
+    request_first = first_after_reset;
+    request_checked = checked;
+    ahb_busy = 1'b1;
+    wait (!ahb_busy);
+  endtask
+
   task automatic ahb_transfer(input bit write, input logic [7:0] offset, input logic [31:0] write_data,
                               input logic [2:0] size, input bit first_after_reset,
                               output logic [31:0] read_data, output bit error, output int unsigned waits);
-    request_write = write;
-    request_offset = offset;
-    request_data = write_data;
-    request_size = size;
-    request_first = first_after_reset;
-    request_checked = 1'b0;
-    ahb_busy = 1'b1;
-    wait (!ahb_busy);
+    ahb_request(write, offset, write_data, size, first_after_reset, 1'b0);
     read_data = response_data;
     error = response_error;
     waits = response_waits;
   endtask
 
   task automatic ahb_write(logic [7:0] offset, logic [31:0] data);
-    request_write = 1'b1;
-    request_offset = offset;
-    request_data = data;
-    request_size = 3'd2;
-    request_first = 1'b0;
-    request_checked = 1'b1;
-    ahb_busy = 1'b1;
-    wait (!ahb_busy);
+    ahb_request(1'b1, offset, data, 3'd2, 1'b0, 1'b1);
   endtask
 
   task automatic ahb_read(input logic [7:0] offset, output logic [31:0] data);
-    request_write = 1'b0;
-    request_offset = offset;
-    request_data = 32'd0;
-    request_size = 3'd2;
-    request_first = 1'b0;
-    request_checked = 1'b1;
-    ahb_busy = 1'b1;
-    wait (!ahb_busy);
+    ahb_request(1'b0, offset, 32'd0, 3'd2, 1'b0, 1'b1);
     data = response_data;
   endtask
 
@@ -1591,6 +1585,33 @@ module pic_top_tb;
     call_service(SERVICE_RUN_FRAME);
   endtask
 
+  // frame traffic
+  task automatic feed_frame(logic [39:0] list_base, logic [39:0] pool_base, int unsigned pool_chunks);
+    restart_feed();
+    feed_enable = 1'b1;
+    configure(list_base, pool_base, pool_chunks);
+    start_frame(list_base, pool_base, pool_chunks);
+  endtask
+
+  task automatic finish_frame();
+    flush_frame();
+    wait_done(8000);
+    feed_enable = 1'b0;
+    check_frame(1'b0, 1'b0);
+  endtask
+
+  function automatic void steady_traffic(int unsigned latency);
+    awready_percent = 100;
+    wready_percent = 100;
+    ready_pattern = 0;
+    axi_block = 1'b0;
+    response_latency = latency;
+    response_jitter = 0;
+    error_percent = 0;
+    forced_errors = 0;
+    gap_percent = 0;
+  endfunction
+
   // resets
   task automatic reset_both();
     #0.05;
@@ -1981,10 +2002,7 @@ module pic_top_tb;
     expected_pool_chunks = 8 * chunks;
     note($sformatf("long frame: %0d primitives on tiles 0 to 3 and 32 to 35, %0d words and %0d pool chunks a tile",
                    primitives, long_words.size(), chunks));
-    restart_feed();
-    feed_enable = 1'b1;
-    configure(LIST_BASE, POOL_BASE, LONG_POOL_CHUNKS);
-    start_frame(LIST_BASE, POOL_BASE, LONG_POOL_CHUNKS);
+    feed_frame(LIST_BASE, POOL_BASE, LONG_POOL_CHUNKS);
     wait_all_accepted(primitives * 8 + 20000);
     flush_frame();
     wait_done(8000);
@@ -2108,10 +2126,7 @@ module pic_top_tb;
   task automatic test_droop();
     load_case("droop");
     reset_both();
-    restart_feed();
-    feed_enable = 1'b1;
-    configure(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
-    start_frame(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
+    feed_frame(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
     temperature_transfer(10'h2a5);
 
     // mid-traffic, measured
@@ -2184,10 +2199,7 @@ module pic_top_tb;
     wready_percent = 65;
     response_latency = 8;
     response_jitter = 120;
-    restart_feed();
-    feed_enable = 1'b1;
-    configure(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
-    start_frame(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
+    feed_frame(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
 
     // register writes during the frame change only the next frame
     wait_accepted(prim_count / 3);
@@ -2204,20 +2216,14 @@ module pic_top_tb;
     axi_block = 1'b0;
 
     wait_all_accepted(prim_count * 300 + 20000);
-    flush_frame();
-    wait_done(8000);
-    feed_enable = 1'b0;
-    check_frame(1'b0, 1'b0);
+    finish_frame();
     ahb_expect(REG_LIST_BASE_LO, 32'hffff_ffff, 32'h0000_2000, "LIST_BASE_LO written during the frame");
   endtask
 
   task automatic test_escapes();
     load_case("escapes");
     reset_both();
-    restart_feed();
-    feed_enable = 1'b1;
-    configure(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
-    start_frame(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
+    feed_frame(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
     while (accepted < prim_count) begin
       axi_block = 1'b1;
       repeat (random_range(100, 300)) @(posedge core_clk);
@@ -2228,10 +2234,7 @@ module pic_top_tb;
     end
     awready_percent = 100;
     wready_percent = 100;
-    flush_frame();
-    wait_done(8000);
-    feed_enable = 1'b0;
-    check_frame(1'b0, 1'b0);
+    finish_frame();
     note($sformatf("%0d refused edges, longest run %0d", refused_edges, longest_refused_run));
     if (longest_refused_run < 16) begin
       fail("the hold never engaged under write back-pressure");
@@ -2253,10 +2256,7 @@ module pic_top_tb;
       repeat (random_range(20, 60)) @(posedge core_clk);
     end
     ready_pattern = 0;
-    flush_frame();
-    wait_done(8000);
-    feed_enable = 1'b0;
-    check_frame(1'b0, 1'b0);
+    finish_frame();
   endtask
 
   task automatic test_axierr();
@@ -2275,19 +2275,13 @@ module pic_top_tb;
     repeat (20) hclk_step();
     ahb_expect(REG_STATUS, status_bit(STATUS_AXI_ERROR) | status_bit(STATUS_DONE), 32'd0, "AXI_ERROR and DONE after START");
     wait_all_accepted(prim_count * 300 + 20000);
-    flush_frame();
-    wait_done(8000);
-    feed_enable = 1'b0;
-    check_frame(1'b0, 1'b0);
+    finish_frame();
   endtask
 
   task automatic test_flush();
     load_case("flush");
     reset_both();
-    restart_feed();
-    feed_enable = 1'b1;
-    configure(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
-    start_frame(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
+    feed_frame(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
     while (accepted < prim_count) begin
       #(hclk_period * 0.1);
     end
@@ -2374,16 +2368,17 @@ module pic_top_tb;
     ahb_expect(REG_EMPTY_BOXES, 32'hffff_ffff, 32'd0, "EMPTY_BOXES during the core reset");
   endtask
 
-  task automatic test_core_reset();
+  task automatic start_reset_case(logic [9:0] temperature);
     load_case("reset");
     reset_both();
     gap_percent = 10;
     gap_max = 3;
-    restart_feed();
-    feed_enable = 1'b1;
-    configure(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
-    start_frame(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
-    temperature_transfer(10'h155);
+    feed_frame(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
+    temperature_transfer(temperature);
+  endtask
+
+  task automatic test_core_reset();
+    start_reset_case(10'h155);
 
     // mid-traffic after one command and one temperature code
     wait_accepted(prim_count * 2 / 5);
@@ -2520,15 +2515,7 @@ module pic_top_tb;
   endtask
 
   task automatic test_hreset();
-    load_case("reset");
-    reset_both();
-    gap_percent = 10;
-    gap_max = 3;
-    restart_feed();
-    feed_enable = 1'b1;
-    configure(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
-    start_frame(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
-    temperature_transfer(10'h1e1);
+    start_reset_case(10'h1e1);
 
     // during RUN after one command and one code
     wait_accepted(prim_count / 3);
@@ -2540,10 +2527,7 @@ module pic_top_tb;
     ahb_expect(REG_STATUS, 32'hffff_ffff, status_bit(STATUS_FRAME_OPEN), "STATUS after hresetn during RUN");
     temperature_transfer(10'h2d2);
     wait_all_accepted(prim_count * 300 + 20000);
-    flush_frame();
-    wait_done(8000);
-    feed_enable = 1'b0;
-    check_frame(1'b0, 1'b0);
+    finish_frame();
 
     // idle after two commands and two codes
     hreset_pulse("in IDLE", 1'b0);
@@ -2551,10 +2535,7 @@ module pic_top_tb;
     ahb_expect(REG_STATUS, 32'hffff_ffff, status_bit(STATUS_READY) | status_bit(STATUS_DONE), "STATUS after hresetn in IDLE");
 
     // a flush in progress completes across the fabric reset
-    restart_feed();
-    feed_enable = 1'b1;
-    configure(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
-    start_frame(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
+    feed_frame(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
     wait_all_accepted(prim_count * 300 + 20000);
     flush_frame();
     hreset_pulse("during the flush", 1'b0);
@@ -2664,24 +2645,15 @@ module pic_top_tb;
     ahb_write(REG_LIST_BASE_HI, 32'h0000_0031);
     expect_refused(COMMAND_START, "START with a frame open");
     wait_all_accepted(prim_count * 300 + 20000);
-    flush_frame();
-    wait_done(8000);
-    feed_enable = 1'b0;
-    check_frame(1'b0, 1'b0);
+    finish_frame();
     ahb_expect(REG_POOL_CHUNKS, 32'hffff_ffff, 32'h0000_0001, "POOL_CHUNKS written during the frame");
     expect_refused(COMMAND_FLUSH, "FLUSH after DONE");
 
     // EMPTY_BOXES saturates, which takes more than 65,535 empty boxes at one a cycle
     load_empty_frame(65540);
-    restart_feed();
-    feed_enable = 1'b1;
-    configure(LIST_BASE, POOL_BASE, 64);
-    start_frame(LIST_BASE, POOL_BASE, 64);
+    feed_frame(LIST_BASE, POOL_BASE, 64);
     wait_all_accepted(80000);
-    flush_frame();
-    wait_done(8000);
-    feed_enable = 1'b0;
-    check_frame(1'b0, 1'b0);
+    finish_frame();
   endtask
 
   // temperature latency
@@ -2899,17 +2871,9 @@ module pic_top_tb;
     int unsigned writes_before;
     load_case("workload");
     reset_both();
-    awready_percent = 100;
-    wready_percent = 100;
-    ready_pattern = 0;
-    axi_block = 1'b0;
+    steady_traffic(1);
     aw_block = 1'b0;
     w_block = 1'b0;
-    response_latency = 1;
-    response_jitter = 0;
-    error_percent = 0;
-    forced_errors = 0;
-    gap_percent = 0;
     keep_last_response = 1'b0;
     meet_aw = 0;
     meet_w = 0;
@@ -3173,16 +3137,8 @@ module pic_top_tb;
   task automatic test_flushdone();
     load_case("flush");
     reset_both();
-    awready_percent = 100;
-    wready_percent = 100;
-    ready_pattern = 0;
-    axi_block = 1'b0;
-    response_latency = 16;
-    response_jitter = 0;
+    steady_traffic(16);
     response_limit = -1;
-    error_percent = 0;
-    forced_errors = 0;
-    gap_percent = 0;
     configure(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
     flush_storm_frame(0, "case flush");
 

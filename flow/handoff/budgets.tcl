@@ -1,14 +1,5 @@
-source [file join [file dirname [file dirname [file normalize [info script]]]] scripts load.tcl]
-
 # routed top at one corner, the partitions by their timing view
-read_spef $::env(HANDOFF_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-
-proc finite {value} {
-  expr {[string is double -strict $value] && abs($value) < 1e20}
-}
+source [file join [file dirname [file normalize [info script]]] routed_timing.tcl]
 
 proc midway {pin} {
   expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}
