@@ -15,7 +15,6 @@ parser.add_argument("--hints", action="store_true")
 parser.add_argument("--ignore-cell", action="append", default=[])
 parser.add_argument("--netlist", nargs=2, metavar=("SOURCE", "COPY"))
 parser.add_argument("--remove-port", action="append", default=[])
-parser.add_argument("--box-input", nargs=3, action="append", default=[], metavar=("INSTANCE", "PIN", "SIGNAL"))
 options = parser.parse_args()
 
 # the layout's netlist without the scan outputs: each becomes a wire of the top module, so the
@@ -36,18 +35,6 @@ if options.netlist:
         if trimmed == header or count != 1:
             sys.exit(f"equiv_job.py: no output port {port} in module {options.top} of {source}")
         module = trimmed + ";" + body
-    # Scan stitching feeds a box's scan input from the top's own segment of the chain. With the
-    # scan enable held at 0 the box ignores it, but the checker compares box inputs as outputs, so
-    # the copy takes the RTL's connection back.
-    for instance, pin, signal in options.box_input:
-        found = re.search(rf"\b{re.escape(instance)}\s*\(", module)
-        if not found:
-            sys.exit(f"equiv_job.py: no instance {instance} in module {options.top} of {source}")
-        connection = re.compile(rf"\.{re.escape(pin)}\s*\((\{{[^}}]*\}}|[^()]*)\)")
-        pin_found = connection.search(module, found.end())
-        if not pin_found or module.find(";", found.end()) < pin_found.start():
-            sys.exit(f"equiv_job.py: no pin {pin} on {instance} in {source}")
-        module = module[:pin_found.start()] + f".{pin}({signal})" + module[pin_found.end():]
     open(copy, "w").write(text[:start] + module + text[end:])
 
 quoted = lambda names: "[" + ", ".join(f"'{name}'" for name in names) + "]"

@@ -54,8 +54,6 @@ equiv-%: $(BUILD_DIR)/%/synth.v
 # The layout's last netlist (LAYOUT_NETLIST_LEVEL, set by the Makefile) against the RTL. Scan is
 # stitched there, so scan_out comes off the reference and off a copy of the netlist, and the
 # cells without logic (taps and fill, which have no Liberty view) are dropped by name.
-# the first partition's scan inputs, which the chains' top segments drive after stitching
-EQUIV_BOX_INPUTS_pic_top = --box-input u_part0 scan_in 'scan_in[7:0]'
 EQUIV_PHYSICAL_CELLS = TAPCELL_ASAP7_75t_L $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 EQUIV_WALL ?= 1800
 
@@ -70,7 +68,7 @@ equiv-layout-$(1): $$(LAYOUT_NETLIST_$(1)) $$(RTL_$(1))
 		> $$(EQUIV_OUT)/ref.log 2>&1 || (tail -5 $$(EQUIV_OUT)/ref.log; exit 1)
 	python3 tools/equiv_job.py --top $(1) $$(addprefix --clock ,$$(EQUIV_CLOCKS_$(1))) $$(addprefix --lib ,$$(EQUIV_LIBS_$(1))) \
 		--threads $$(EQUIV_THREADS) --wall $$(EQUIV_WALL) $$(addprefix --ignore-cell ,$$(EQUIV_PHYSICAL_CELLS)) \
-		--netlist $$(LAYOUT_NETLIST_$(1)) $$(EQUIV_OUT)/in/net.v --remove-port scan_out $$(EQUIV_BOX_INPUTS_$(1)) \
+		--netlist $$(LAYOUT_NETLIST_$(1)) $$(EQUIV_OUT)/in/net.v --remove-port scan_out \
 		> $$(EQUIV_OUT)/job.yaml
 	cd $$(EQUIV_OUT) && $$(EQUIV) job.yaml > run.log 2>&1 || (tail -5 run.log; exit 1)
 	@tail -1 $$(EQUIV_OUT)/run.log
