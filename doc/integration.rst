@@ -304,7 +304,9 @@ must stay within 1% of the supply. The clock trunk from the southwest corner
 runs north of the sensor's keep-out.
 
 The final floorplan check as a whole failed on that layout, on its items for
-scan chains 0 to 7, which are not sensor rules.
+scan chains 0 to 7, which are not sensor rules: the chains of that layout
+still ran through the top's segment first. On the layout of the top's run C
+(runs/backend-top-6) the whole check passes, with the same sensor readings.
 
 Views
 -----
@@ -416,10 +418,16 @@ registers.
 Open items
 ==========
 
-The list below is completed for the release.
+These items are open in the present state, which is not yet a release.
 
-- The timing model checks at SS, TT and FF: result from the release layout.
-- Partition budgets over the partition's constraints (specification,
-  Partition budgets): decision pending.
-- Static IR drop at the top.
-- Sensor layout from the power team.
+- The hand-off views were built and checked on the layouts of the top's
+  sign-off run 3 and the partition's run 10, not yet on the layout of the
+  present build.
+- The routed figures of five partition port groups exceed the partition's
+  own constraints (specification, Partition budgets). The partition keeps
+  its present constraints until it is tightened and signed off again.
+- The sensor's layout comes from the power team. The block's GDS carries its
+  abstract only.
+- The project's layout equivalence check of the top ends without an answer
+  on the netlist with the clock-gate copies, while sign-off's equivalence
+  checks pass.
