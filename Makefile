@@ -105,14 +105,17 @@ $(addprefix ci-slack-,$(LEVELS)): ci-slack-%:
 
 # Sign-off from a clean checkout, outside CI: every level to GDS, then the whole sign-off run of the
 # partition and of the top, one at a time, and the project's own checks on those runs. The sign-off
-# configurations read build/, so BUILD_DIR must stay build here.
+# configurations read build/, so BUILD_DIR must stay build here. SIGNOFF_FLAGS=--release runs both
+# levels against the release bars, on which no item may be open.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	@test "$(BUILD_DIR)" = build || (echo "ERROR make signoff reads the layouts from build/, not $(BUILD_DIR)" >&2; exit 1)
 	$(MAKE) finish-pic_part views-pic_part
 	$(MAKE) finish-pic_top PART_LIB=$(PART_LIB_SS)
 	status=0; \
-	signoff run signoff/pic_part.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/pic_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/pic_part.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/pic_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k check || status=1; \
 	exit $$status
 
