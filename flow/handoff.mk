@@ -120,7 +120,7 @@ endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call sdc_rule,$(mode))))
 
 # partition budgets from the routed top at SS, with the partition's clock from its own layout
-handoff-budgets: handoff-top-ss
+handoff-budgets: handoff-top-ss handoff-part
 	$(call handoff_session,pic_part,part_clock,part_clock,$(HANDOFF_PART_LIBS_ss),constraints/pic_part_func.sdc,\
 	  HANDOFF_SPEF=$(HANDOFF_PART)/final_ss.spef HANDOFF_OUTPUT=$(HANDOFF_WORK)/part_clock.txt)
 	$(call handoff_session,pic_top,budgets,budgets,$(HANDOFF_LIBS_ss),constraints/pic_top_func.sdc,\

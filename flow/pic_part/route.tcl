@@ -7,6 +7,6 @@ set congestion_iterations 100
 set route_setup_margin 10
 set route_hold_margin 10
 
-# One detailed-route call: the few violations that it leaves stay in place in further calls, and the
-# ECO stage routes their nets again.
-set route_calls 1
+# A second detailed-route call, on new wires for the nets that the first left with violations:
+# a short left at a register file's pin stops extraction.
+set route_calls 2

@@ -39,20 +39,86 @@ proc write_view {name} {
 }
 
 # Detailed routing, called again while violations are left, up to route_calls calls in all (the
-# level's setting): the router ends a call when those left look fixed in place, and a further call
-# on its wires may clear them.
+# level's setting). Before a further call the signal nets named in a violation, and those with a pin
+# within 1 um of it, lose their wires and get new global routes: the router keeps a violation that it
+# judges fixed in place, and its neighbours' wires are what fix it there.
 proc detailed_route_clean {report} {
   global bottom_routing_layer top_routing_layer route_calls
+  set block [ord::get_db_block]
+  set reach [$block micronsToDbu 1.0]
+  set covers {}
   for {set call 1} {$call <= $route_calls} {incr call} {
     detailed_route -output_drc $report -bottom_routing_layer $bottom_routing_layer \
       -top_routing_layer $top_routing_layer -verbose 1
+    foreach cover $covers {
+      odb::dbObstruction_destroy $cover
+    }
+    set covers {}
     set file [open $report]
-    set count [regexp -all -line {^violation type:} [read $file]]
+    set text [read $file]
     close $file
+    set count [regexp -all -line {^violation type:} $text]
     puts "detailed route call $call: $count violations"
-    if {$count == 0} {
+    if {$count == 0 || $call == $route_calls} {
       break
     }
+
+    # the violating nets and their neighbours
+    set nets [dict create]
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+      dict set nets [string map {\\ {}} $name] 1
+    }
+    if {$count > 50} {
+      set boxes {}
+    } else {
+      set boxes [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text]
+    }
+    foreach {match x0 y0 x1 y1} $boxes {
+      set box [odb::Rect]
+      $box init [expr {[$block micronsToDbu $x0] - $reach}] [expr {[$block micronsToDbu $y0] - $reach}] \
+        [expr {[$block micronsToDbu $x1] + $reach}] [expr {[$block micronsToDbu $y1] + $reach}]
+      foreach inst [$block getInsts] {
+        if {![[[$inst getBBox] getBox] overlaps $box]} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [[$iterm getBBox] overlaps $box]} {
+            dict set nets [$net getName] 1
+          }
+        }
+      }
+    }
+
+    # A macro pin that a via reached from above, against the macro's own metal, is covered on the
+    # layer above for the next call, so that the router reaches it on its own layer.
+    foreach {match name layer} [regexp -all -inline {srcs: net:(\S+) inst:\S+\s+bbox = [^\n]* on Layer (\S+)} $text] {
+      set net [$block findNet [string map {\\ {}} $name]]
+      set above [[[ord::get_db_tech] findLayer $layer] getUpperLayer]
+      if {$net eq "NULL" || $above eq "NULL"} {
+        continue
+      }
+      set above [$above getUpperLayer]
+      foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          set pin [$iterm getBBox]
+          lappend covers [odb::dbObstruction_create $block $above [expr {[$pin xMin] - 100}] \
+            [expr {[$pin yMin] - 100}] [expr {[$pin xMax] + 100}] [expr {[$pin yMax] + 100}]]
+        }
+      }
+    }
+
+    set rerouted 0
+    global_route -start_incremental
+    foreach name [dict keys $nets] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+      }
+    }
+    global_route -end_incremental
+    puts "detailed route call $call: $rerouted nets routed again, [llength $covers] macro pins covered above"
   }
 }
 
