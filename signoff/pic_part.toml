@@ -14,7 +14,7 @@ sdc = ["constraints/pic_part_func.sdc"]
 name = "shift"
 sdc = ["constraints/pic_part_shift.sdc"]
 
-# Port budgets of the partition, from the top's placement (the specification, Partition budgets).
+# Port budgets of the partition, from the routed top (the specification, Partition budgets).
 # The first entry holds every port to the smallest budget, and the named ones tighten it; the scan
 # ports keep the first cut of 250 ps.
 [[timing.port]]
@@ -32,7 +32,7 @@ output_ns = [0.0, 0.250]
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.510]
+input_ns = [0.0, 0.560]
 
 [[timing.port]]
 name = ["stall"]
@@ -42,27 +42,27 @@ input_ns = [0.0, 0.260]
 [[timing.port]]
 name = ["entry_valid*"]
 modes = ["func"]
-input_ns = [0.0, 0.290]
+input_ns = [0.0, 0.380]
 
 [[timing.port]]
 name = ["entry_kind*"]
 modes = ["func"]
-input_ns = [0.0, 0.300]
+input_ns = [0.0, 0.370]
 
 [[timing.port]]
 name = ["entry_bin*"]
 modes = ["func"]
-input_ns = [0.0, 0.400]
+input_ns = [0.0, 0.420]
 
 [[timing.port]]
 name = ["entry_index*"]
 modes = ["func"]
-input_ns = [0.0, 0.380]
+input_ns = [0.0, 0.400]
 
 [[timing.port]]
 name = ["word_ready*"]
 modes = ["func"]
-input_ns = [0.0, 0.280]
+input_ns = [0.0, 0.350]
 
 [[timing.port]]
 name = ["word_valid*"]
@@ -77,17 +77,17 @@ output_ns = [0.0, 0.150]
 [[timing.port]]
 name = ["word_bin*"]
 modes = ["func"]
-output_ns = [0.0, 0.130]
+output_ns = [0.0, 0.140]
 
 [[timing.port]]
 name = ["word_last*"]
 modes = ["func"]
-output_ns = [0.0, 0.120]
+output_ns = [0.0, 0.140]
 
 [[timing.port]]
 name = ["hold_req"]
 modes = ["func"]
-output_ns = [0.0, 0.380]
+output_ns = [0.0, 0.480]
 
 [[timing.port]]
 name = ["*"]
