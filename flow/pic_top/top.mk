@@ -74,9 +74,15 @@ $(TOP_BUILD)/7_1_eco_slow.odb: $(TOP_BUILD)/6_route.odb \
 	$(call flow_stage,pic_top,eco,$<,eco_slow,FLOW_CORNER=ss FLOW_ECO_OUTPUT=7_1_eco_slow \
 	  FLOW_ECO_DRC=$(TOP_BUILD)/6_route_drc.rpt)
 
-$(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/7_1_eco_slow.odb
-	$(call flow_stage,pic_top,eco,$<,eco_fast,FLOW_CORNER=ff FLOW_ECO_OUTPUT=7_eco \
+$(TOP_BUILD)/7_2_eco_fast.odb: $(TOP_BUILD)/7_1_eco_slow.odb
+	$(call flow_stage,pic_top,eco,$<,eco_fast,FLOW_CORNER=ff FLOW_ECO_OUTPUT=7_2_eco_fast \
 	  FLOW_ECO_DRC=$(TOP_BUILD)/7_1_eco_slow_drc.rpt FLOW_LIBS="$(FAST_LIBS_pic_top)")
+
+# The fast corner's hold buffers can take a slow path's last slack, which that session cannot see.
+# Setup at the slow corner is then mended by sizing alone, so that no hold buffer comes out.
+$(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/7_2_eco_fast.odb
+	$(call flow_stage,pic_top,eco,$<,eco_setup,FLOW_CORNER=ss FLOW_ECO_OUTPUT=7_eco FLOW_ECO_SIZING_ONLY=1 \
+	  FLOW_ECO_DRC=$(TOP_BUILD)/7_2_eco_fast_drc.rpt)
 
 # fill, views and the GDS, with the partition's own layout merged in
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.gds &: \

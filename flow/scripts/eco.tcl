@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] load.tcl]
 source $flow_dir/$level/eco.tcl
 
-# One corner a session: the fast one repairs hold alone, the slow one slew, setup and hold.
+# One corner a session: the fast one repairs hold alone, the slow one slew, setup and hold, and a
+# sizing-only session at the slow one may follow the fast one.
 set corner $::env(FLOW_CORNER)
 set output $::env(FLOW_ECO_OUTPUT)
 set block [ord::get_db_block]
@@ -55,7 +56,9 @@ foreach inst [$block getInsts] {
 
 # repairs
 global_route -start_incremental
-if {$corner eq $slow_corner} {
+if {[info exists ::env(FLOW_ECO_SIZING_ONLY)]} {
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_buffer_removal
+} elseif {$corner eq $slow_corner} {
   # Repair skips nets that case analysis holds constant, and so the scan enable's tree, whose slew
   # sign-off still judges. Its case is released for the repair and the constraints read again after.
   foreach port $case_released_ports {
