@@ -12,6 +12,7 @@ parser.add_argument("--lib", action="append", default=[])
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--wall", type=int, default=1800)
 parser.add_argument("--hints", action="store_true")
+parser.add_argument("--paired", action="store_true")
 parser.add_argument("--ignore-cell", action="append", default=[])
 parser.add_argument("--netlist", nargs=2, metavar=("SOURCE", "COPY"))
 parser.add_argument("--remove-port", action="append", default=[])
@@ -37,6 +38,14 @@ if options.netlist:
         module = trimmed + ";" + body
     open(copy, "w").write(text[:start] + module + text[end:])
 
+# Copies of a clock gate may power up apart, so in mode replace their latches pair with nothing and
+# the registers behind them are left without a partner. Registers paired one to one accept the copies,
+# the QN flops then need polarity: either, and that needs plain controls.
+if options.paired:
+    claim = ["registers: paired", "golden_x: free", "polarity: either", "controls: plain", "cloned_gates: allow"]
+else:
+    claim = ["mode: replace", "golden_x: dont_care"]
+
 quoted = lambda names: "[" + ", ".join(f"'{name}'" for name in names) + "]"
 lines = [
     "input_paths:",
@@ -45,8 +54,7 @@ lines = [
     f"verilog_design1_top: '{options.top}'",
     f"verilog_design2_top: '{options.top}'",
     f"liberty_files: {quoted(options.lib)}",
-    "mode: replace",
-    "golden_x: dont_care",
+    *claim,
     "coarse_cells: true",
     f"clock: {quoted(options.clock)}",
     "constants: {scan_en: 0}",

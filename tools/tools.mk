@@ -57,6 +57,10 @@ equiv-%: $(BUILD_DIR)/%/synth.v
 EQUIV_PHYSICAL_CELLS = TAPCELL_ASAP7_75t_L $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 EQUIV_WALL ?= 1800
 
+# The top's clock tree copies each clock gate by region, and only a job with paired registers accepts
+# the copies. The partition's netlist has no copies, and its registers do not all pair by name.
+EQUIV_LAYOUT_FLAGS_pic_top = --paired
+
 define equiv_layout_rule
 equiv-layout-$(1): EQUIV_OUT = $$(EQUIV_ROOT)/layout_$(1)
 equiv-layout-$(1): $$(LAYOUT_NETLIST_$(1)) $$(RTL_$(1))
@@ -67,7 +71,7 @@ equiv-layout-$(1): $$(LAYOUT_NETLIST_$(1)) $$(RTL_$(1))
 		--findings $$(EQUIV_OUT)/in/ref.findings -o $$(EQUIV_OUT)/in/ref.v $$(RTL_$(1)) \
 		> $$(EQUIV_OUT)/ref.log 2>&1 || (tail -5 $$(EQUIV_OUT)/ref.log; exit 1)
 	python3 tools/equiv_job.py --top $(1) $$(addprefix --clock ,$$(EQUIV_CLOCKS_$(1))) $$(addprefix --lib ,$$(EQUIV_LIBS_$(1))) \
-		--threads $$(EQUIV_THREADS) --wall $$(EQUIV_WALL) $$(addprefix --ignore-cell ,$$(EQUIV_PHYSICAL_CELLS)) \
+		--threads $$(EQUIV_THREADS) --wall $$(EQUIV_WALL) $$(EQUIV_LAYOUT_FLAGS_$(1)) $$(addprefix --ignore-cell ,$$(EQUIV_PHYSICAL_CELLS)) \
 		--netlist $$(LAYOUT_NETLIST_$(1)) $$(EQUIV_OUT)/in/net.v --remove-port scan_out \
 		> $$(EQUIV_OUT)/job.yaml
 	cd $$(EQUIV_OUT) && $$(EQUIV) job.yaml > run.log 2>&1 || (tail -5 run.log; exit 1)
