@@ -420,14 +420,11 @@ Open items
 
 These items are open in the present state, which is not yet a release.
 
-- The hand-off views were built and checked on the layouts of the top's
-  sign-off run 3 and the partition's run 10, not yet on the layout of the
-  present build.
-- The routed figures of five partition port groups exceed the partition's
-  own constraints (specification, Partition budgets). The partition keeps
-  its present constraints until it is tightened and signed off again.
+- The hand-off views were built and checked (0 failed) on the clean build
+  of commit 1f64de7, whose top is not signed off: sign-off's clocks check
+  fails on clock slew at TT (64.7 ps against 60 ps, 24 pins).
+- Five partition port groups keep less than the 40 ps budget margin on the
+  release top (stall 1.1 ps, hold_req 3.2 ps; specification, Partition
+  budgets).
 - The sensor's layout comes from the power team. The block's GDS carries its
   abstract only.
-- The project's layout equivalence check of the top ends without an answer
-  on the netlist with the clock-gate copies, while sign-off's equivalence
-  checks pass.

@@ -721,55 +721,67 @@ uncertainty included. Each is taken from the routed and extracted top at SS
 with propagated clocks, the partitions by their slow timing view, for every
 copy and port, and the worst copy is kept with 40 ps of margin, rounded up to
 10 ps. A copy's mean clock arrival is the arrival at its clock pin plus the
-mean insertion of the partition's own layout (226.3 ps at SS). The scan ports
-keep the first cut of 250 ps, because they carry no data in functional mode.
-Their figures are listed all the same, and because the chains run from copy
-to copy they hold the other copy's own share as well.
+mean insertion of the partition's own layout (232.0 ps at SS). The scan ports
+keep the first cut of 250 ps, because they carry no data in functional mode
+(in shift mode every port takes 0.4 of the 5 ns period). Their figures are
+listed all the same, and because the chains run from copy to copy they hold
+the other copy's own share as well.
 
-The figures below come from flow/handoff/budgets.tcl (``make handoff``) on the
-routed top of signoff-top-3 (commit a75d5d1) and the partition of
-signoff-part-9 run 10 (commit 383e4d2). They will be taken again from the
-release layout. The present column is what the partition's constraints and
-its sign-off configuration still carry, from the placement of commit 395ff06.
-Five port groups have a routed figure above it (entry_valid, word_ready,
-hold_req, scan_in, scan_out), and six more have a new budget above it.
+The budgets were taken twice from routed layouts. On the top of commit
+6d9811d seven port groups had a routed figure above the partition's
+constraints of the time, which came from the placement of commit 395ff06
+(rst_n 510.4 ps against 510, entry_valid 339.5 against 290, entry_kind 324.5
+against 300, word_ready 305.9 against 280, hold_req 439.3 against 380, and the
+two scan groups). Each group's constraint was then set to the larger of its
+new budget and its earlier cut, and both levels were laid out again. The
+figures below come from flow/handoff/budgets.tcl (``make handoff``) on the
+routed top of the release, the clean build of commit 1f64de7 (the layout of
+commit 04b52ad, before the top's last setup repair, gave the same figures). The present column is what the
+partition's constraints and its sign-off configuration carry. No functional
+port group has a routed figure above it. Five groups (stall, entry_index,
+word_bin, word_last, hold_req) would take a budget above it with the full
+40 ps of margin, so the margin that they keep is between 1.1 ps (stall) and
+38.5 ps (word_last). These were not tightened again. The scan groups' routed figures are above their functional cut and
+far below their shift budget of 2,000 ps.
 
 =================  =========  =======  =======  =======  =======  ======  =======
 port               direction  u_part0  u_part1  u_part2  u_part3  budget  present
 =================  =========  =======  =======  =======  =======  ======  =======
-rst_n              input      312.7    290.7    389.5    477.6    520 ps  510 ps
-stall              input      173.7    226.9    230.0    166.8    280 ps  260 ps
-entry_valid        input      235.1    272.6    295.2    239.3    340 ps  290 ps
-entry_kind         input      274.9    280.2    294.8    279.8    340 ps  300 ps
-entry_bin          input      261.8    311.2    283.7    353.4    400 ps  400 ps
-entry_index        input      305.8    348.3    323.3    285.7    390 ps  380 ps
-word_ready         input      277.0    217.8    262.4    307.5    350 ps  280 ps
-scan_in            input      362.2    459.1    518.0    425.1    250 ps  250 ps
-word_valid         output     422.1    377.9    400.4    386.5    470 ps  510 ps
-word_data          output     97.5     84.4     89.7     97.2     140 ps  150 ps
-word_bin           output     92.2     84.6     94.7     93.3     140 ps  130 ps
-word_last          output     90.4     82.0     94.2     87.4     140 ps  120 ps
-hold_req           output     416.7    132.8    370.3    370.2    460 ps  380 ps
-scan_out           output     417.5    431.8    310.0    563.8    250 ps  250 ps
+rst_n              input      353.3    258.2    306.1    413.5    460 ps  560 ps
+stall              input      224.3    258.9    198.7    151.6    300 ps  260 ps
+entry_valid        input      254.0    247.8    301.2    285.2    350 ps  380 ps
+entry_kind         input      310.3    262.4    298.3    291.4    360 ps  370 ps
+entry_bin          input      287.5    265.9    288.5    294.4    340 ps  420 ps
+entry_index        input      353.5    353.1    377.8    327.5    420 ps  400 ps
+word_ready         input      275.5    221.8    281.1    229.8    330 ps  350 ps
+scan_in            input      479.5    496.3    500.7    463.4    250 ps  250 ps
+word_valid         output     415.7    392.8    434.5    388.5    480 ps  510 ps
+word_data          output     98.4     90.9     91.5     108.9    150 ps  150 ps
+word_bin           output     87.8     90.4     84.9     103.1    150 ps  140 ps
+word_last          output     84.4     91.2     81.3     101.5    150 ps  140 ps
+hold_req           output     358.9    156.1    275.9    476.8    520 ps  480 ps
+scan_out           output     487.8    440.5    380.7    174.7    250 ps  250 ps
 =================  =========  =======  =======  =======  =======  ======  =======
 
 The copies' figures are in ps. The same run measures each copy's clock
 against its shares of the clock budget (Clocking). The partition's own layout
-gives 256.7 ps from the clock pin to its latest register or macro and 22.4 ps
+gives 266.6 ps from the clock pin to its latest register or macro and 30.3 ps
 of skew, the same for every copy, because its clock pin slew at the top is
 not carried into it.
 
 ==========  ===============  ====================  ============  ==============
 copy        clock pin        pin to registers      skew inside   both levels
 ==========  ===============  ====================  ============  ==============
-u_part0     276.4 ps         256.7 ps              22.4 ps       533.1 ps
-u_part1     274.4 ps         256.7 ps              22.4 ps       531.1 ps
-u_part2     274.1 ps         256.7 ps              22.4 ps       530.8 ps
-u_part3     274.2 ps         256.7 ps              22.4 ps       530.9 ps
+u_part0     291.4 ps         266.6 ps              30.3 ps       557.9 ps
+u_part1     289.6 ps         266.6 ps              30.3 ps       556.2 ps
+u_part2     283.6 ps         266.6 ps              30.3 ps       550.2 ps
+u_part3     284.9 ps         266.6 ps              30.3 ps       551.5 ps
 share       300 ps           300 ps                50 ps         650 ps
 ==========  ===============  ====================  ============  ==============
 
-The skew between the four clock pins is 2.3 ps, inside its 30 ps share.
+The skew between the four clock pins is 7.8 ps, inside its 30 ps share. The
+budget column, written as the partition's constraints for integration, is
+``pic_part_budgets.sdc`` of the hand-off.
 
 Vt mix
 ------
