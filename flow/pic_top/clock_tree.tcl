@@ -729,7 +729,18 @@ for {set round 0} {$round < $pad_rounds} {incr round} {
     if {$round == $pad_rounds - 1 && $target - $mean > $pad_tolerance} {
       set count [expr {max($count, 1)}]
     }
-    lassign [$driver getAvgXY] found dx dy
+    # The chain stands at its registers' centroid, since the leaf's buffer may stand far from
+    # them: placed beside it, one BUFx6f drove 80 um of wire to 24 clock pins and broke the
+    # clock-pin slew limit at TT (sign-off of the build of commit 1f64de7).
+    set sx 0
+    set sy 0
+    foreach name $names {
+      lassign [[$block findITerm $name] getAvgXY] found px py
+      set sx [expr {$sx + $px}]
+      set sy [expr {$sy + $py}]
+    }
+    set dx [expr {$sx / [llength $names]}]
+    set dy [expr {$sy / [llength $names]}]
     for {set step 0} {$step < $count} {incr step} {
       # the first pad of a leaf drives its registers, later ones only the pad after them
       if {[dict exists $heads $driver]} {
