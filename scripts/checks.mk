@@ -311,6 +311,34 @@ check-scan-$(1): $(CHECK_DIR)/scan/$(1)/chains.json $(CELL_MODELS)
 endef
 $(foreach level,pic_part pic_top,$(eval $(call scan_rule,$(level))))
 
+# The top testbench's droop test on the final netlists of both levels, against the limit of the
+# specification (Droop stall). The simulator's exit status is kept beside its log, so that a failed
+# build or run is judged with the log and not skipped.
+DROOP_LATENCY_LIMIT = 4
+DROOP_NETLIST_DIR ?= $(CHECK_DIR)/droop_netlist
+DROOP_NETLIST_WALL ?= 1800
+DROOP_NETLIST_SIM ?= droop-netlist-sim
+
+# The test ends near 2.5 us. The bench's own watchdog of 200 us would hold a stuck netlist for
+# about half an hour, so it is cut to 20 us here.
+DROOP_NETLIST_PLUSARGS ?= +test=droop +watchdog_us=20
+DROOP_BENCH = $(call json,pic_top,["bench"]["files"])
+
+droop-netlist-sim: $(CELL_MODELS)
+	@test -n "$(SIM_GATE)" || (echo "ERROR SIM_GATE is not set" >&2; exit 1)
+	@mkdir -p $(DROOP_NETLIST_DIR)
+	@rm -f $(DROOP_NETLIST_DIR)/sim.log $(DROOP_NETLIST_DIR)/status
+	@grep -q '^module pic_part\b' $(CHECK_NETLIST_pic_part) \
+	  || (echo "ERROR no module pic_part in $(CHECK_NETLIST_pic_part)"; exit 1)
+	@test "$$(grep -cE '^ *pic_part +u_part[0-3] ' $(CHECK_NETLIST_pic_top))" = 4 \
+	  || (echo "ERROR $(CHECK_NETLIST_pic_top) does not place pic_part as u_part0 to u_part3"; exit 1)
+	timeout $(DROOP_NETLIST_WALL) $(SIM_GATE) $(BENCH_TOP_pic_top) $(GATE_FILES) $(CHECK_NETLIST_pic_part) $(CHECK_NETLIST_pic_top) \
+	  $(DROOP_BENCH) $(DROOP_NETLIST_PLUSARGS) > $(DROOP_NETLIST_DIR)/sim.log 2>&1; echo $$? > $(DROOP_NETLIST_DIR)/status
+
+check-droop-netlist-pic_top: $(DROOP_NETLIST_SIM)
+	@$(PYTHON) scripts/droop_netlist.py --log $(DROOP_NETLIST_DIR)/sim.log --status $(DROOP_NETLIST_DIR)/status \
+	  --limit $(DROOP_LATENCY_LIMIT) --wall $(DROOP_NETLIST_WALL)
+
 # Bad inputs that the scan, Vt mix, four-state and floorplan checks must fail on. The partition's
 # own layout is read where a fault needs it, and is never a make prerequisite here, because a
 # prerequisite would let make rebuild it.
@@ -326,6 +354,21 @@ check-faults-scan:
 	  scan: chain 5: [0-9]+ of 64 bits wrong,$(call scan_fault_run,pic_part_enable_low.v,,part))
 	$(call expect_fault,check-scan-pic_top,$(CHECK_DIR)/faults/scan_top.log,\
 	  scan: chain 2: [0-9]+ of 64 bits wrong,$(call scan_fault_run,pic_part.v,pic_top_gated_clock.v,top))
+
+DROOP_NETLIST_FAULTS = tests/faults/droop_netlist
+DROOP_NETLIST_FAULT_SOURCE ?= $(CHECK_NETLIST_pic_top)
+droop_log_fault = DROOP_NETLIST_SIM= DROOP_NETLIST_DIR=$(DROOP_NETLIST_FAULTS)/$(1)
+
+check-faults-droop-netlist: $(CELL_MODELS)
+	$(PYTHON) $(DROOP_NETLIST_FAULTS)/delay_freeze.py --netlist $(DROOP_NETLIST_FAULT_SOURCE) \
+	  --out $(FAULT_INPUTS)/droop_netlist/pic_top.v
+	$(call expect_fault,check-droop-netlist-pic_top,$(CHECK_DIR)/faults/droop_netlist_late.log,\
+	  droop on the final netlists: 5 cycles \(limit 4\): FAIL$$,CHECK_NETLIST_pic_top=$(FAULT_INPUTS)/droop_netlist/pic_top.v \
+	  DROOP_NETLIST_DIR=$(CHECK_DIR)/faults/droop_netlist_late CELL_MODELS=$(CELL_MODELS))
+	$(call expect_fault,check-droop-netlist-pic_top,$(CHECK_DIR)/faults/droop_netlist_no_figure.log,\
+	  ERROR no FIGURE droop_latency_cycles line,$(call droop_log_fault,no_figure))
+	$(call expect_fault,check-droop-netlist-pic_top,$(CHECK_DIR)/faults/droop_netlist_bench_error.log,\
+	  ERROR the bench reported 2 error lines,$(call droop_log_fault,bench_error))
 
 VT_FAULTS = tests/faults/vt_mix
 
@@ -385,13 +428,14 @@ check-faults-floorplan:
 CHECKS += check-flat-timing-pic_top check-clock-tree-pic_top check-droop-path-pic_top check-ir-sensor-pic_top check-ir-total-pic_top \
 	check-ir-grid-pic_top check-ir-sensor-grid-pic_top check-ir-total-grid-pic_top check-ir-compare-pic_top \
 	check-vt-mix-pic_part check-vt-mix-pic_top check-floorplan-final-pic_part check-floorplan-final-pic_top \
-	check-xprop-rtl-pic_top check-xprop-netlist-pic_top check-scan-pic_part check-scan-pic_top
+	check-xprop-rtl-pic_top check-xprop-netlist-pic_top check-scan-pic_part check-scan-pic_top check-droop-netlist-pic_top
 
 .PHONY: check-flat-timing-pic_top check-clock-tree-pic_top check-ir-sensor-pic_top check-ir-total-pic_top \
 	ir-grid-pic_top check-ir-grid-pic_top check-ir-sensor-grid-pic_top check-ir-total-grid-pic_top \
 	ir-compare-pic_top check-ir-compare-pic_top check-faults check-faults-flat check-faults-ir check-faults-ir-grid check-faults-ir-compare check-faults-scan check-faults-vt-mix check-faults-xprop check-faults-floorplan \
 	check-vt-mix-pic_part check-vt-mix-pic_top check-floorplan-final-pic_part check-floorplan-final-pic_top \
-	check-xprop-rtl-pic_top check-xprop-netlist-pic_top check-scan-pic_part check-scan-pic_top
+	check-xprop-rtl-pic_top check-xprop-netlist-pic_top check-scan-pic_part check-scan-pic_top \
+	droop-netlist-sim check-droop-netlist-pic_top check-faults-droop-netlist
 
 # Gate on the last layout of each level in CI: structure at the slow corner and the router's DRC
 # report, with the router's own slack at both corners shown beside them (sign-off's slack check
@@ -478,7 +522,7 @@ check-gate-faults: $(GATE_FAULT_CASES) gate-fault-listed
 
 # every fault target
 check-faults: check-faults-flat check-faults-ir check-faults-ir-grid check-faults-ir-compare check-gate-faults check-faults-scan check-faults-vt-mix \
-	check-faults-xprop check-faults-floorplan check-faults-droop check-faults-handoff
+	check-faults-xprop check-faults-floorplan check-faults-droop check-faults-droop-netlist check-faults-handoff
 	@echo "PASS every check failed on its bad inputs"
 
 include tests/faults/droop/faults.mk
