@@ -42,6 +42,11 @@ clock-tree-1           c251186  pic_top   hold       -         -        -       
 backend-top-6 B        c251186  pic_top   sign-off   -114.4    -785.1   +8.6     65        0       111,936 (design)
 ir-compare-1           189e386  pic_top   ir         -         -        -        -         -       -
 backend-top-6 C        189e386  pic_top   sign-off   +26.5     0        +7.6     50        0       112,067 (design)
+signoff-part-11        bf02e5e  pic_part  PASS       +60.3     0        +6.6     -         0       7,973.3 (cells)
+budgets-1              6d9811d  pic_top   budgets    -         -        -        -         -       -
+backend-top-7          1f64de7  pic_top   sign-off   +4.9      0        +8.5     -         0       -
+signoff-release-1      1f64de7  pic_part  PASS       +48.3     0        +7.1     -         0       7,885.2 (cells)
+signoff-release-1      1f64de7  pic_top   FAIL       +4.9      0        +8.5     -         0       -
 =====================  =======  ========  =========  ========  =======  =======  ========  ======  ===============
 
 The synthesis slacks are the synthesis tool's layout estimates. The runs were
