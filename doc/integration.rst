@@ -5,7 +5,7 @@ Chimaera-PIC integration notes
 Chimaera-PIC is handed over as one hard block, ``pic_top``, which contains
 the four partitions ``u_part0`` to ``u_part3`` and the thermal and droop
 sensor ``td_sensor``. The block is a 2:1 rectangle of 557.28 um by
-278.64 um (its abstract, from the routed top of signoff-top-3). The
+278.64 um (its abstract, from the release layout, runs/signoff-release-2). The
 partitions sit in a row along the north edge and the top's logic and SRAMs
 in a band along the south edge. A GPU with two geometry front ends places
 two copies of the block, one for each front end. The copies share nothing,
@@ -39,14 +39,15 @@ insertion as its clock tree path, at a clock slew of 0 ps:
 ==========  ==================  ==================
 corner      core_clk, min-max   hclk, min-max
 ==========  ==================  ==================
-SS          391 to 498 ps       99 to 107 ps
-TT          312 to 388 ps       78 to 84 ps
-FF          267 to 333 ps       66 to 72 ps
+SS          398 to 501 ps       101 to 109 ps
+TT          322 to 392 ps       79 to 86 ps
+FF          278 to 336 ps       67 to 73 ps
 ==========  ==================  ==================
 
 On the routed top at SS the trunk reaches the four partition clock pins at
-274 ps to 276 ps and the latest partition register at 533 ps (specification,
-Partition budgets).
+277 ps to 286 ps and the latest partition register at 552 ps (specification,
+Partition budgets). These figures come from the hand-off views of the release
+layout, the clean build of commit 2fa48ad.
 
 ``core_clk`` and ``hclk`` are asynchronous to each other, and every path
 between them ends in a synchronizer or in a register that a synchronized
@@ -233,16 +234,15 @@ Scan
 The block has nine scan chains, all shifted with ``scan_en`` high. Chains 0
 to 7 are on ``core_clk`` and each runs through a segment of the top's
 registers and then through chain i of ``u_part0`` to ``u_part3``. Chain 8
-holds the hclk registers. The lengths below are traced from the routed
-netlists of signoff-top-3 and signoff-part-9 run 10 by the scan check's
-tracer.
+holds the hclk registers. The lengths below are the shift lengths of the scan
+check on the routed netlists of the release (runs/signoff-release-2).
 
 =========  ============  ===============  =================================
 chain      scan_in       scan_out         flip-flops
 =========  ============  ===============  =================================
-0 to 7     scan_in[i]    scan_out[i]      7,964 to 7,969, of which 1,232 or
+0 to 7     scan_in[i]    scan_out[i]      8,001 to 8,006, of which 1,232 or
                                           1,233 in each partition
-8          scan_in[8]    scan_out[8]      259
+8          scan_in[8]    scan_out[8]      261
 =========  ============  ===============  =================================
 
 The scan flip-flops have only an inverted output, so data is inverted along
@@ -274,7 +274,7 @@ Placement
 
 The sensor is placed in orientation N with its signal pins on M5 at its
 north edge. The rules below are read by the final floorplan check on the
-top's layout judged by sign-off run 3.
+release layout (runs/signoff-release-2), where the whole check passes.
 
 ===============  ======================================  ======================================
 rule             as built                                reading on the layout
@@ -289,24 +289,21 @@ keep-out         4 um on each side under a placement     no cell within the keep
                                                          4.0 um
 routing over it  no signal routing below M5, with its    routing blockage on M1 to M4 over the
                  LEF obstructing M1 to M4 over the       macro, and 0 signal wires, vias or
-                 whole macro                             patches below M5 over it (of 3,172,771
-                                                         signal shapes on 91,066 nets)
+                 whole macro                             patches below M5 over it (of 3,269,173
+                                                         signal shapes on 97,034 nets)
 supply           VDD and VSS on its M5 pins, connected   no item in the floorplan checks
                  by vias to the M6 straps of the core
                  grid
 ===============  ======================================  ======================================
 
 The floorplan checks do not read the supply connection. The grid solve of
-the top's IR rerun of sign-off run 3 (889.7 mW) lists the sensor's VDD and
-VSS terminals, and the sensor IR check reads drops of 1.492 mV (0.237%) and
-1.870 mV (0.297%) at them at SS. The static drop at the sensor's supply pins
-must stay within 1% of the supply. The clock trunk from the southwest corner
-runs north of the sensor's keep-out.
-
-The final floorplan check as a whole failed on that layout, on its items for
-scan chains 0 to 7, which are not sensor rules: the chains of that layout
-still ran through the top's segment first. On the layout of the top's run C
-(runs/backend-top-6) the whole check passes, with the same sensor readings.
+the top's sign-off run of the release lists the sensor's VDD and VSS
+terminals, and the sensor IR check reads drops of 0.810 mV (0.129%) and
+1.910 mV (0.303%) at them at SS. The project's own solve of the same grid at
+the specification's SRAM power reads 0.786 mV (0.125%) and 1.861 mV
+(0.295%). The static drop at the sensor's supply pins must stay within 1% of
+the supply. The clock trunk from the southwest corner runs north of the
+sensor's keep-out.
 
 Views
 -----
@@ -344,10 +341,9 @@ Hand-off views
 
 ``make handoff`` writes every view into ``BUILD_DIR/handoff`` from the
 finished databases of both levels, and checks each one as it is written. The
-views in this document were built and checked from the routed top of
-signoff-top-3 (commit a75d5d1) and the partition of signoff-part-9 run 10
-(commit 383e4d2). The release views will be built from the release layout
-by the same rules.
+release views were built from the clean build of commit 2fa48ad whose
+sign-off runs are recorded in runs/signoff-release-2, and every check passed
+(13 checks, 0 failed). Generated views are not kept in the repository.
 
 ============================  ====================  =============================================
 view                          rule                  checked against
@@ -418,13 +414,21 @@ registers.
 Open items
 ==========
 
-These items are open in the present state, which is not yet a release.
+These items are open in release 1.0.
 
-- The hand-off views were built and checked (0 failed) on the clean build
-  of commit 1f64de7, whose top is not signed off: sign-off's clocks check
-  fails on clock slew at TT (64.7 ps against 60 ps, 24 pins).
-- Five partition port groups keep less than the 40 ps budget margin on the
-  release top (stall 1.1 ps, hold_req 3.2 ps; specification, Partition
-  budgets).
+- The stall port of u_part1 is reached 274.6 ps after the mean clock
+  arrival, against the 260 ps that the partition's constraints assume
+  (specification, Partition budgets). Its driver is a scan flip-flop of the
+  smallest size with an INVx1 after it (123 ps of slew at the partition
+  pin), because the top's timing reads 397 ps of slack through the
+  partition's model and does not hold the budget. Flat timing over both
+  levels meets setup and hold on these paths, so the block works as
+  delivered, but the partition's own sign-off does not cover a chip that
+  used the same budget.
+- hold_req keeps 6.5 ps of its 40 ps budget margin.
+- The droop figure of the testbench is taken where the walker stops taking
+  primitives. The partitions' side of the stall (their stall registers and
+  the lane clock-gate enables) is timed by flat timing stage by stage
+  (specification, Droop stall), and is not measured by simulation.
 - The sensor's layout comes from the power team. The block's GDS carries its
   abstract only.

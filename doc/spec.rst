@@ -347,18 +347,24 @@ captured one period after its launch or a hold path on its launch edge, and
 when a slack is negative. The walker and dispatch registers are not in this
 check and are timed only within the flat timing of the whole design.
 
-The figures below come from the layouts judged by the partition's sign-off
-run 10 and the top's sign-off run 3, with the netlists and parasitics that
-sign-off exported from them. Sign-off extracts one set of parasitics for all
+The figures below come from the release layout, the clean build of commit
+2fa48ad (runs/signoff-release-2), with the netlists and parasitics that
+sign-off exported from it. Sign-off extracts one set of parasitics for all
 corners, so the FF figures differ from the SS ones in the cell models only.
+The testbench's droop run reads 4 cycles on the RTL, on the top's routed
+netlist with the partition's RTL (sign-off's gate-level runs), and on the
+routed netlists of both levels together (``make
+check-droop-netlist-pic_top``). It takes the figure where the walker stops
+taking primitives, so the partitions' side of the stall is covered by the
+stage timing below and by the derivation above, not by simulation.
 
 =========================  =====  ========  ========  ========  ========
 stage                      paths  setup SS  hold SS   setup FF  hold FF
 =========================  =====  ========  ========  ========  ========
-1 sensor register          1      538.4 ps  168.9 ps  589.4 ps  145.1 ps
-2 distribution registers   4      292.6 ps  158.3 ps  545.9 ps  74.4 ps
-3 partition stall          4      434.0 ps  172.5 ps  619.2 ps  62.5 ps
-4 lane clock-gate enables  8      415.9 ps  296.6 ps  589.1 ps  166.5 ps
+1 sensor register          1      522.3 ps  174.5 ps  579.0 ps  153.2 ps
+2 distribution registers   4      248.9 ps  153.8 ps  504.5 ps  76.5 ps
+3 partition stall          4      416.3 ps  132.9 ps  623.7 ps  50.1 ps
+4 lane clock-gate enables  8      338.1 ps  366.0 ps  561.4 ps  186.0 ps
 =========================  =====  ========  ========  ========  ========
 
 A lane that is frozen keeps every entry. A bin-state read that was issued at
@@ -727,7 +733,7 @@ keep the first cut of 250 ps, because they carry no data in functional mode
 listed all the same, and because the chains run from copy to copy they hold
 the other copy's own share as well.
 
-The budgets were taken twice from routed layouts. On the top of commit
+The budgets were taken three times from routed layouts. On the top of commit
 6d9811d seven port groups had a routed figure above the partition's
 constraints of the time, which came from the placement of commit 395ff06
 (rst_n 510.4 ps against 510, entry_valid 339.5 against 290, entry_kind 324.5
@@ -735,32 +741,37 @@ against 300, word_ready 305.9 against 280, hold_req 439.3 against 380, and the
 two scan groups). Each group's constraint was then set to the larger of its
 new budget and its earlier cut, and both levels were laid out again. The
 figures below come from flow/handoff/budgets.tcl (``make handoff``) on the
-routed top of the release, the clean build of commit 1f64de7 (the layout of
-commit 04b52ad, before the top's last setup repair, gave the same figures). The present column is what the
-partition's constraints and its sign-off configuration carry. No functional
-port group has a routed figure above it. Five groups (stall, entry_index,
-word_bin, word_last, hold_req) would take a budget above it with the full
-40 ps of margin, so the margin that they keep is between 1.1 ps (stall) and
-38.5 ps (word_last). These were not tightened again. The scan groups' routed figures are above their functional cut and
-far below their shift budget of 2,000 ps.
+routed top of the release, the clean build of commit 2fa48ad
+(runs/signoff-release-2). The present column is what the partition's
+constraints and its sign-off configuration carry. One functional port group
+has a routed figure above it: stall reaches u_part1 at 274.6 ps against its
+constraint of 260 ps. The top's clock tree moved with the fix of that commit
+(the pads of each leaf at its registers), and the stall port had kept only
+1.1 ps on the layout before it. The partition was not tightened and signed
+off again for this release, so the item stays open. Flat timing over both
+levels times the stall paths through every copy with its own parasitics
+(Droop stall). Three more groups (entry_index, word_last, hold_req) would
+take a budget above the present one with the full 40 ps of margin, and keep
+6.5 ps (hold_req) to 35.8 ps (word_last). The scan groups' routed figures are
+above their functional cut and far below their shift budget of 2,000 ps.
 
 =================  =========  =======  =======  =======  =======  ======  =======
 port               direction  u_part0  u_part1  u_part2  u_part3  budget  present
 =================  =========  =======  =======  =======  =======  ======  =======
-rst_n              input      353.3    258.2    306.1    413.5    460 ps  560 ps
-stall              input      224.3    258.9    198.7    151.6    300 ps  260 ps
-entry_valid        input      254.0    247.8    301.2    285.2    350 ps  380 ps
-entry_kind         input      310.3    262.4    298.3    291.4    360 ps  370 ps
-entry_bin          input      287.5    265.9    288.5    294.4    340 ps  420 ps
-entry_index        input      353.5    353.1    377.8    327.5    420 ps  400 ps
-word_ready         input      275.5    221.8    281.1    229.8    330 ps  350 ps
-scan_in            input      479.5    496.3    500.7    463.4    250 ps  250 ps
-word_valid         output     415.7    392.8    434.5    388.5    480 ps  510 ps
-word_data          output     98.4     90.9     91.5     108.9    150 ps  150 ps
-word_bin           output     87.8     90.4     84.9     103.1    150 ps  140 ps
-word_last          output     84.4     91.2     81.3     101.5    150 ps  140 ps
-hold_req           output     358.9    156.1    275.9    476.8    520 ps  480 ps
-scan_out           output     487.8    440.5    380.7    174.7    250 ps  250 ps
+rst_n              input      422.1    264.6    345.6    457.9    500 ps  560 ps
+stall              input      217.1    274.6    187.6    154.3    320 ps  260 ps
+entry_valid        input      289.5    233.7    318.6    292.1    360 ps  380 ps
+entry_kind         input      296.9    250.2    298.2    281.1    340 ps  370 ps
+entry_bin          input      298.4    272.7    320.3    279.3    370 ps  420 ps
+entry_index        input      340.8    340.4    373.2    313.2    420 ps  400 ps
+word_ready         input      263.5    217.3    273.0    236.9    320 ps  350 ps
+scan_in            input      463.2    499.9    477.3    463.4    250 ps  250 ps
+word_valid         output     413.4    393.0    376.3    390.4    460 ps  510 ps
+word_data          output     94.5     98.3     95.5     105.8    150 ps  150 ps
+word_bin           output     87.7     97.2     87.7     99.7     140 ps  140 ps
+word_last          output     86.3     101.2    86.9     104.2    150 ps  140 ps
+hold_req           output     370.1    165.9    279.9    473.5    520 ps  480 ps
+scan_out           output     473.3    455.1    448.8    171.5    250 ps  250 ps
 =================  =========  =======  =======  =======  =======  ======  =======
 
 The copies' figures are in ps. The same run measures each copy's clock
@@ -772,14 +783,14 @@ not carried into it.
 ==========  ===============  ====================  ============  ==============
 copy        clock pin        pin to registers      skew inside   both levels
 ==========  ===============  ====================  ============  ==============
-u_part0     291.4 ps         266.6 ps              30.3 ps       557.9 ps
-u_part1     289.6 ps         266.6 ps              30.3 ps       556.2 ps
-u_part2     283.6 ps         266.6 ps              30.3 ps       550.2 ps
-u_part3     284.9 ps         266.6 ps              30.3 ps       551.5 ps
+u_part0     284.8 ps         266.6 ps              30.3 ps       551.4 ps
+u_part1     285.8 ps         266.6 ps              30.3 ps       552.4 ps
+u_part2     276.6 ps         266.6 ps              30.3 ps       543.2 ps
+u_part3     277.5 ps         266.6 ps              30.3 ps       544.1 ps
 share       300 ps           300 ps                50 ps         650 ps
 ==========  ===============  ====================  ============  ==============
 
-The skew between the four clock pins is 7.8 ps, inside its 30 ps share. The
+The skew between the four clock pins is 9.2 ps, inside its 30 ps share. The
 budget column, written as the partition's constraints for integration, is
 ``pic_part_budgets.sdc`` of the hand-off.
 
