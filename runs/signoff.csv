@@ -16,7 +16,7 @@ pic_top,bench_entries_per_cycle,8
 pic_top,cell_area_um2,15824.2
 pic_top,core_area_um2,45114.6
 pic_top,die_area_um2,155280
-pic_top,excepted_endpoints,724
+pic_top,excepted_endpoints,732
 pic_top,exceptions,9
 pic_top,hold_slack_ns,0.007573
 pic_top,max_delays_ns,8.3333
