@@ -414,7 +414,8 @@ registers.
 Open items
 ==========
 
-These items are open in release 1.0.
+These items are open in the release candidate, commit 2fa48ad, whose top is
+not yet signed off (its sign-off run failed only on a stale record figure).
 
 - The stall port of u_part1 is reached 274.6 ps after the mean clock
   arrival, against the 260 ps that the partition's constraints assume
