@@ -26,4 +26,24 @@ module fakeregfile_128x64 (
     end
   end
 
+  // idle read check
+  int unsigned idle_bin = 0;
+  bit idle_check = 1'b0;
+  int unsigned read_edges = 0;
+
+  initial begin
+    idle_check = $value$plusargs("idle_bin=%d", idle_bin) != 0;
+  end
+
+  // Leave the first six edges unjudged. From a random start the lane can read any address until
+  // the registered reset reaches its entry register, three edges after the reset pin falls.
+  always @(posedge rclk) begin
+    if (read_edges < 6) begin
+      read_edges <= read_edges + 1;
+    end else if (idle_check) begin
+      idle_read: assert (!(ren_in && raddr_in == idle_bin[6:0]))
+        else $error("read at address %0d, the idle bin, which no entry of this run uses", idle_bin);
+    end
+  end
+
 endmodule
