@@ -40,7 +40,8 @@
       "+test=random +seed=2",
       "+test=escapes",
       "+test=flush",
-      "+test=stalls +seed=3"
+      "+test=stalls +seed=3",
+      "+test=random +seed=4 +idle_bin=85"
     ]
   },
   "spec": "doc/spec.rst",

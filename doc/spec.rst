@@ -117,6 +117,14 @@ In a cycle whose entry register holds no valid entry, and in every frozen
 cycle, the read enables of all ten macros are low, so an idle or stalled lane
 draws no read power.
 
+The partition testbench checks this rule at the register files' pins. Its
+idle-bin run leaves every entry of one bin out of the case and presents that
+bin on ``entry_bin`` in every cycle without a valid entry, and the register
+file's simulation model fails on any read of that address after the first six
+edges. A read in a frozen cycle whose entry register holds a valid entry is
+not seen at the pins, and only the lane's RTL assertion on stalled cycles
+covers it.
+
 Codes
 -----
 

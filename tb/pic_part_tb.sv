@@ -107,6 +107,10 @@ module pic_part_tb;
   bit bin_last [LANES][BINS][$];
   int unsigned total_words;
 
+  // idle bin: no entry of the run uses it, and idle lanes present it
+  bit idle_bin_set = 1'b0;
+  int unsigned idle_bin = 0;
+
   // lane coding model, used for word counts and last flags
   logic [31:0] model_window [LANES][BINS][WINDOW];
   int unsigned model_valid [LANES][BINS];
@@ -214,7 +218,9 @@ module pic_part_tb;
       entry = entry_file[index];
       lane = entry[105];
       bin = entry[102:96];
-      lane_entries[lane].push_back(index);
+      if (!(idle_bin_set && bin == idle_bin)) begin
+        lane_entries[lane].push_back(index);
+      end
       case (entry[104:103])
         KIND_CODE: begin
           entry_words[index] = model_code(lane, bin, entry[95:0]);
@@ -245,6 +251,16 @@ module pic_part_tb;
                          name, lane, bin, bin_count[lane][bin], bin_last[lane][bin].size()));
         end
       end
+    end
+
+    // bins code independently, so the idle bin's words simply drop out
+    if (idle_bin_set) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        total_words -= bin_count[lane][idle_bin];
+        bin_count[lane][idle_bin] = 0;
+        bin_last[lane][idle_bin].delete();
+      end
+      note($sformatf("case %s: entries of bin %0d left out, idle lanes present it", name, idle_bin));
     end
     note($sformatf("case %s: %0d entries (%0d and %0d a lane), %0d words", name, entry_count,
                    lane_entries[0].size(), lane_entries[1].size(), total_words));
@@ -295,9 +311,8 @@ module pic_part_tb;
     end
   end
 
-  // The register files' read enables are not seen at the ports, and the bench may not reach inside
-  // the design, so the rule that a lane reads them only for an entry (specification, Bin state) is
-  // not checked here.
+  // The register files' read enables are not seen at the ports. With +idle_bin the lanes are given
+  // that bin only in cycles without a valid entry, and the macro model fails on any read of it.
 
   // entry registers freeze on the same edge as the lanes
   logic [LANES-1:0] entry_valid_q = '0;
@@ -310,6 +325,7 @@ module pic_part_tb;
   longint taken_edge [LANES][$];
   int unsigned taken_words [LANES][$];
   longint words_due [LANES] = '{default: 0};
+  longint idle_edges [LANES] = '{default: 0};
 
   assign entry_valid = entry_valid_q;
   assign entry_kind = entry_kind_q;
@@ -319,6 +335,9 @@ module pic_part_tb;
   always @(posedge core_clk) begin
     if (!rst_n) begin
       entry_valid_q <= '0;
+      if (idle_bin_set) begin
+        entry_bin_q <= {LANES{idle_bin[6:0]}};
+      end
     end else if (!stall_seen_q) begin
       unfrozen_edges++;
       for (int lane = 0; lane < LANES; lane++) begin
@@ -341,6 +360,10 @@ module pic_part_tb;
           entry_index_q[96*lane +: 96] <= entry[95:0];
         end else begin
           entry_valid_q[lane] <= 1'b0;
+          if (idle_bin_set) begin
+            entry_bin_q[7*lane +: 7] <= idle_bin[6:0];
+            idle_edges[lane]++;
+          end
         end
       end
     end
@@ -534,6 +557,13 @@ module pic_part_tb;
     if (!$value$plusargs("watchdog_us=%f", watchdog_us)) begin
       watchdog_us = 200.0;
     end
+    if ($value$plusargs("idle_bin=%d", idle_bin)) begin
+      idle_bin_set = 1'b1;
+      if (idle_bin >= BINS) begin
+        fail($sformatf("idle bin %0d out of range", idle_bin));
+        finish_bench();
+      end
+    end
     random_seed(seed);
     note($sformatf("test %s, seed %0d, core_clk %0.4f ns", test_name, seed, core_period));
 
@@ -598,6 +628,12 @@ module pic_part_tb;
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    if (idle_bin_set) begin
+      note($sformatf("idle bin %0d presented on %0d and %0d idle edges", idle_bin, idle_edges[0], idle_edges[1]));
+      if (idle_edges[0] == 0 || idle_edges[1] == 0) begin
+        fail("a lane was never idle, so the idle read check saw nothing");
+      end
+    end
     finish_bench();
   end
 
