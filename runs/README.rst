@@ -50,6 +50,8 @@ signoff-release-1      1f64de7  pic_top   FAIL       +4.9      0        +8.5    
 signoff-release-1 fix  2fa48ad  pic_top   subset     +31.4     0        +8.8     -         0       -
 signoff-release-2      2fa48ad  pic_part  PASS       +48.3     0        +7.1     -         0       7,885.2 (cells)
 signoff-release-2      2fa48ad  pic_top   FAIL       +31.4     0        +8.8     -         0       15,944.2 (cells)
+function-3             f92890b  pic_part  function   -         -        -        -         -       -
+timer-compare-1        2fa48ad  pic_top   timing     +24.57    0        -        -         -       -
 =====================  =======  ========  =========  ========  =======  =======  ========  ======  ===============
 
 The synthesis slacks are the synthesis tool's layout estimates. The runs were
