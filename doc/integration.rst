@@ -414,8 +414,8 @@ registers.
 Open items
 ==========
 
-These items are open in the release candidate, commit 2fa48ad, whose top is
-not yet signed off (its sign-off run failed only on a stale record figure).
+These items are open in release 1.0, commit 7c1897e, whose two levels are
+signed off (runs/signoff-release-3) with the layout of commit 2fa48ad.
 
 - The stall port of u_part1 is reached 274.6 ps after the mean clock
   arrival, against the 260 ps that the partition's constraints assume

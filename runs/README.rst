@@ -52,6 +52,8 @@ signoff-release-2      2fa48ad  pic_part  PASS       +48.3     0        +7.1    
 signoff-release-2      2fa48ad  pic_top   FAIL       +31.4     0        +8.8     -         0       15,944.2 (cells)
 function-3             f92890b  pic_part  function   -         -        -        -         -       -
 timer-compare-1        2fa48ad  pic_top   timing     +24.57    0        -        -         -       -
+signoff-release-3      7c1897e  pic_part  PASS       +48.3     0        +7.1     -         0       7,885.2 (cells)
+signoff-release-3      7c1897e  pic_top   PASS       +31.4     0        +8.8     -         0       15,944.2 (cells)
 =====================  =======  ========  =========  ========  =======  =======  ========  ======  ===============
 
 The synthesis slacks are the synthesis tool's layout estimates. The runs were
