@@ -27,25 +27,25 @@ set_load 5.0 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# Budgets from the routed top of commit 6d9811d (flow/handoff/budgets.tcl): the top's worst side over
-# the four copies, with 40 ps kept, in 10 ps steps, and never below the first cut from the placed top
-# of commit 395ff06. An input's budget is its arrival at the partition pin, an output's the top's
+# Budgets from the routed tops of commits 6d9811d and 2fa48ad (flow/handoff/budgets.tcl): the top's
+# worst side over the four copies, with 40 ps kept, in 10 ps steps, and never below an earlier cut,
+# the first from the placed top of commit 395ff06. An input's budget is its arrival at the partition pin, an output's the top's
 # share from the pin to the capturing register. The scan ports keep 250 ps, since they carry no data
 # in functional mode.
 set budgets {
   rst_n          input  560
-  stall          input  260
+  stall          input  320
   entry_valid[*] input  380
   entry_kind[*]  input  370
   entry_bin[*]   input  420
-  entry_index[*] input  400
+  entry_index[*] input  420
   word_ready[*]  input  350
   scan_in[*]     input  250
   word_valid[*]  output 510
   word_data[*]   output 150
   word_bin[*]    output 140
-  word_last[*]   output 140
-  hold_req       output 480
+  word_last[*]   output 150
+  hold_req       output 520
   scan_out[*]    output 250
 }
 foreach {name direction budget} $budgets {

@@ -751,34 +751,33 @@ new budget and its earlier cut, and both levels were laid out again. The
 figures below come from flow/handoff/budgets.tcl (``make handoff``) on the
 routed top of the release, the clean build of commit 2fa48ad
 (runs/signoff-release-2). The present column is what the partition's
-constraints and its sign-off configuration carry. One functional port group
-has a routed figure above it: stall reaches u_part1 at 274.6 ps against its
-constraint of 260 ps. The top's clock tree moved with the fix of that commit
-(the pads of each leaf at its registers), and the stall port had kept only
-1.1 ps on the layout before it. The partition was not tightened and signed
-off again for this release, so the item stays open. Flat timing over both
-levels times the stall paths through every copy with its own parasitics
-(Droop stall). Three more groups (entry_index, word_last, hold_req) would
-take a budget above the present one with the full 40 ps of margin, and keep
-6.5 ps (hold_req) to 35.8 ps (word_last). The scan groups' routed figures are
-above their functional cut and far below their shift budget of 2,000 ps.
+constraints and its sign-off configuration carry now. On that layout the
+stall group reached u_part1 at 274.6 ps against its constraint of 260 ps at
+the time, and entry_index, word_last and hold_req kept less than the full
+40 ps of margin. After release 1.0 these four groups took their new budgets,
+and both levels were laid out again. On the new top every functional group
+lies under its constraint with the full margin, the stall port at 213.7 ps at
+most (runs/budgets-2). That layout has not been signed off, so release 1.0
+keeps the release layout, whose stall path flat timing meets (Droop stall).
+The scan groups' routed figures are above their functional cut and far below
+their shift budget of 2,000 ps.
 
 =================  =========  =======  =======  =======  =======  ======  =======
 port               direction  u_part0  u_part1  u_part2  u_part3  budget  present
 =================  =========  =======  =======  =======  =======  ======  =======
 rst_n              input      422.1    264.6    345.6    457.9    500 ps  560 ps
-stall              input      217.1    274.6    187.6    154.3    320 ps  260 ps
+stall              input      217.1    274.6    187.6    154.3    320 ps  320 ps
 entry_valid        input      289.5    233.7    318.6    292.1    360 ps  380 ps
 entry_kind         input      296.9    250.2    298.2    281.1    340 ps  370 ps
 entry_bin          input      298.4    272.7    320.3    279.3    370 ps  420 ps
-entry_index        input      340.8    340.4    373.2    313.2    420 ps  400 ps
+entry_index        input      340.8    340.4    373.2    313.2    420 ps  420 ps
 word_ready         input      263.5    217.3    273.0    236.9    320 ps  350 ps
 scan_in            input      463.2    499.9    477.3    463.4    250 ps  250 ps
 word_valid         output     413.4    393.0    376.3    390.4    460 ps  510 ps
 word_data          output     94.5     98.3     95.5     105.8    150 ps  150 ps
 word_bin           output     87.7     97.2     87.7     99.7     140 ps  140 ps
-word_last          output     86.3     101.2    86.9     104.2    150 ps  140 ps
-hold_req           output     370.1    165.9    279.9    473.5    520 ps  480 ps
+word_last          output     86.3     101.2    86.9     104.2    150 ps  150 ps
+hold_req           output     370.1    165.9    279.9    473.5    520 ps  520 ps
 scan_out           output     473.3    455.1    448.8    171.5    250 ps  250 ps
 =================  =========  =======  =======  =======  =======  ======  =======
 

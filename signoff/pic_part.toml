@@ -37,7 +37,7 @@ input_ns = [0.0, 0.560]
 [[timing.port]]
 name = ["stall"]
 modes = ["func"]
-input_ns = [0.0, 0.260]
+input_ns = [0.0, 0.320]
 
 [[timing.port]]
 name = ["entry_valid*"]
@@ -57,7 +57,7 @@ input_ns = [0.0, 0.420]
 [[timing.port]]
 name = ["entry_index*"]
 modes = ["func"]
-input_ns = [0.0, 0.400]
+input_ns = [0.0, 0.420]
 
 [[timing.port]]
 name = ["word_ready*"]
@@ -82,12 +82,12 @@ output_ns = [0.0, 0.140]
 [[timing.port]]
 name = ["word_last*"]
 modes = ["func"]
-output_ns = [0.0, 0.140]
+output_ns = [0.0, 0.150]
 
 [[timing.port]]
 name = ["hold_req"]
 modes = ["func"]
-output_ns = [0.0, 0.480]
+output_ns = [0.0, 0.520]
 
 [[timing.port]]
 name = ["*"]
