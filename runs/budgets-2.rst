@@ -47,13 +47,18 @@ The clock reaches the latest partition register 544.9 ps after the top's
 clock port at most, and the four partition clock pins lie 5.9 ps apart.
 
 The partition's sign-off slack checks on the new layout
-(``signoff run signoff/pic_part.toml --only slack,electrical``) passed:
+(``signoff run signoff/pic_part.toml --only slack,electrical``) passed.
+
+The top's slack checks (``signoff run signoff/pic_top.toml --only
+slack,electrical``) passed on the new top as well.
 
 =====================  ====================  ====================
 figure                 release layout        new layout
 =====================  ====================  ====================
-setup func SS          +48.3 ps              +50.4 ps
-hold func FF           +7.1 ps               +10.2 ps
+pic_part setup SS      +48.3 ps              +50.4 ps
+pic_part hold          +7.1 ps               +10.2 ps
+pic_top setup SS       +31.4 ps              +17.6 ps
+pic_top hold           +8.8 ps               +8.1 ps
 =====================  ====================  ====================
 
 Not run on the new layout: the whole sign-off at either level, flat timing,
