@@ -5,7 +5,7 @@ Chimaera-PIC integration notes
 Chimaera-PIC is handed over as one hard block, ``pic_top``, which contains
 the four partitions ``u_part0`` to ``u_part3`` and the thermal and droop
 sensor ``td_sensor``. The block is a 2:1 rectangle of 557.28 um by
-278.64 um (its abstract, from the release layout, runs/signoff-release-2). The
+278.64 um (its abstract, from the layout of release 1.1, runs/signoff-release-4). The
 partitions sit in a row along the north edge and the top's logic and SRAMs
 in a band along the south edge. A GPU with two geometry front ends places
 two copies of the block, one for each front end. The copies share nothing,
@@ -39,15 +39,21 @@ insertion as its clock tree path, at a clock slew of 0 ps:
 ==========  ==================  ==================
 corner      core_clk, min-max   hclk, min-max
 ==========  ==================  ==================
-SS          398 to 501 ps       101 to 109 ps
-TT          322 to 392 ps       79 to 86 ps
-FF          278 to 336 ps       67 to 73 ps
+SS          401 to 524 ps       71 to 83 ps
+TT          321 to 409 ps       55 to 64 ps
+FF          277 to 354 ps       47 to 54 ps
 ==========  ==================  ==================
 
+Each range runs over the rising and falling clock edges. The model's hclk
+figures lie below the 114.7 ps mean arrival that sign-off reads at SS at the
+245 registers behind the hclk ports (runs/signoff-release-4), while the
+model's port timing agrees with the routed top within its bounds (Hand-off
+views). The cause of that difference was not looked for.
+
 On the routed top at SS the trunk reaches the four partition clock pins at
-277 ps to 286 ps and the latest partition register at 552 ps (specification,
-Partition budgets). These figures come from the hand-off views of the release
-layout, the clean build of commit 2fa48ad.
+278.8 ps to 284.7 ps and the latest partition register at 544.9 ps
+(specification, Partition budgets). These figures come from the hand-off
+views of release 1.1, the clean build of commit 524bceb.
 
 ``core_clk`` and ``hclk`` are asynchronous to each other, and every path
 between them ends in a synchronizer or in a register that a synchronized
@@ -235,7 +241,7 @@ The block has nine scan chains, all shifted with ``scan_en`` high. Chains 0
 to 7 are on ``core_clk`` and each runs through a segment of the top's
 registers and then through chain i of ``u_part0`` to ``u_part3``. Chain 8
 holds the hclk registers. The lengths below are the shift lengths of the scan
-check on the routed netlists of the release (runs/signoff-release-2).
+check on the routed netlists of release 1.1 (runs/signoff-release-4).
 
 =========  ============  ===============  =================================
 chain      scan_in       scan_out         flip-flops
@@ -274,7 +280,7 @@ Placement
 
 The sensor is placed in orientation N with its signal pins on M5 at its
 north edge. The rules below are read by the final floorplan check on the
-release layout (runs/signoff-release-2), where the whole check passes.
+layout of release 1.1 (runs/signoff-release-4), where the whole check passes.
 
 ===============  ======================================  ======================================
 rule             as built                                reading on the layout
@@ -289,19 +295,19 @@ keep-out         4 um on each side under a placement     no cell within the keep
                                                          4.0 um
 routing over it  no signal routing below M5, with its    routing blockage on M1 to M4 over the
                  LEF obstructing M1 to M4 over the       macro, and 0 signal wires, vias or
-                 whole macro                             patches below M5 over it (of 3,269,173
-                                                         signal shapes on 97,034 nets)
+                 whole macro                             patches below M5 over it (of 3,237,167
+                                                         signal shapes on 95,067 nets)
 supply           VDD and VSS on its M5 pins, connected   no item in the floorplan checks
                  by vias to the M6 straps of the core
                  grid
 ===============  ======================================  ======================================
 
 The floorplan checks do not read the supply connection. The grid solve of
-the top's sign-off run of the release lists the sensor's VDD and VSS
-terminals, and the sensor IR check reads drops of 0.810 mV (0.129%) and
-1.910 mV (0.303%) at them at SS. The project's own solve of the same grid at
-the specification's SRAM power reads 0.786 mV (0.125%) and 1.861 mV
-(0.295%). The static drop at the sensor's supply pins must stay within 1% of
+the top's sign-off run of release 1.1 lists the sensor's VDD and VSS
+terminals, and the sensor IR check reads drops of 0.785 mV (0.125%) and
+1.813 mV (0.288%) at them at SS. The project's own solve of the same grid at
+the specification's SRAM power reads 0.762 mV (0.121%) and 1.763 mV
+(0.280%). The static drop at the sensor's supply pins must stay within 1% of
 the supply. The clock trunk from the southwest corner runs north of the
 sensor's keep-out.
 
@@ -341,8 +347,8 @@ Hand-off views
 
 ``make handoff`` writes every view into ``BUILD_DIR/handoff`` from the
 finished databases of both levels, and checks each one as it is written. The
-release views were built from the clean build of commit 2fa48ad whose
-sign-off runs are recorded in runs/signoff-release-2, and every check passed
+views of release 1.1 were built from the clean build of commit 524bceb whose
+sign-off runs are recorded in runs/signoff-release-4, and every check passed
 (13 checks, 0 failed). Generated views are not kept in the repository.
 
 ============================  ====================  =============================================
@@ -405,7 +411,7 @@ clock gate as their reference, which the open timer leaves unclocked while
 the gate's test enable is held high, so every core_clk port lost its
 constraint in that mode. Read back on the routed netlist, the written and
 the flow's constraints leave the same endpoints unconstrained (none in
-functional mode, 26,702 in shift mode, the registers behind clock gates,
+functional mode, 26,997 in shift mode, the registers behind clock gates,
 which that timer does not clock with the test enable held high). The partition budgets are
 written by the same run as the specification's table (specification,
 Partition budgets) and count from the mean clock arrival at the partition's
@@ -414,22 +420,15 @@ registers.
 Open items
 ==========
 
-These items are open in release 1.0, commit 7c1897e, whose two levels are
-signed off (runs/signoff-release-3) with the layout of commit 2fa48ad.
+These items are open in release 1.1, commit 524bceb, whose two levels are
+signed off (runs/signoff-release-4).
 
-- The stall port of u_part1 is reached 274.6 ps after the mean clock
-  arrival, against the 260 ps that the partition's constraints assume
-  (specification, Partition budgets). Its driver is a scan flip-flop of the
-  smallest size with an INVx1 after it (123 ps of slew at the partition
-  pin), because the top's timing reads 397 ps of slack through the
-  partition's model and does not hold the budget. Flat timing over both
-  levels meets setup and hold on these paths, so the block works as
-  delivered, but the partition's own sign-off does not cover a chip that
-  used the same budget.
-- hold_req keeps 6.5 ps of its 40 ps budget margin.
-- The droop figure of the testbench is taken where the walker stops taking
-  primitives. The partitions' side of the stall (their stall registers and
-  the lane clock-gate enables) is timed by flat timing stage by stage
-  (specification, Droop stall), and is not measured by simulation.
+- The droop figure of sign-off's testbench is taken where the walker stops
+  taking primitives. The partitions' side of the stall (their stall
+  registers and the lane clock-gate enables) is timed by flat timing stage
+  by stage (specification, Droop stall), and is not measured by the
+  release's simulation.
+- The top's timing model gives hclk a clock tree path about 30 ps below the
+  arrival that sign-off reads at the hclk port registers (Pins and clocks).
 - The sensor's layout comes from the power team. The block's GDS carries its
   abstract only.

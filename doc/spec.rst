@@ -355,9 +355,9 @@ captured one period after its launch or a hold path on its launch edge, and
 when a slack is negative. The walker and dispatch registers are not in this
 check and are timed only within the flat timing of the whole design.
 
-The figures below come from the release layout, the clean build of commit
-2fa48ad (runs/signoff-release-2), with the netlists and parasitics that
-sign-off exported from it. Sign-off extracts one set of parasitics for all
+The figures below come from the layout of release 1.1, the clean build of
+commit 524bceb (runs/signoff-release-4), with the netlists and parasitics
+that sign-off exported from it. Sign-off extracts one set of parasitics for all
 corners, so the FF figures differ from the SS ones in the cell models only.
 The testbench's droop run reads 4 cycles on the RTL, on the top's routed
 netlist with the partition's RTL (sign-off's gate-level runs), and on the
@@ -369,10 +369,10 @@ stage timing below and by the derivation above, not by simulation.
 =========================  =====  ========  ========  ========  ========
 stage                      paths  setup SS  hold SS   setup FF  hold FF
 =========================  =====  ========  ========  ========  ========
-1 sensor register          1      522.3 ps  174.5 ps  579.0 ps  153.2 ps
-2 distribution registers   4      248.9 ps  153.8 ps  504.5 ps  76.5 ps
-3 partition stall          4      416.3 ps  132.9 ps  623.7 ps  50.1 ps
-4 lane clock-gate enables  8      338.1 ps  366.0 ps  561.4 ps  186.0 ps
+1 sensor register          1      539.5 ps  165.5 ps  589.1 ps  144.3 ps
+2 distribution registers   4      268.8 ps  152.4 ps  531.3 ps  75.6 ps
+3 partition stall          4      462.3 ps  139.0 ps  643.4 ps  50.8 ps
+4 lane clock-gate enables  8      381.4 ps  328.7 ps  572.4 ps  175.4 ps
 =========================  =====  ========  ========  ========  ========
 
 A lane that is frozen keeps every entry. A bin-state read that was issued at
@@ -735,69 +735,68 @@ uncertainty included. Each is taken from the routed and extracted top at SS
 with propagated clocks, the partitions by their slow timing view, for every
 copy and port, and the worst copy is kept with 40 ps of margin, rounded up to
 10 ps. A copy's mean clock arrival is the arrival at its clock pin plus the
-mean insertion of the partition's own layout (232.0 ps at SS). The scan ports
+mean insertion of the partition's own layout (226.8 ps at SS on the layout
+of release 1.1). The scan ports
 keep the first cut of 250 ps, because they carry no data in functional mode
 (in shift mode every port takes 0.4 of the 5 ns period). Their figures are
 listed all the same, and because the chains run from copy to copy they hold
 the other copy's own share as well.
 
-The budgets were taken three times from routed layouts. On the top of commit
+The budgets were taken four times from routed layouts. On the top of commit
 6d9811d seven port groups had a routed figure above the partition's
 constraints of the time, which came from the placement of commit 395ff06
 (rst_n 510.4 ps against 510, entry_valid 339.5 against 290, entry_kind 324.5
 against 300, word_ready 305.9 against 280, hold_req 439.3 against 380, and the
 two scan groups). Each group's constraint was then set to the larger of its
-new budget and its earlier cut, and both levels were laid out again. The
-figures below come from flow/handoff/budgets.tcl (``make handoff``) on the
-routed top of the release, the clean build of commit 2fa48ad
-(runs/signoff-release-2). The present column is what the partition's
-constraints and its sign-off configuration carry now. On that layout the
-stall group reached u_part1 at 274.6 ps against its constraint of 260 ps at
-the time, and entry_index, word_last and hold_req kept less than the full
-40 ps of margin. After release 1.0 these four groups took their new budgets,
-and both levels were laid out again. On the new top every functional group
-lies under its constraint with the full margin, the stall port at 213.7 ps at
-most (runs/budgets-2). That layout has not been signed off, so release 1.0
-keeps the release layout, whose stall path flat timing meets (Droop stall).
-The scan groups' routed figures are above their functional cut and far below
-their shift budget of 2,000 ps.
+new budget and its earlier cut, and both levels were laid out again. On the
+top of release 1.0 (runs/signoff-release-2) the stall group reached u_part1 at
+274.6 ps against its constraint of 260 ps, and entry_index, word_last and
+hold_req kept less than the full 40 ps of margin, so these four groups took
+their budgets from that top (runs/budgets-2) and both levels were laid out
+again. The figures below come from flow/handoff/budgets.tcl (``make
+handoff``) on the routed top of release 1.1, the clean build of commit
+524bceb (runs/signoff-release-4). The present column is what the
+partition's constraints and its sign-off configuration carry. Every
+functional group lies under its constraint with the full margin. The scan
+groups' routed figures are above their functional cut and far below their
+shift budget of 2,000 ps.
 
 =================  =========  =======  =======  =======  =======  ======  =======
 port               direction  u_part0  u_part1  u_part2  u_part3  budget  present
 =================  =========  =======  =======  =======  =======  ======  =======
-rst_n              input      422.1    264.6    345.6    457.9    500 ps  560 ps
-stall              input      217.1    274.6    187.6    154.3    320 ps  320 ps
-entry_valid        input      289.5    233.7    318.6    292.1    360 ps  380 ps
-entry_kind         input      296.9    250.2    298.2    281.1    340 ps  370 ps
-entry_bin          input      298.4    272.7    320.3    279.3    370 ps  420 ps
-entry_index        input      340.8    340.4    373.2    313.2    420 ps  420 ps
-word_ready         input      263.5    217.3    273.0    236.9    320 ps  350 ps
-scan_in            input      463.2    499.9    477.3    463.4    250 ps  250 ps
-word_valid         output     413.4    393.0    376.3    390.4    460 ps  510 ps
-word_data          output     94.5     98.3     95.5     105.8    150 ps  150 ps
-word_bin           output     87.7     97.2     87.7     99.7     140 ps  140 ps
-word_last          output     86.3     101.2    86.9     104.2    150 ps  150 ps
-hold_req           output     370.1    165.9    279.9    473.5    520 ps  520 ps
-scan_out           output     473.3    455.1    448.8    171.5    250 ps  250 ps
+rst_n              input      428.8    384.8    471.0    500.2    550 ps  560 ps
+stall              input      213.7    157.1    185.0    142.5    260 ps  320 ps
+entry_valid        input      247.5    241.0    276.3    283.0    330 ps  380 ps
+entry_kind         input      268.7    249.0    258.9    267.7    310 ps  370 ps
+entry_bin          input      288.9    256.1    288.8    287.6    330 ps  420 ps
+entry_index        input      340.8    328.8    317.5    274.6    390 ps  420 ps
+word_ready         input      256.2    227.8    251.4    235.9    300 ps  350 ps
+scan_in            input      464.9    492.7    479.7    417.6    250 ps  250 ps
+word_valid         output     402.6    347.0    419.8    396.3    460 ps  510 ps
+word_data          output     79.3     96.0     95.9     109.7    150 ps  150 ps
+word_bin           output     72.5     93.2     90.9     98.2     140 ps  140 ps
+word_last          output     71.7     100.0    87.5     99.1     150 ps  150 ps
+hold_req           output     425.5    135.1    272.3    341.9    470 ps  520 ps
+scan_out           output     447.3    422.7    376.2    157.1    250 ps  250 ps
 =================  =========  =======  =======  =======  =======  ======  =======
 
 The copies' figures are in ps. The same run measures each copy's clock
 against its shares of the clock budget (Clocking). The partition's own layout
-gives 266.6 ps from the clock pin to its latest register or macro and 30.3 ps
+gives 260.2 ps from the clock pin to its latest register or macro and 28.3 ps
 of skew, the same for every copy, because its clock pin slew at the top is
 not carried into it.
 
 ==========  ===============  ====================  ============  ==============
 copy        clock pin        pin to registers      skew inside   both levels
 ==========  ===============  ====================  ============  ==============
-u_part0     284.8 ps         266.6 ps              30.3 ps       551.4 ps
-u_part1     285.8 ps         266.6 ps              30.3 ps       552.4 ps
-u_part2     276.6 ps         266.6 ps              30.3 ps       543.2 ps
-u_part3     277.5 ps         266.6 ps              30.3 ps       544.1 ps
+u_part0     284.5 ps         260.2 ps              28.3 ps       544.8 ps
+u_part1     284.7 ps         260.2 ps              28.3 ps       544.9 ps
+u_part2     278.8 ps         260.2 ps              28.3 ps       539.0 ps
+u_part3     279.2 ps         260.2 ps              28.3 ps       539.5 ps
 share       300 ps           300 ps                50 ps         650 ps
 ==========  ===============  ====================  ============  ==============
 
-The skew between the four clock pins is 9.2 ps, inside its 30 ps share. The
+The skew between the four clock pins is 5.9 ps, inside its 30 ps share. The
 budget column, written as the partition's constraints for integration, is
 ``pic_part_budgets.sdc`` of the hand-off.
 

@@ -54,6 +54,10 @@ function-3             f92890b  pic_part  function   -         -        -       
 timer-compare-1        2fa48ad  pic_top   timing     +24.57    0        -        -         -       -
 signoff-release-3      7c1897e  pic_part  PASS       +48.3     0        +7.1     -         0       7,885.2 (cells)
 signoff-release-3      7c1897e  pic_top   PASS       +31.4     0        +8.8     -         0       15,944.2 (cells)
+budgets-2              c6e42c5  pic_top   budgets    +17.6     0        +8.1     -         -       -
+signoff-release-4      524bceb  pic_part  PASS       +50.4     0        +10.2    -         0       7,936.1 (cells)
+signoff-release-4      524bceb  pic_top   PASS       +17.6     0        +8.1     -         0       15,828.3 (cells)
+timer-compare-2        524bceb  both      timing     +45.9     0        +0.7     -         -       trial flow
 =====================  =======  ========  =========  ========  =======  =======  ========  ======  ===============
 
 The synthesis slacks are the synthesis tool's layout estimates. The runs were
