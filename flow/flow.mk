@@ -140,7 +140,7 @@ FLOORPLAN_DEF_$(1) ?= $(BUILD_DIR)/$(1)/4_place.def
 
 check-floorplan-$(1): $$(FLOORPLAN_DEF_$(1))
 	FLOW_LEVEL=$(1) FLOW_LEFS="$$(LEFS_$(1))" FLOW_PLATFORM=$(PLATFORM_DIR) \
-	FLOW_DEF=$$(FLOORPLAN_DEF_$(1)) $(OPENROAD) $(FLOW_ROOT)/check_floorplan.tcl
+	FLOW_DEF=$$(FLOORPLAN_DEF_$(1)) $(PNR) $(FLOW_ROOT)/check_floorplan.tcl
 
 .PHONY: check-floorplan-$(1)
 endef

@@ -58,6 +58,7 @@ budgets-2              c6e42c5  pic_top   budgets    +17.6     0        +8.1    
 signoff-release-4      524bceb  pic_part  PASS       +50.4     0        +10.2    -         0       7,936.1 (cells)
 signoff-release-4      524bceb  pic_top   PASS       +17.6     0        +8.1     -         0       15,828.3 (cells)
 timer-compare-2        524bceb  both      timing     +45.9     0        +0.7     -         -       trial flow
+router-steps-1         524bceb  both      checks     -         -        -        -         -       -
 =====================  =======  ========  =========  ========  =======  =======  ========  ======  ===============
 
 The synthesis slacks are the synthesis tool's layout estimates. The runs were

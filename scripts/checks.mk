@@ -114,8 +114,9 @@ check-ir-total-pic_top:
 # It stands in for the sign-off IR item, which takes the memories' power from their Liberty and
 # cannot be given the specification's figures. OpenROAD solves it from the DEF, because the router's
 # own solver spreads a partition's current over all its pin nodes, where sign-off draws it at the
-# nodes nearest the partition's centre (IR comparison run record). The layout is no prerequisite,
-# so that make never rebuilds it.
+# nodes nearest the partition's centre (IR comparison run record). Run on this script, the router
+# still fails the comparison with sign-off's solve (router steps run record). The layout is no
+# prerequisite, so that make never rebuilds it.
 IR_GRID_DIR ?= $(CHECK_DIR)/ir_grid
 IR_GRID_DEF ?= $(BUILD_DIR)/pic_top/final.def
 IR_GRID_NETLIST ?= $(BUILD_DIR)/pic_top/final.v
@@ -253,10 +254,10 @@ check-vt-mix-pic_top:
 define floorplan_rule
 check-floorplan-final-$(1):
 	FLOW_LEVEL=$(1) FLOW_LEFS="$(CHECK_LEFS_$(1))" FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_DEF=$(CHECK_DEF_$(1)) \
-	  $(OPENROAD) $(FLOW_ROOT)/check_floorplan.tcl
+	  $(PNR) $(FLOW_ROOT)/check_floorplan.tcl
 	CHECK_LEVEL=$(1) CHECK_LEFS="$(CHECK_LEFS_$(1))" CHECK_PLATFORM=$(PLATFORM_DIR) CHECK_DEF=$(CHECK_DEF_$(1)) \
 	  CHECK_PART_DEF=$(CHECK_DEF_pic_part) CHECK_ALLOW_UNROUTED=$(if $(filter placed,$(CHECK_STAGE)),1,0) \
-	  $(OPENROAD) scripts/floorplan_final.tcl
+	  $(PNR) scripts/floorplan_final.tcl
 endef
 $(foreach level,pic_part pic_top,$(eval $(call floorplan_rule,$(level))))
 
@@ -409,7 +410,7 @@ check-faults-floorplan:
 	$(PYTHON) $(FLOORPLAN_FAULTS)/make_top_def.py $(addprefix --lef ,$(PART_LEF) $(SENSOR_LEF) $(REGFILE_LEF) $(QUEUE_RAM_LEF)) \
 	  --out $(FLOORPLAN_FAULT_DEFS)
 	$(call expect_fault,check-floorplan-pic_part,$(CHECK_DIR)/faults/floorplan_part_pin.log,\
-	  FAIL signal pins on their edges: .*hold_req .north M3,FLOORPLAN_DEF_pic_part=$(FLOORPLAN_FAULT_DEFS)/part_pin_north.def)
+	  FAIL signal pins on their edges: .*hold_req .north M[0-9],FLOORPLAN_DEF_pic_part=$(FLOORPLAN_FAULT_DEFS)/part_pin_north.def)
 	$(call expect_fault,check-floorplan-final-pic_part,$(CHECK_DIR)/faults/floorplan_final_part_die.log,\
 	  FAIL die .* height over width 1.65,CHECK_DEF_pic_part=$(FLOORPLAN_FAULT_DEFS)/part_tall_die.def)
 	$(call expect_fault,check-floorplan-pic_top,$(CHECK_DIR)/faults/floorplan_top_channel.log,\

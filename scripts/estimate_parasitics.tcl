@@ -54,8 +54,21 @@ set input [open $full]
 set output [open $::env(CHECK_SPEF) w]
 set copying 1
 set dropped 0
+set in_map 0
+set mapped [dict create]
 while {[gets $input line] >= 0} {
+  # a writer may name the nets by index through the name map
+  if {[string match {\*NAME_MAP*} $line]} {
+    set in_map 1
+  } elseif {$in_map && [regexp {^(\*\d+)\s+(\S+)} $line -> index name]} {
+    dict set mapped $index $name
+  } elseif {[regexp {^\*[A-Z]} $line]} {
+    set in_map 0
+  }
   if {[regexp {^\*D_NET (\S+)} $line -> name]} {
+    if {[dict exists $mapped $name]} {
+      set name [dict get $mapped $name]
+    }
     set copying [expr {![dict exists $leave $name]}]
     incr dropped [expr {!$copying}]
   }
