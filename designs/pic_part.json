@@ -41,7 +41,8 @@
       "+test=escapes",
       "+test=flush",
       "+test=stalls +seed=3",
-      "+test=random +seed=4 +idle_bin=85"
+      "+test=random +seed=4 +idle_bin=85",
+      "+test=frozen +seed=5"
     ]
   },
   "spec": "doc/spec.rst",

@@ -121,9 +121,48 @@ The partition testbench checks this rule at the register files' pins. Its
 idle-bin run leaves every entry of one bin out of the case and presents that
 bin on ``entry_bin`` in every cycle without a valid entry, and the register
 file's simulation model fails on any read of that address after the first six
-edges. A read in a frozen cycle whose entry register holds a valid entry is
-not seen at the pins, and only the lane's RTL assertion on stalled cycles
-covers it.
+edges.
+
+Frozen cycles are checked at the same pins, in every run of the partition
+testbench. The testbench keeps a copy of the partition's stall register,
+computed from what it drives on ``stall``, and marks each coming edge of a
+frozen cycle in the package ``pic_tb_regfile_pkg``, which is compiled with the
+register file's simulation model. The model fails an immediate assertion
+(``frozen_read``, ``frozen_write``) on a read or write enable that is high or
+unknown at such an edge. At the end of each run the testbench requires that
+all 20 macros of the two lanes registered with the package, that each was
+judged at every frozen edge, and that at the other edges each read and wrote
+exactly as often as the testbench's copy of the lanes' valid bits predicts.
+A macro that is not simulated by this model, or not clocked, therefore fails
+the run. The check reads only the model's ports, so it needs no path into the
+design and applies to a netlist whose macros keep the model.
+
+The frozen run (``+test=frozen +seed=5``) presents an entry at every edge at
+which the lanes advance, starts a droop stall of 1 to 4 edges with a chance
+of 25% at each edge without one, and adds the hold through phases of
+back-pressure. It fails unless each lane had frozen edges with a valid entry
+in its entry register and in its write-back register, and unless freezes of
+one, two and three or more edges all occurred.
+
+=====================================  ============================
+frozen run on the RTL (runs/function-4)  count
+=====================================  ============================
+edges judged                           3,260
+frozen edges                           1,374
+freezes of 1, 2 and 3 or more edges    108, 119 and 252
+frozen edges with a valid entry        lane 0: 1,294 in the entry
+                                       register, 1,323 in the
+                                       write-back register; lane 1:
+                                       1,359 and 1,361
+=====================================  ============================
+
+With ``&& advance`` removed from the read enable, or from the write enable,
+in a copy of ``rtl/pic_lane.sv`` without its assertions, the run stopped at
+the first frozen edge on ``frozen_read`` or ``frozen_write``. Before this
+check the write-enable change passed every run, because a write in a frozen
+cycle stores the word already written. On a netlist synthesized from that
+copy, sign-off's gate-level runs failed every run that freezes the lanes, on
+``frozen_write``. The layout's netlist has not been simulated with the check.
 
 Codes
 -----

@@ -262,7 +262,7 @@ endef
 $(foreach level,pic_part pic_top,$(eval $(call floorplan_rule,$(level))))
 
 # four-state idle run of the top, on the RTL and on the final netlist
-XPROP_MODELS = tb/pic_tb_sensor_pkg.sv sim/fakeram7_64x256.sv sim/fakeregfile_128x64.sv sim/td_sensor.sv
+XPROP_MODELS = tb/pic_tb_sensor_pkg.sv tb/pic_tb_regfile_pkg.sv sim/fakeram7_64x256.sv sim/fakeregfile_128x64.sv sim/td_sensor.sv
 XPROP_RTL ?= $(RTL_pic_top)
 
 check-xprop-rtl-pic_top:

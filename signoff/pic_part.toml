@@ -102,7 +102,7 @@ load_ff = 5.0
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["sim/fakeregfile_128x64.sv"]
+model = ["tb/pic_tb_regfile_pkg.sv", "sim/fakeregfile_128x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -23,7 +23,7 @@ sdc = ["constraints/pic_top_shift.sdc"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["sim/fakeregfile_128x64.sv"]
+model = ["tb/pic_tb_regfile_pkg.sv", "sim/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "fakeram7_64x256"

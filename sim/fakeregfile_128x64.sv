@@ -46,4 +46,38 @@ module fakeregfile_128x64 (
     end
   end
 
+  // Frozen-cycle check, for a bench that sets pic_tb_regfile_pkg's judging and frozen: at an edge of
+  // a frozen cycle (the lane's stall register high) neither enable may be high, nor unknown. The
+  // counts let the bench see that every macro was judged, at each frozen edge, and that its reads
+  // and writes at the other edges match the entries that the bench gave.
+  int unsigned macro_id = 0;
+
+  initial begin
+    macro_id = pic_tb_regfile_pkg::register_macro($sformatf("%m"));
+  end
+
+  always @(posedge rclk) begin
+    if (pic_tb_regfile_pkg::judging) begin
+      if (pic_tb_regfile_pkg::frozen) begin
+        pic_tb_regfile_pkg::frozen_read_edges[macro_id]++;
+        frozen_read: assert (ren_in === 1'b0)
+          else $error("read enable %b at address %0d in a frozen cycle", ren_in, raddr_in);
+      end else if (ren_in === 1'b1) begin
+        pic_tb_regfile_pkg::reads[macro_id]++;
+      end
+    end
+  end
+
+  always @(posedge wclk) begin
+    if (pic_tb_regfile_pkg::judging) begin
+      if (pic_tb_regfile_pkg::frozen) begin
+        pic_tb_regfile_pkg::frozen_write_edges[macro_id]++;
+        frozen_write: assert (wen_in === 1'b0)
+          else $error("write enable %b at address %0d in a frozen cycle", wen_in, waddr_in);
+      end else if (wen_in === 1'b1) begin
+        pic_tb_regfile_pkg::writes[macro_id]++;
+      end
+    end
+  end
+
 endmodule

@@ -12,6 +12,7 @@ module pic_part_tb;
   localparam int MAX_EXPECT = 1 << 17;
   localparam int FIFO_THRESHOLD = 8;
   localparam int LANE_LATENCY_BOUND = 16;
+  localparam int MACROS_PER_LANE = 10;
 
   localparam logic [1:0] KIND_CODE = 2'd0;
   localparam logic [1:0] KIND_FLUSH = 2'd1;
@@ -313,6 +314,126 @@ module pic_part_tb;
 
   // The register files' read enables are not seen at the ports. With +idle_bin the lanes are given
   // that bin only in cycles without a valid entry, and the macro model fails on any read of it.
+  //
+  // Frozen cycles: at an edge after stall_seen_q has gone high the lanes are frozen, and the macro
+  // model (sim/fakeregfile_128x64.sv) fails on any read or write enable there, told of these
+  // edges through pic_tb_regfile_pkg. The lane pipeline's valid bits are copied here from the
+  // entries driven, advancing at the other edges: the entry register (stage 0) reads its bin and
+  // the write-back register (stage 4) writes it. At the end every run compares the models' counts
+  // with these, so a macro that is not simulated by the model, or not clocked, fails the run.
+  logic [4:0] lane_pipe [LANES] = '{default: '0};
+  longint judged_edges = 0;
+  longint frozen_judged = 0;
+  longint reads_due [LANES] = '{default: 0};
+  longint writes_due [LANES] = '{default: 0};
+  longint frozen_read_held [LANES] = '{default: 0};
+  longint frozen_write_held [LANES] = '{default: 0};
+  longint freezes [3] = '{default: 0};
+  int unsigned frozen_length = 0;
+
+  always @(posedge core_clk) begin
+    // the flags as the models see them at this edge
+    if (pic_tb_regfile_pkg::judging) begin
+      judged_edges++;
+      if (pic_tb_regfile_pkg::frozen) begin
+        frozen_judged++;
+        frozen_length++;
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (lane_pipe[lane][0]) begin
+            frozen_read_held[lane]++;
+          end
+          if (lane_pipe[lane][4]) begin
+            frozen_write_held[lane]++;
+          end
+        end
+      end else begin
+        if (frozen_length != 0) begin
+          freezes[frozen_length < 3 ? frozen_length - 1 : 2]++;
+          frozen_length = 0;
+        end
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (lane_pipe[lane][0]) begin
+            reads_due[lane]++;
+          end
+          if (lane_pipe[lane][4]) begin
+            writes_due[lane]++;
+          end
+        end
+      end
+    end
+
+    // for the models: the next edge is judged out of reset, and frozen when stall_seen_q takes a
+    // high stall_q now
+    pic_tb_regfile_pkg::judging <= rst_n;
+    pic_tb_regfile_pkg::frozen <= rst_n && stall_q;
+
+    if (!rst_n) begin
+      lane_pipe <= '{default: '0};
+    end else if (!stall_seen_q) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_pipe[lane] <= {lane_pipe[lane][3:0], entry_valid[lane]};
+      end
+    end
+  end
+
+  // each lane's ten macros read and write as its entries say; called between edges
+  task automatic check_register_files(bit frozen_run);
+    int unsigned matched [LANES];
+    bit same;
+    int unsigned expected;
+
+    expected = LANES * MACROS_PER_LANE;
+    note($sformatf("register files: %0d models, %0d judged edges, %0d frozen (freezes of 1, 2 and 3 or more edges: %0d, %0d and %0d)",
+                   pic_tb_regfile_pkg::macros, judged_edges, frozen_judged, freezes[0], freezes[1], freezes[2]));
+    for (int lane = 0; lane < LANES; lane++) begin
+      note($sformatf("lane %0d: %0d reads and %0d writes due, %0d frozen edges with the entry register valid and %0d with the write-back register valid",
+                     lane, reads_due[lane], writes_due[lane], frozen_read_held[lane], frozen_write_held[lane]));
+    end
+    if (pic_tb_regfile_pkg::macros != expected) begin
+      fail($sformatf("%0d register-file models registered, %0d expected: a macro that sim/fakeregfile_128x64.sv does not simulate is not checked",
+                     pic_tb_regfile_pkg::macros, expected));
+      return;
+    end
+    if (judged_edges == 0) begin
+      fail("no edge was judged at the register files");
+    end
+
+    matched = '{default: 0};
+    for (int id = 0; id < expected; id++) begin
+      string name;
+      name = pic_tb_regfile_pkg::macro_name[id];
+      if (pic_tb_regfile_pkg::frozen_read_edges[id] != frozen_judged || pic_tb_regfile_pkg::frozen_write_edges[id] != frozen_judged) begin
+        fail($sformatf("%s judged %0d read and %0d write edges of %0d frozen ones", name,
+                       pic_tb_regfile_pkg::frozen_read_edges[id], pic_tb_regfile_pkg::frozen_write_edges[id], frozen_judged));
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (pic_tb_regfile_pkg::reads[id] == reads_due[lane] && pic_tb_regfile_pkg::writes[id] == writes_due[lane]) begin
+          matched[lane]++;
+        end
+      end
+    end
+    // a lane's macros share their enables, so each macro counts as one lane's entries say
+    same = reads_due[1] == reads_due[0] && writes_due[1] == writes_due[0];
+    if (same ? matched[0] != expected : matched[0] != MACROS_PER_LANE || matched[1] != MACROS_PER_LANE) begin
+      fail($sformatf("%0d and %0d register files read and wrote as lanes 0 and 1's entries say (%0d and %0d reads, %0d and %0d writes), %0d each expected",
+                     matched[0], matched[1], reads_due[0], reads_due[1], writes_due[0], writes_due[1], MACROS_PER_LANE));
+      for (int id = 0; id < expected; id++) begin
+        note($sformatf("%s: %0d reads, %0d writes", pic_tb_regfile_pkg::macro_name[id],
+                       pic_tb_regfile_pkg::reads[id], pic_tb_regfile_pkg::writes[id]));
+      end
+    end
+
+    if (frozen_run) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (frozen_read_held[lane] == 0 || frozen_write_held[lane] == 0) begin
+          fail($sformatf("lane %0d: no frozen edge with a valid entry in the entry register or in the write-back register", lane));
+        end
+      end
+      if (freezes[0] == 0 || freezes[1] == 0 || freezes[2] == 0) begin
+        fail("the frozen run lacks freezes of one, two or three and more edges");
+      end
+    end
+  endtask
 
   // entry registers freeze on the same edge as the lanes
   logic [LANES-1:0] entry_valid_q = '0;
@@ -610,6 +731,21 @@ module pic_part_tb;
         ready_percent = 80;
         run_case(200000);
       end
+      "frozen": begin
+        // an entry at every edge at which the lanes advance, until the case runs out, and short
+        // freezes often, from the droop side and from the hold under back-pressure
+        load_case("part_random");
+        idle_percent = 0;
+        stall_percent = 25;
+        stall_max = 4;
+        fork
+          run_case(200000);
+          begin
+            @(posedge rst_n);
+            pressure_phases(60, 30);
+          end
+        join
+      end
       "stalls": begin
         load_case("part_random");
         idle_percent = 10;
@@ -628,6 +764,8 @@ module pic_part_tb;
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    @(negedge core_clk);
+    check_register_files(test_name == "frozen");
     if (idle_bin_set) begin
       note($sformatf("idle bin %0d presented on %0d and %0d idle edges", idle_bin, idle_edges[0], idle_edges[1]));
       if (idle_edges[0] == 0 || idle_edges[1] == 0) begin
