@@ -9,7 +9,7 @@ RTL_pic_top := $(wildcard $(call json,pic_top,["files"]))
 BENCH_TOP_pic_top := $(call json_text,pic_top,["bench"]["top"])
 BENCH_TOP_pic_part := $(call json_text,pic_part,["bench"]["top"])
 BENCH_pic_top := tb/pic_tb_sensor_pkg.sv tb/pic_tb_regfile_pkg.sv $(RTL_pic_top) $(wildcard sim/*.sv) $(call json,pic_top,["bench"]["files"])
-BENCH_pic_part := tb/pic_tb_regfile_pkg.sv $(RTL_pic_part) $(wildcard sim/fakeregfile_128x64.sv) $(call json,pic_part,["bench"]["files"])
+BENCH_pic_part := tb/pic_tb_regfile_pkg.sv $(RTL_pic_part) $(wildcard sim/fakeregfile_128x64.sv sim/ICGx1_ASAP7_75t_L.sv) $(call json,pic_part,["bench"]["files"])
 
 SYNTH_INPUTS_pic_part = $(RTL_pic_part) constraints/pic_part_func.sdc constraints/pic_part_common.sdc $(SYNTH_SCRIPT)
 SYNTH_INPUTS_pic_top = $(RTL_pic_top) constraints/pic_top_func.sdc constraints/pic_top_common.sdc \

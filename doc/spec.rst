@@ -367,8 +367,9 @@ edge  stage                      registers or pins                           cou
                                  ``[3].u_stage``, one under each partition
 3     partition stall registers  ``stall_q`` in each of ``u_part0`` to       4
                                  ``u_part3``
-4     lane clock-gate enables    ``ENA`` of ``u_clock_gate`` in              8
-                                 ``g_lane[0]`` and ``g_lane[1]`` of each
+4     lane clock-gate enables    ``ENA`` of                                  8
+                                 ``g_lane[0].u_lane.u_clock_gate`` and
+                                 ``g_lane[1].u_lane.u_clock_gate`` in each
                                  partition
 ====  =========================  ==========================================  =====
 
@@ -398,12 +399,6 @@ The figures below come from the layout of release 1.1, the clean build of
 commit 524bceb (runs/signoff-release-4), with the netlists and parasitics
 that sign-off exported from it. Sign-off extracts one set of parasitics for all
 corners, so the FF figures differ from the SS ones in the cell models only.
-The testbench's droop run reads 4 cycles on the RTL, on the top's routed
-netlist with the partition's RTL (sign-off's gate-level runs), and on the
-routed netlists of both levels together (``make
-check-droop-netlist-pic_top``). It takes the figure where the walker stops
-taking primitives, so the partitions' side of the stall is covered by the
-stage timing below and by the derivation above, not by simulation.
 
 =========================  =====  ========  ========  ========  ========
 stage                      paths  setup SS  hold SS   setup FF  hold FF
@@ -413,6 +408,51 @@ stage                      paths  setup SS  hold SS   setup FF  hold FF
 3 partition stall          4      462.3 ps  139.0 ps  643.4 ps  50.8 ps
 4 lane clock-gate enables  8      381.4 ps  328.7 ps  572.4 ps  175.4 ps
 =========================  =====  ========  ========  ========  ========
+
+On the release layout the testbench's droop run read 4 cycles on the RTL, on the
+top's routed netlist with the partition's RTL (sign-off's gate-level runs),
+and on the routed netlists of both levels together, with the figure taken
+where the walker stops taking primitives.
+
+The testbench takes the droop figure at the walker, and this is the figure
+that sign-off's bench check reads, because sign-off refuses a testbench that
+reaches into the design. The project's droop checks take it at every lane as
+well. They compile the lane probes (``tb/pic_top_lane_probe.sv``), which the
+sign-off configuration does not list, after the testbench, and run the test
+with ``+droop_lanes``. The probe file binds a probe into every ``pic_part``,
+and the probe counts the rising edges of the gated clocks of the partition's
+two lane clock gates. In
+the partition's routed netlist each gate is the cell
+``\g_lane[N].u_lane.u_clock_gate.u_icg``, which the define
+``PIC_TB_PART_NETLIST`` selects. For each lane the testbench finds the first
+edge after edge 0 at which the gated clock does not pulse, and the first edge
+after the alert falls at which it pulses again. The figure is then the
+largest of the eight lanes' figures and the walker's.
+
+A run with the lanes fails when the walker's figure or any lane's, for the
+stall or for its release, differs from 4, when a lane's gated clock does not
+pulse at edge 0 or pulses while the alert is high, and when a partition has
+no probe or more than one. A run with ``+droop_lanes`` and no probes fails
+for that reason. The runs below were made on the working files on commit
+524bceb, the netlist check on the netlists that sign-off exported from the
+build of that commit.
+
+==============================  ===============  ======  ======================================
+design                          taken at         figure  run
+==============================  ===============  ======  ======================================
+RTL                             walker           4       sign-off's bench check, ``test=droop``
+                                                         (``signoff run signoff/pic_top.toml
+                                                         --only design,bench``)
+RTL                             walker, 8 lanes  4       ``make check-droop-lanes-pic_top``
+routed netlists, both levels    walker, 8 lanes  4       ``make check-droop-netlist-pic_top``
+==============================  ===============  ======  ======================================
+
+Every lane stopped at edge 4 and pulsed again 4 edges after the alert fell.
+With ``u_part2`` taking its stall a cycle late, through a register added in
+the top's RTL (``make check-faults-droop-lanes``) or in its routed netlist
+(``make check-faults-droop-netlist``), the walker still reads 4, the lanes of
+``u_part2`` read 5 for the stall and for its release, and both checks fail.
+Sign-off's gate-level runs have not been repeated with this testbench.
 
 A lane that is frozen keeps every entry. A bin-state read that was issued at
 the edge before the freeze is kept at the SRAM's output, which does not

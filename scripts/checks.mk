@@ -316,14 +316,18 @@ $(foreach level,pic_part pic_top,$(eval $(call scan_rule,$(level))))
 # specification (Droop stall). The simulator's exit status is kept beside its log, so that a failed
 # build or run is judged with the log and not skipped.
 DROOP_LATENCY_LIMIT = 4
+DROOP_LANES = 8
 DROOP_NETLIST_DIR ?= $(CHECK_DIR)/droop_netlist
 DROOP_NETLIST_WALL ?= 1800
 DROOP_NETLIST_SIM ?= droop-netlist-sim
 
 # The test ends near 2.5 us. The bench's own watchdog of 200 us would hold a stuck netlist for
 # about half an hour, so it is cut to 20 us here.
-DROOP_NETLIST_PLUSARGS ?= +test=droop +watchdog_us=20
+DROOP_NETLIST_PLUSARGS ?= +test=droop +watchdog_us=20 +droop_lanes
 DROOP_BENCH = $(call json,pic_top,["bench"]["files"])
+# lane probes, and the escaped gate names of the partition's netlist for them
+DROOP_PROBES ?= tb/pic_top_lane_probe.sv
+DROOP_NETLIST_DEFINES = +define+PIC_TB_PART_NETLIST
 
 droop-netlist-sim: $(CELL_MODELS)
 	@test -n "$(SIM_GATE)" || (echo "ERROR SIM_GATE is not set" >&2; exit 1)
@@ -334,11 +338,28 @@ droop-netlist-sim: $(CELL_MODELS)
 	@test "$$(grep -cE '^ *pic_part +u_part[0-3] ' $(CHECK_NETLIST_pic_top))" = 4 \
 	  || (echo "ERROR $(CHECK_NETLIST_pic_top) does not place pic_part as u_part0 to u_part3"; exit 1)
 	timeout $(DROOP_NETLIST_WALL) $(SIM_GATE) $(BENCH_TOP_pic_top) $(GATE_FILES) $(CHECK_NETLIST_pic_part) $(CHECK_NETLIST_pic_top) \
-	  $(DROOP_BENCH) $(DROOP_NETLIST_PLUSARGS) > $(DROOP_NETLIST_DIR)/sim.log 2>&1; echo $$? > $(DROOP_NETLIST_DIR)/status
+	  $(DROOP_NETLIST_DEFINES) $(DROOP_BENCH) $(DROOP_PROBES) $(DROOP_NETLIST_PLUSARGS) > $(DROOP_NETLIST_DIR)/sim.log 2>&1; \
+	  echo $$? > $(DROOP_NETLIST_DIR)/status
 
 check-droop-netlist-pic_top: $(DROOP_NETLIST_SIM)
 	@$(PYTHON) scripts/droop_netlist.py --log $(DROOP_NETLIST_DIR)/sim.log --status $(DROOP_NETLIST_DIR)/status \
-	  --limit $(DROOP_LATENCY_LIMIT) --wall $(DROOP_NETLIST_WALL)
+	  --limit $(DROOP_LATENCY_LIMIT) --wall $(DROOP_NETLIST_WALL) --lanes $(DROOP_LANES)
+
+# the same test on the RTL, with the lane probes
+DROOP_LANES_DIR ?= $(CHECK_DIR)/droop_lanes
+DROOP_LANES_RTL ?= $(RTL_pic_top)
+DROOP_LANES_PLUSARGS ?= +test=droop +droop_lanes
+
+droop-lanes-sim:
+	@test -n "$(SIM_BENCH)" || (echo "ERROR SIM_BENCH is not set" >&2; exit 1)
+	@mkdir -p $(DROOP_LANES_DIR)
+	@rm -f $(DROOP_LANES_DIR)/sim.log $(DROOP_LANES_DIR)/status
+	timeout $(DROOP_NETLIST_WALL) $(SIM_BENCH) $(BENCH_TOP_pic_top) tb/pic_tb_sensor_pkg.sv $(DROOP_LANES_RTL) $(wildcard sim/*.sv) \
+	  $(DROOP_BENCH) $(DROOP_PROBES) $(DROOP_LANES_PLUSARGS) > $(DROOP_LANES_DIR)/sim.log 2>&1; echo $$? > $(DROOP_LANES_DIR)/status
+
+check-droop-lanes-pic_top: droop-lanes-sim
+	@$(PYTHON) scripts/droop_netlist.py --log $(DROOP_LANES_DIR)/sim.log --status $(DROOP_LANES_DIR)/status \
+	  --limit $(DROOP_LATENCY_LIMIT) --wall $(DROOP_NETLIST_WALL) --lanes $(DROOP_LANES) --subject "the RTL"
 
 # Bad inputs that the scan, Vt mix, four-state and floorplan checks must fail on. The partition's
 # own layout is read where a fault needs it, and is never a make prerequisite here, because a
@@ -366,10 +387,25 @@ check-faults-droop-netlist: $(CELL_MODELS)
 	$(call expect_fault,check-droop-netlist-pic_top,$(CHECK_DIR)/faults/droop_netlist_late.log,\
 	  droop on the final netlists: 5 cycles \(limit 4\): FAIL$$,CHECK_NETLIST_pic_top=$(FAULT_INPUTS)/droop_netlist/pic_top.v \
 	  DROOP_NETLIST_DIR=$(CHECK_DIR)/faults/droop_netlist_late CELL_MODELS=$(CELL_MODELS))
+	$(PYTHON) $(DROOP_NETLIST_FAULTS)/late_partition.py --netlist $(DROOP_NETLIST_FAULT_SOURCE) \
+	  --out $(FAULT_INPUTS)/droop_netlist_late_part
+	$(call expect_fault,check-droop-netlist-pic_top,$(CHECK_DIR)/faults/droop_netlist_late_part.log,\
+	  lane 4 .u_part2 g_lane.0..: droop latency 5 cycles,CHECK_NETLIST_pic_top=$(FAULT_INPUTS)/droop_netlist_late_part/pic_top.v \
+	  DROOP_NETLIST_DIR=$(CHECK_DIR)/faults/droop_netlist_late_part CELL_MODELS=$(CELL_MODELS))
 	$(call expect_fault,check-droop-netlist-pic_top,$(CHECK_DIR)/faults/droop_netlist_no_figure.log,\
 	  ERROR no FIGURE droop_latency_cycles line,$(call droop_log_fault,no_figure))
 	$(call expect_fault,check-droop-netlist-pic_top,$(CHECK_DIR)/faults/droop_netlist_bench_error.log,\
 	  ERROR the bench reported 2 error lines,$(call droop_log_fault,bench_error))
+
+# The lanes' check on the RTL with u_part2 stalled a cycle late, and without the probes that it
+# asks for.
+check-faults-droop-lanes:
+	$(PYTHON) $(DROOP_NETLIST_FAULTS)/late_partition.py --rtl rtl/pic_top.sv --out $(FAULT_INPUTS)/droop_lanes_late_part
+	$(call expect_fault,check-droop-lanes-pic_top,$(CHECK_DIR)/faults/droop_lanes_late_part.log,\
+	  lane 4 .u_part2 g_lane.0..: droop latency 5 cycles,DROOP_LANES_DIR=$(CHECK_DIR)/faults/droop_lanes_late_part \
+	  DROOP_LANES_RTL="$(filter-out rtl/pic_top.sv,$(RTL_pic_top)) $(FAULT_INPUTS)/droop_lanes_late_part/pic_top.sv")
+	$(call expect_fault,check-droop-lanes-pic_top,$(CHECK_DIR)/faults/droop_lanes_no_probes.log,\
+	  the lanes of u_part0 are watched by 0 probes,DROOP_LANES_DIR=$(CHECK_DIR)/faults/droop_lanes_no_probes DROOP_PROBES=)
 
 VT_FAULTS = tests/faults/vt_mix
 
@@ -429,14 +465,16 @@ check-faults-floorplan:
 CHECKS += check-flat-timing-pic_top check-clock-tree-pic_top check-droop-path-pic_top check-ir-sensor-pic_top check-ir-total-pic_top \
 	check-ir-grid-pic_top check-ir-sensor-grid-pic_top check-ir-total-grid-pic_top check-ir-compare-pic_top \
 	check-vt-mix-pic_part check-vt-mix-pic_top check-floorplan-final-pic_part check-floorplan-final-pic_top \
-	check-xprop-rtl-pic_top check-xprop-netlist-pic_top check-scan-pic_part check-scan-pic_top check-droop-netlist-pic_top
+	check-xprop-rtl-pic_top check-xprop-netlist-pic_top check-scan-pic_part check-scan-pic_top check-droop-netlist-pic_top \
+	check-droop-lanes-pic_top
 
 .PHONY: check-flat-timing-pic_top check-clock-tree-pic_top check-ir-sensor-pic_top check-ir-total-pic_top \
 	ir-grid-pic_top check-ir-grid-pic_top check-ir-sensor-grid-pic_top check-ir-total-grid-pic_top \
 	ir-compare-pic_top check-ir-compare-pic_top check-faults check-faults-flat check-faults-ir check-faults-ir-grid check-faults-ir-compare check-faults-scan check-faults-vt-mix check-faults-xprop check-faults-floorplan \
 	check-vt-mix-pic_part check-vt-mix-pic_top check-floorplan-final-pic_part check-floorplan-final-pic_top \
 	check-xprop-rtl-pic_top check-xprop-netlist-pic_top check-scan-pic_part check-scan-pic_top \
-	droop-netlist-sim check-droop-netlist-pic_top check-faults-droop-netlist
+	droop-netlist-sim check-droop-netlist-pic_top check-faults-droop-netlist \
+	droop-lanes-sim check-droop-lanes-pic_top check-faults-droop-lanes
 
 # Gate on the last layout of each level in CI: structure at the slow corner and the router's DRC
 # report, with the router's own slack at both corners shown beside them (sign-off's slack check
@@ -523,7 +561,7 @@ check-gate-faults: $(GATE_FAULT_CASES) gate-fault-listed
 
 # every fault target
 check-faults: check-faults-flat check-faults-ir check-faults-ir-grid check-faults-ir-compare check-gate-faults check-faults-scan check-faults-vt-mix \
-	check-faults-xprop check-faults-floorplan check-faults-droop check-faults-droop-netlist check-faults-handoff
+	check-faults-xprop check-faults-floorplan check-faults-droop check-faults-droop-netlist check-faults-droop-lanes check-faults-handoff
 	@echo "PASS every check failed on its bad inputs"
 
 include tests/faults/droop/faults.mk

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Judges the top testbench's droop test on the final netlists from its log and the simulator's exit status."""
+"""Judges the top testbench's droop test from its log and the simulator's exit status, on the final netlists
+or on the RTL, with or without the figures of the lanes."""
 
 import argparse
 import re
@@ -10,6 +11,8 @@ FIGURE = re.compile(r"^FIGURE droop_latency_cycles\b")
 FIGURE_VALUE = re.compile(r"^FIGURE droop_latency_cycles (-?\d+)\s*$")
 MISMATCH = re.compile(r"\b(\d+) tiles with a mismatch\b")
 BENCH_ERROR = re.compile(r"^ERROR\b|\bBENCH FAIL\b|^too many errors")
+LANE = re.compile(r"^\[[0-9.]+ ns\] lane (\d+) \(u_part\d g_lane\[\d\]\): gated clock stopped at edge (-?\d+), "
+                  r"pulsed again (-?\d+) edges after the alert fell$")
 
 
 def read_status(path):
@@ -49,6 +52,11 @@ def judge(lines, status, args):
         print(line)
     if bench_errors:
         errors.append(f"ERROR the bench reported {len(bench_errors)} error lines")
+    if args.lanes:
+        seen = [int(match.group(1)) for match in map(LANE.match, lines) if match]
+        if sorted(seen) != list(range(args.lanes)):
+            errors.append(f"ERROR lane figures in the log for lanes {seen or 'none'}, expected lanes 0 to {args.lanes - 1} once each")
+
     mismatches = sum(int(match.group(1)) for line in lines for match in MISMATCH.finditer(line))
     if mismatches:
         errors.append(f"ERROR {mismatches} tiles with a mismatch")
@@ -63,6 +71,8 @@ def main():
     parser.add_argument("--status", required=True, help="file holding the simulator's exit status")
     parser.add_argument("--limit", required=True, type=int, help="most cycles allowed from the alert to the stall")
     parser.add_argument("--wall", default="?", help="wall-clock limit of the simulation, for the message")
+    parser.add_argument("--lanes", type=int, default=0, help="lanes whose figures the log must hold")
+    parser.add_argument("--subject", default="the final netlists", help="what was simulated, for the verdict line")
     args = parser.parse_args()
 
     status, status_error = read_status(args.status)
@@ -86,7 +96,7 @@ def main():
 
     passed = not errors and figure is not None and figure <= args.limit
     shown = f"{figure} cycles" if figure is not None else "no figure"
-    print(f"droop on the final netlists: {shown} (limit {args.limit}): {'PASS' if passed else 'FAIL'}")
+    print(f"droop on {args.subject}: {shown} (limit {args.limit}): {'PASS' if passed else 'FAIL'}")
     return 0 if passed else 1
 
 

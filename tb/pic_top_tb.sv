@@ -1,3 +1,18 @@
+package pic_top_tb_lanes_pkg;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int PARTS = 4;
+  localparam int LANES = 2 * PARTS;
+
+  // written by the lane probes, which only the droop checks compile in; lane 2 * partition + g_lane
+  int unsigned probes [PARTS];
+  string unplaced [$];
+  int unsigned gated_pulses [LANES];
+
+endpackage
+
 module pic_top_tb;
 
   timeunit 1ns;
@@ -476,6 +491,56 @@ module pic_top_tb;
           && pic_tb_sensor_pkg::alert_fall_time > pic_tb_sensor_pkg::alert_rise_time
           && $realtime > pic_tb_sensor_pkg::alert_fall_time + core_period / 4.0) begin
         droop_release_latency = int'(($realtime - pic_tb_sensor_pkg::alert_fall_time) / core_period);
+      end
+    end
+  end
+
+  // stall and release at the lanes' gated clocks, when the lane probes are compiled in
+  localparam int DROOP_LANES = pic_top_tb_lanes_pkg::LANES;
+
+  bit lanes_measured = 1'b0;
+  int lane_latency [DROOP_LANES];
+  int lane_release_latency [DROOP_LANES];
+  bit lane_ran_at_launch [DROOP_LANES];
+  bit lane_pulsed_in_stall [DROOP_LANES];
+  int unsigned lane_pulses_seen [DROOP_LANES];
+  realtime core_edge_time = 0.0;
+
+  initial begin
+    foreach (lane_latency[lane]) begin
+      lane_latency[lane] = -1;
+      lane_release_latency[lane] = -1;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    core_edge_time = $realtime;
+  end
+
+  // Judged half a cycle after each rising edge of core_clk, once the gated clocks have pulsed on it
+  // or not. Edges are counted from the one at which the sensor launched droop_alert (edge 0).
+  always @(negedge core_clk) begin
+    for (int lane = 0; lane < DROOP_LANES; lane++) begin
+      bit pulsed;
+      pulsed = pic_top_tb_lanes_pkg::gated_pulses[lane] != lane_pulses_seen[lane];
+      lane_pulses_seen[lane] = pic_top_tb_lanes_pkg::gated_pulses[lane];
+      if (droop_measure && lanes_measured && core_rst_n && pic_tb_sensor_pkg::alert_rises != 0
+          && core_edge_time > pic_tb_sensor_pkg::alert_rise_time - core_period / 4.0) begin
+        if (core_edge_time < pic_tb_sensor_pkg::alert_rise_time + core_period / 4.0) begin
+          lane_ran_at_launch[lane] = pulsed;
+        end else if (lane_latency[lane] < 0) begin
+          if (!pulsed) begin
+            lane_latency[lane] = int'((core_edge_time - pic_tb_sensor_pkg::alert_rise_time) / core_period);
+          end
+        end else if (lane_release_latency[lane] < 0 && pulsed) begin
+          if (pic_tb_sensor_pkg::alert_fall_time > pic_tb_sensor_pkg::alert_rise_time
+              && core_edge_time > pic_tb_sensor_pkg::alert_fall_time + core_period / 4.0) begin
+            lane_release_latency[lane] = int'((core_edge_time - pic_tb_sensor_pkg::alert_fall_time) / core_period);
+          end else if (!lane_pulsed_in_stall[lane]) begin
+            lane_pulsed_in_stall[lane] = 1'b1;
+            fail($sformatf("lane %0d (u_part%0d g_lane[%0d]): gated clock pulsed while droop_alert was high", lane, lane / 2, lane % 2));
+          end
+        end
       end
     end
   end
@@ -2129,19 +2194,71 @@ module pic_top_tb;
     feed_frame(LIST_BASE, POOL_BASE, POOL_CHUNKS_LARGE);
     temperature_transfer(10'h2a5);
 
+    // The lanes are measured when their probes are compiled in, and must be when +droop_lanes is
+    // given. Sign-off's bench has no probes and takes the figure at the walker alone.
+    lanes_measured = $test$plusargs("droop_lanes");
+    foreach (pic_top_tb_lanes_pkg::probes[part]) begin
+      if (pic_top_tb_lanes_pkg::probes[part] != 0) begin
+        lanes_measured = 1'b1;
+      end
+    end
+    if (pic_top_tb_lanes_pkg::unplaced.size() != 0) begin
+      lanes_measured = 1'b1;
+    end
+    if (lanes_measured) begin
+      foreach (pic_top_tb_lanes_pkg::probes[part]) begin
+        if (pic_top_tb_lanes_pkg::probes[part] != 1) begin
+          fail($sformatf("the lanes of u_part%0d are watched by %0d probes, expected 1", part, pic_top_tb_lanes_pkg::probes[part]));
+        end
+      end
+      foreach (pic_top_tb_lanes_pkg::unplaced[i]) begin
+        fail($sformatf("lane probe %s is not under a partition u_part0 to u_part3", pic_top_tb_lanes_pkg::unplaced[i]));
+      end
+    end else begin
+      note("no lane probes: the droop figure is taken at the walker alone");
+    end
+
     // mid-traffic, measured
     wait_accepted(prim_count / 5);
     droop_measure = 1'b1;
     droop_pulse(24);
     repeat (12) @(posedge core_clk);
     droop_measure = 1'b0;
-    $display("FIGURE droop_latency_cycles %0d", droop_latency);
-    note($sformatf("stall released %0d edges after the alert fell", droop_release_latency));
+    note($sformatf("walker: prim_ready fell %0d edges after the alert rose, rose %0d edges after it fell",
+                   droop_latency, droop_release_latency));
+    begin
+      int figure;
+      figure = droop_latency;
+      if (lanes_measured) begin
+        for (int lane = 0; lane < DROOP_LANES; lane++) begin
+          note($sformatf("lane %0d (u_part%0d g_lane[%0d]): gated clock stopped at edge %0d, pulsed again %0d edges after the alert fell",
+                         lane, lane / 2, lane % 2, lane_latency[lane], lane_release_latency[lane]));
+          if (lane_latency[lane] < 0 || !lane_ran_at_launch[lane] || figure < 0) begin
+            figure = -1;
+          end else if (lane_latency[lane] > figure) begin
+            figure = lane_latency[lane];
+          end
+        end
+      end
+      $display("FIGURE droop_latency_cycles %0d", figure);
+    end
     if (droop_latency != 4) begin
-      fail($sformatf("droop latency %0d cycles, expected 4", droop_latency));
+      fail($sformatf("droop latency at the walker %0d cycles, expected 4", droop_latency));
     end
     if (droop_release_latency != 4) begin
-      fail($sformatf("stall release latency %0d cycles, expected 4", droop_release_latency));
+      fail($sformatf("stall release latency at the walker %0d cycles, expected 4", droop_release_latency));
+    end
+    for (int lane = 0; lanes_measured && lane < DROOP_LANES; lane++) begin
+      if (!lane_ran_at_launch[lane]) begin
+        fail($sformatf("lane %0d (u_part%0d g_lane[%0d]): gated clock did not pulse at the alert's launch edge", lane, lane / 2, lane % 2));
+      end
+      if (lane_latency[lane] != 4) begin
+        fail($sformatf("lane %0d (u_part%0d g_lane[%0d]): droop latency %0d cycles, expected 4", lane, lane / 2, lane % 2, lane_latency[lane]));
+      end
+      if (lane_release_latency[lane] != 4) begin
+        fail($sformatf("lane %0d (u_part%0d g_lane[%0d]): stall release latency %0d cycles, expected 4",
+                       lane, lane / 2, lane % 2, lane_release_latency[lane]));
+      end
     end
 
     // short alerts
