@@ -354,7 +354,7 @@ droop-lanes-sim:
 	@test -n "$(SIM_BENCH)" || (echo "ERROR SIM_BENCH is not set" >&2; exit 1)
 	@mkdir -p $(DROOP_LANES_DIR)
 	@rm -f $(DROOP_LANES_DIR)/sim.log $(DROOP_LANES_DIR)/status
-	timeout $(DROOP_NETLIST_WALL) $(SIM_BENCH) $(BENCH_TOP_pic_top) tb/pic_tb_sensor_pkg.sv $(DROOP_LANES_RTL) $(wildcard sim/*.sv) \
+	timeout $(DROOP_NETLIST_WALL) $(SIM_BENCH) $(BENCH_TOP_pic_top) tb/pic_tb_sensor_pkg.sv tb/pic_tb_regfile_pkg.sv $(DROOP_LANES_RTL) $(wildcard sim/*.sv) \
 	  $(DROOP_BENCH) $(DROOP_PROBES) $(DROOP_LANES_PLUSARGS) > $(DROOP_LANES_DIR)/sim.log 2>&1; echo $$? > $(DROOP_LANES_DIR)/status
 
 check-droop-lanes-pic_top: droop-lanes-sim
