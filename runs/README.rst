@@ -59,6 +59,7 @@ signoff-release-4      524bceb  pic_part  PASS       +50.4     0        +10.2   
 signoff-release-4      524bceb  pic_top   PASS       +17.6     0        +8.1     -         0       15,828.3 (cells)
 timer-compare-2        524bceb  both      timing     +45.9     0        +0.7     -         -       trial flow
 router-steps-1         524bceb  both      checks     -         -        -        -         -       -
+function-4             76aa1ba  both      function   -         -        -        -         -       -
 =====================  =======  ========  =========  ========  =======  =======  ========  ======  ===============
 
 The synthesis slacks are the synthesis tool's layout estimates. The runs were
