@@ -427,7 +427,9 @@ signed off (runs/signoff-release-4).
   taking primitives. The partitions' side of the stall (their stall
   registers and the lane clock-gate enables) is timed by flat timing stage
   by stage (specification, Droop stall), and is not measured by the
-  release's simulation.
+  release's simulation. The project's droop checks that followed the
+  release measure it at every lane and read 4 cycles on the release's
+  routed netlists.
 - The top's timing model gives hclk a clock tree path about 30 ps below the
   arrival that sign-off reads at the hclk port registers (Pins and clocks).
 - The sensor's layout comes from the power team. The block's GDS carries its

@@ -409,10 +409,10 @@ stage                      paths  setup SS  hold SS   setup FF  hold FF
 4 lane clock-gate enables  8      381.4 ps  328.7 ps  572.4 ps  175.4 ps
 =========================  =====  ========  ========  ========  ========
 
-On the release layout the testbench's droop run read 4 cycles on the RTL, on the
+In release 1.1 the testbench's droop run read 4 cycles on the RTL, on the
 top's routed netlist with the partition's RTL (sign-off's gate-level runs),
 and on the routed netlists of both levels together, with the figure taken
-where the walker stops taking primitives.
+where the walker stops taking primitives (runs/signoff-release-4).
 
 The testbench takes the droop figure at the walker, and this is the figure
 that sign-off's bench check reads, because sign-off refuses a testbench that
@@ -421,8 +421,7 @@ well. They compile the lane probes (``tb/pic_top_lane_probe.sv``), which the
 sign-off configuration does not list, after the testbench, and run the test
 with ``+droop_lanes``. The probe file binds a probe into every ``pic_part``,
 and the probe counts the rising edges of the gated clocks of the partition's
-two lane clock gates. In
-the partition's routed netlist each gate is the cell
+two lane clock gates. In the partition's routed netlist each gate is the cell
 ``\g_lane[N].u_lane.u_clock_gate.u_icg``, which the define
 ``PIC_TB_PART_NETLIST`` selects. For each lane the testbench finds the first
 edge after edge 0 at which the gated clock does not pulse, and the first edge
@@ -433,9 +432,9 @@ A run with the lanes fails when the walker's figure or any lane's, for the
 stall or for its release, differs from 4, when a lane's gated clock does not
 pulse at edge 0 or pulses while the alert is high, and when a partition has
 no probe or more than one. A run with ``+droop_lanes`` and no probes fails
-for that reason. The runs below were made on the working files on commit
-524bceb, the netlist check on the netlists that sign-off exported from the
-build of that commit.
+for that reason. The runs below were made on the testbench that followed
+release 1.1, the netlist check on the netlists that sign-off exported from
+the release build (runs/function-4).
 
 ==============================  ===============  ======  ======================================
 design                          taken at         figure  run
