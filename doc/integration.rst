@@ -44,11 +44,13 @@ TT          321 to 409 ps       55 to 64 ps
 FF          277 to 354 ps       47 to 54 ps
 ==========  ==================  ==================
 
-Each range runs over the rising and falling clock edges. The model's hclk
-figures lie below the 114.7 ps mean arrival that sign-off reads at SS at the
-245 registers behind the hclk ports (runs/signoff-release-4), while the
-model's port timing agrees with the routed top within its bounds (Hand-off
-views). The cause of that difference was not looked for.
+Each range runs over the rising and falling clock edges. The model starts
+at the clock pin with an ideal edge, so the chip's own driver and slew come
+on top. Sign-off's arrivals include the driving cell that the block's
+constraints assume at each clock port: at SS it adds 29 to 34 ps on hclk (69
+to 73 ps of slew at the pin) and 23 to 27 ps on core_clk, and the 245
+registers behind the hclk ports see a mean arrival of 114.7 ps
+(runs/signoff-release-4).
 
 On the routed top at SS the trunk reaches the four partition clock pins at
 278.8 ps to 284.7 ps and the latest partition register at 544.9 ps
@@ -430,7 +432,5 @@ signed off (runs/signoff-release-4).
   release's simulation. The project's droop checks that followed the
   release measure it at every lane and read 4 cycles on the release's
   routed netlists.
-- The top's timing model gives hclk a clock tree path about 30 ps below the
-  arrival that sign-off reads at the hclk port registers (Pins and clocks).
 - The sensor's layout comes from the power team. The block's GDS carries its
   abstract only.
