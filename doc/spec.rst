@@ -162,7 +162,9 @@ the first frozen edge on ``frozen_read`` or ``frozen_write``. Before this
 check the write-enable change passed every run, because a write in a frozen
 cycle stores the word already written. On a netlist synthesized from that
 copy, sign-off's gate-level runs failed every run that freezes the lanes, on
-``frozen_write``. The layout's netlist has not been simulated with the check.
+``frozen_write``. On the routed netlist of release 1.1 every run of the
+partition passed in sign-off's gate-level check with all 20 macros judged
+(runs/function-4).
 
 Codes
 -----

@@ -46,7 +46,7 @@ run signoff/pic_part.toml --only bench,coverage,mutants``):
    mutants: all 30 of 30 caught (2 proved equivalent, 1 set aside), control 20 of 20
 
 The top's design and bench checks passed with the new model list (14 of 14
-and 16 of 16). The layout's netlist was not simulated with the check.
+and 16 of 16).
 
 Droop at every lane
 ===================
@@ -81,4 +81,19 @@ Every lane stopped at edge 4 and pulsed again 4 edges after the alert fell.
 ``make check-faults-droop-lanes`` and ``make check-faults-droop-netlist``
 failed as expected on the late partition and on a run without probes.
 Sign-off's mutation check of the top passed with the new testbench (30 of
-30, control 20 of 20). Sign-off's gate-level runs were not repeated.
+30, control 20 of 20).
+
+Gate level
+==========
+
+Sign-off's gate-level check was then run with both testbenches at commit
+42b4ae4 on the release build of runs/signoff-release-4 (``signoff run
+signoff/LEVEL.toml --only gatesim``), so the frozen-cycle check ran on the
+partition's synthesized and routed netlists:
+
+.. code-block:: text
+
+   PASS  gatesim      16 of 16 items passed, 132 s      (pic_part)
+   final/test=frozen,seed=5 | passes from seed1, seed2, seed3, ones
+   register files: 20 models, 2657 judged edges, 338 frozen (freezes of 1, 2 and 3 or more edges: 7, 5 and 60)
+   PASS  gatesim      24 of 24 items passed, 625 s      (pic_top)
