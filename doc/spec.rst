@@ -453,7 +453,8 @@ With ``u_part2`` taking its stall a cycle late, through a register added in
 the top's RTL (``make check-faults-droop-lanes``) or in its routed netlist
 (``make check-faults-droop-netlist``), the walker still reads 4, the lanes of
 ``u_part2`` read 5 for the stall and for its release, and both checks fail.
-Sign-off's gate-level runs have not been repeated with this testbench.
+Sign-off's gate-level runs passed with this testbench on the release netlists
+(runs/function-4).
 
 A lane that is frozen keeps every entry. A bin-state read that was issued at
 the edge before the freeze is kept at the SRAM's output, which does not
