@@ -83,3 +83,5 @@ $(foreach level,$(LEVELS),$(eval $(call equiv_layout_rule,$(level))))
 
 # router settings of a level, read once after the floorplan's netlist is linked
 PNR_SETTINGS_pic_top = tools/pnr_top.tcl
+# router timer settings, read by every layout stage (flow/flow.mk)
+PNR_TIMER_SETTINGS = tools/pnr_timer.tcl
