@@ -44,6 +44,13 @@ LIBS_pic_top ?= $(CELL_LIBS_SS) $(REGFILE_LIB) $(QUEUE_RAM_LIB) $(SENSOR_LIB) $(
 
 FLOW_SCRIPTS = $(FLOW_ROOT)/scripts
 
+# Every stage reads load.tcl, which times routed wires with the parasitics that extract.tcl writes
+# in a session of the open layout tool (the sign-off extractor), and sources the layout tool's own
+# timer settings when a make include names them in PNR_TIMER_SETTINGS.
+FLOW_LOAD_INPUTS = $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/extract.tcl $(PNR_TIMER_SETTINGS)
+export FLOW_EXTRACT = $(OPENROAD)
+export FLOW_TIMER_SETTINGS = $(PNR_TIMER_SETTINGS)
+
 # A stage that fails may have written its checkpoint already, so its outputs are removed.
 .DELETE_ON_ERROR:
 
@@ -73,39 +80,39 @@ endef
 
 define level_rules
 $(BUILD_DIR)/$(1)/1_floorplan.odb: $(NETLIST_$(1)) $(filter-out $(CELL_LEFS),$(LEFS_$(1))) \
-    $(call stage_inputs,$(1),floorplan,$(SDC_$(1)) constraints/$(1)_common.sdc $(FLOW_SCRIPTS)/load.tcl \
+    $(call stage_inputs,$(1),floorplan,$(SDC_$(1)) constraints/$(1)_common.sdc $(FLOW_LOAD_INPUTS) \
       $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_ROOT)/$(1)/config.tcl $(FLOW_ROOT)/$(1)/floorplan.tcl)
 	$$(call flow_stage,$(1),floorplan)
 
 $(BUILD_DIR)/$(1)/2_power_grid.odb: $(BUILD_DIR)/$(1)/1_floorplan.odb \
-    $(call stage_inputs,$(1),power_grid,$(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/power_grid.tcl $(FLOW_ROOT)/$(1)/power_grid.tcl)
+    $(call stage_inputs,$(1),power_grid,$(FLOW_LOAD_INPUTS) $(FLOW_SCRIPTS)/power_grid.tcl $(FLOW_ROOT)/$(1)/power_grid.tcl)
 	$$(call flow_stage,$(1),power_grid,$$<)
 
-$(BUILD_DIR)/$(1)/3_scan_swap.odb: $(BUILD_DIR)/$(1)/2_power_grid.odb $(call stage_inputs,$(1),scan_swap,$(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/scan_swap.tcl)
+$(BUILD_DIR)/$(1)/3_scan_swap.odb: $(BUILD_DIR)/$(1)/2_power_grid.odb $(call stage_inputs,$(1),scan_swap,$(FLOW_LOAD_INPUTS) $(FLOW_SCRIPTS)/scan_swap.tcl)
 	$$(call flow_stage,$(1),scan_swap,$$<)
 
 $(BUILD_DIR)/$(1)/4_place.odb $(BUILD_DIR)/$(1)/4_place.def &: $(BUILD_DIR)/$(1)/3_scan_swap.odb \
-    $(call stage_inputs,$(1),place,$(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_ROOT)/$(1)/scan.tcl)
+    $(call stage_inputs,$(1),place,$(FLOW_LOAD_INPUTS) $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_ROOT)/$(1)/scan.tcl)
 	$$(call flow_stage,$(1),place,$$<)
 
 $(BUILD_DIR)/$(1)/4_place.png: $(BUILD_DIR)/$(1)/4_place.odb $(call stage_inputs,$(1),picture,$(FLOW_SCRIPTS)/picture.tcl)
 	FLOW_LEFS="$(LEFS_$(1))" FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_DEF=$(BUILD_DIR)/$(1)/4_place.def \
 	FLOW_IMAGE=$$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) $(FLOW_SCRIPTS)/picture.tcl
 
-$(BUILD_DIR)/$(1)/5_cts.odb: $(BUILD_DIR)/$(1)/4_place.odb $(call stage_inputs,$(1),cts,$(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/cts.tcl $(FLOW_ROOT)/$(1)/cts.tcl)
+$(BUILD_DIR)/$(1)/5_cts.odb: $(BUILD_DIR)/$(1)/4_place.odb $(call stage_inputs,$(1),cts,$(FLOW_LOAD_INPUTS) $(FLOW_SCRIPTS)/cts.tcl $(FLOW_ROOT)/$(1)/cts.tcl)
 	$$(call flow_stage,$(1),cts,$$<)
 
-$(BUILD_DIR)/$(1)/5_2_hold.odb: $(BUILD_DIR)/$(1)/5_cts.odb $(call stage_inputs,$(1),hold,$(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/hold.tcl $(FLOW_ROOT)/$(1)/hold.tcl)
+$(BUILD_DIR)/$(1)/5_2_hold.odb: $(BUILD_DIR)/$(1)/5_cts.odb $(call stage_inputs,$(1),hold,$(FLOW_LOAD_INPUTS) $(FLOW_SCRIPTS)/hold.tcl $(FLOW_ROOT)/$(1)/hold.tcl)
 	$$(call flow_stage,$(1),hold,$$<,hold,FLOW_LIBS="$$(FAST_LIBS_$(1))")
 
 $(BUILD_DIR)/$(1)/6_route.odb: $(BUILD_DIR)/$(1)/5_2_hold.odb \
-    $(call stage_inputs,$(1),route,$(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/route.tcl $(FLOW_ROOT)/$(1)/route.tcl)
+    $(call stage_inputs,$(1),route,$(FLOW_LOAD_INPUTS) $(FLOW_SCRIPTS)/route.tcl $(FLOW_ROOT)/$(1)/route.tcl)
 	$$(call flow_stage,$(1),route,$$<)
 
 # ECO on the routed layout, one corner a session: slew, setup and hold at the slow corner, then hold
 # at the fast one
 $(BUILD_DIR)/$(1)/7_1_eco_slow.odb: $(BUILD_DIR)/$(1)/6_route.odb \
-    $(call stage_inputs,$(1),eco,$(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/eco.tcl $(FLOW_ROOT)/$(1)/eco.tcl)
+    $(call stage_inputs,$(1),eco,$(FLOW_LOAD_INPUTS) $(FLOW_SCRIPTS)/eco.tcl $(FLOW_ROOT)/$(1)/eco.tcl)
 	$$(call flow_stage,$(1),eco,$$<,eco_slow,FLOW_CORNER=ss FLOW_ECO_OUTPUT=7_1_eco_slow \
 	  FLOW_ECO_DRC=$(BUILD_DIR)/$(1)/6_route_drc.rpt)
 
@@ -115,7 +122,7 @@ $(BUILD_DIR)/$(1)/7_eco.odb: $(BUILD_DIR)/$(1)/7_1_eco_slow.odb
 
 $(BUILD_DIR)/$(1)/final.odb $(BUILD_DIR)/$(1)/final.def $(BUILD_DIR)/$(1)/final.v $(BUILD_DIR)/$(1)/final.gds &: \
     $(BUILD_DIR)/$(1)/7_eco.odb \
-    $(call stage_inputs,$(1),finish,$(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/gds_merge.py $(FLOW_ROOT)/$(1)/finish.tcl)
+    $(call stage_inputs,$(1),finish,$(FLOW_LOAD_INPUTS) $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/gds_merge.py $(FLOW_ROOT)/$(1)/finish.tcl)
 	$$(call flow_stage,$(1),finish,$$<)
 
 $(BUILD_DIR)/$(1)/final.png: $(BUILD_DIR)/$(1)/final.def $(call stage_stamp,$(1),picture)
@@ -151,7 +158,7 @@ $(foreach level,pic_part pic_top,$(eval $(call check_rules,$(level))))
 # final layout in a session of its own, from the constraints without port drivers
 PART_LIB_TT = $(PART_DIR)/pic_part_tt.lib
 
-PART_ABSTRACT_INPUTS := $(call stage_inputs,pic_part,abstract,$(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/abstract.tcl)
+PART_ABSTRACT_INPUTS := $(call stage_inputs,pic_part,abstract,$(FLOW_LOAD_INPUTS) $(FLOW_SCRIPTS)/abstract.tcl)
 
 $(PART_LEF) $(PART_LIB_SS) &: $(PART_DIR)/final.odb $(PART_ABSTRACT_INPUTS)
 	$(call flow_stage,pic_part,abstract,$<,abstract_ss,FLOW_CORNER=ss FLOW_SKIP_PORT_DRIVERS=1)

@@ -32,7 +32,7 @@ HANDOFF_LEFS_pic_top = $(TECH_LEF) $(CELL_LEFS) $(REGFILE_LEF) $(QUEUE_RAM_LEF) 
 # one router session: $(call handoff_session,LEVEL,SCRIPT,LOG,LIBS,SDC,ENVIRONMENT)
 define handoff_session
 FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD_DIR)/$(1) FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) \
-FLOW_LIBS="$(4)" FLOW_SDC=$(5) FLOW_INPUT_DB=$(BUILD_DIR)/$(1)/final.odb HANDOFF_DIR=$(HANDOFF_DIR) $(6) \
+FLOW_LEFS="$(LEFS_$(1))" FLOW_LIBS="$(4)" FLOW_SDC=$(5) FLOW_INPUT_DB=$(BUILD_DIR)/$(1)/final.odb HANDOFF_DIR=$(HANDOFF_DIR) $(6) \
 $(PNR) -log $(HANDOFF_WORK)/logs/$(3).log $(HANDOFF_SCRIPTS)/$(2).tcl > /dev/null 2>&1 \
   || (tail -5 $(HANDOFF_WORK)/logs/$(3).log; exit 1)
 endef

@@ -8,8 +8,7 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 # parasitics
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/${level}_$corner.spef
+extract_routed $out/${level}_$corner.spef
 read_spef $out/${level}_$corner.spef
 
 # timing model

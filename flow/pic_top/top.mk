@@ -4,23 +4,23 @@ TOP_FLOW = $(FLOW_ROOT)/pic_top
 # Stages as for the partition, but for the scan swap, which here keeps each flop in its placement
 # region. The top starts from the partition's abstract and slow view.
 $(TOP_BUILD)/1_floorplan.odb: $(NETLIST_pic_top) $(PART_LEF) $(PART_LIB_SS) \
-    $(call stage_inputs,pic_top,floorplan,$(SDC_pic_top) constraints/pic_top_common.sdc $(FLOW_SCRIPTS)/load.tcl \
+    $(call stage_inputs,pic_top,floorplan,$(SDC_pic_top) constraints/pic_top_common.sdc $(FLOW_LOAD_INPUTS) \
       $(FLOW_SCRIPTS)/floorplan.tcl $(TOP_FLOW)/config.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/regions.tcl $(PNR_SETTINGS_pic_top) \
       $(filter-out $(CELL_LEFS) $(PART_LEF),$(LEFS_pic_top)))
 	$(call flow_stage,pic_top,floorplan)
 
 $(TOP_BUILD)/2_power_grid.odb: $(TOP_BUILD)/1_floorplan.odb \
-    $(call stage_inputs,pic_top,power_grid,$(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/power_grid.tcl $(TOP_FLOW)/power_grid.tcl)
+    $(call stage_inputs,pic_top,power_grid,$(FLOW_LOAD_INPUTS) $(FLOW_SCRIPTS)/power_grid.tcl $(TOP_FLOW)/power_grid.tcl)
 	$(call flow_stage,pic_top,power_grid,$<)
 
 $(TOP_BUILD)/3_scan_swap.odb: $(TOP_BUILD)/2_power_grid.odb \
-    $(call stage_inputs,pic_top,scan_swap,$(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/scan_swap.tcl)
+    $(call stage_inputs,pic_top,scan_swap,$(FLOW_LOAD_INPUTS) $(FLOW_SCRIPTS)/scan_swap.tcl)
 	FLOW_LEVEL=pic_top FLOW_BUILD=$(TOP_BUILD) FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) \
 	FLOW_LIBS="$(LIBS_pic_top)" FLOW_SDC=$(SDC_pic_top) FLOW_INPUT_DB=$< \
 	$(PNR) -log $(TOP_BUILD)/scan_swap.log $(FLOW_SCRIPTS)/scan_swap.tcl
 
 $(TOP_BUILD)/4_place.odb $(TOP_BUILD)/4_place.def &: $(TOP_BUILD)/3_scan_swap.odb \
-    $(call stage_inputs,pic_top,place,$(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(TOP_FLOW)/scan.tcl)
+    $(call stage_inputs,pic_top,place,$(FLOW_LOAD_INPUTS) $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(TOP_FLOW)/scan.tcl)
 	$(call flow_stage,pic_top,place,$<)
 
 # placement report: slack, area, cell count, where the units lie and a global-route overflow estimate
@@ -44,7 +44,7 @@ report-pic_top: $(TOP_BUILD)/4_place_report.txt $(TOP_BUILD)/4_place.png
 
 # port buffers and the scan enable's tree on the placed top
 $(TOP_BUILD)/4_3_buffers.odb $(TOP_BUILD)/4_3_buffers.def &: $(TOP_BUILD)/4_place.odb \
-    $(call stage_inputs,pic_top,buffers,$(FLOW_SCRIPTS)/load.tcl $(TOP_FLOW)/buffers.tcl)
+    $(call stage_inputs,pic_top,buffers,$(FLOW_LOAD_INPUTS) $(TOP_FLOW)/buffers.tcl)
 	FLOW_LEVEL=pic_top FLOW_BUILD=$(TOP_BUILD) FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) \
 	FLOW_LIBS="$(LIBS_pic_top)" FLOW_SDC=$(SDC_pic_top) FLOW_INPUT_DB=$< \
 	$(PNR) -log $(TOP_BUILD)/buffers.log $(TOP_FLOW)/buffers.tcl
@@ -52,7 +52,7 @@ $(TOP_BUILD)/4_3_buffers.odb $(TOP_BUILD)/4_3_buffers.def &: $(TOP_BUILD)/4_plac
 # The top builds its own clock trunk ahead of the register trees, balanced to the insertion that the
 # partition's slow view gives, and then routes and repairs with the shared stages.
 $(TOP_BUILD)/5_cts.odb $(TOP_BUILD)/5_cts.def &: $(TOP_BUILD)/4_3_buffers.odb $(PART_LIB_SS) \
-    $(call stage_inputs,pic_top,cts,$(FLOW_SCRIPTS)/load.tcl $(TOP_FLOW)/clock_tree.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_check.tcl)
+    $(call stage_inputs,pic_top,cts,$(FLOW_LOAD_INPUTS) $(TOP_FLOW)/clock_tree.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_check.tcl)
 	FLOW_LEVEL=pic_top FLOW_BUILD=$(TOP_BUILD) FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) \
 	FLOW_LIBS="$(LIBS_pic_top)" FLOW_SDC=$(SDC_pic_top) FLOW_INPUT_DB=$< \
 	$(PNR) -log $(TOP_BUILD)/cts.log $(TOP_FLOW)/clock_tree.tcl
@@ -61,16 +61,16 @@ $(TOP_BUILD)/5_cts.odb $(TOP_BUILD)/5_cts.def &: $(TOP_BUILD)/4_3_buffers.odb $(
 FAST_LIBS_pic_top = $(CELL_LIBS_FF) $(REGFILE_LIB) $(QUEUE_RAM_LIB) $(SENSOR_LIB_FF) $(PART_LIB_FF)
 
 $(TOP_BUILD)/5_2_hold.odb: $(TOP_BUILD)/5_cts.odb $(PART_LIB_FF) \
-    $(call stage_inputs,pic_top,hold,$(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/hold.tcl $(TOP_FLOW)/hold.tcl $(TOP_FLOW)/clock_check.tcl $(SENSOR_LIB_FF))
+    $(call stage_inputs,pic_top,hold,$(FLOW_LOAD_INPUTS) $(FLOW_SCRIPTS)/hold.tcl $(TOP_FLOW)/hold.tcl $(TOP_FLOW)/clock_check.tcl $(SENSOR_LIB_FF))
 	$(call flow_stage,pic_top,hold,$<,hold,FLOW_LIBS="$(FAST_LIBS_pic_top)")
 
 $(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/5_2_hold.odb \
-    $(call stage_inputs,pic_top,route,$(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/route.tcl $(TOP_FLOW)/route.tcl)
+    $(call stage_inputs,pic_top,route,$(FLOW_LOAD_INPUTS) $(FLOW_SCRIPTS)/route.tcl $(TOP_FLOW)/route.tcl)
 	$(call flow_stage,pic_top,route,$<)
 
 # ECO on the routed layout, one corner a session, as for the partition
 $(TOP_BUILD)/7_1_eco_slow.odb: $(TOP_BUILD)/6_route.odb \
-    $(call stage_inputs,pic_top,eco,$(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/eco.tcl $(TOP_FLOW)/eco.tcl)
+    $(call stage_inputs,pic_top,eco,$(FLOW_LOAD_INPUTS) $(FLOW_SCRIPTS)/eco.tcl $(TOP_FLOW)/eco.tcl)
 	$(call flow_stage,pic_top,eco,$<,eco_slow,FLOW_CORNER=ss FLOW_ECO_OUTPUT=7_1_eco_slow \
 	  FLOW_ECO_DRC=$(TOP_BUILD)/6_route_drc.rpt)
 
@@ -87,7 +87,7 @@ $(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/7_2_eco_fast.odb
 # fill, views and the GDS, with the partition's own layout merged in
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.gds &: \
     $(TOP_BUILD)/7_eco.odb $(PART_DIR)/final.gds \
-    $(call stage_inputs,pic_top,finish,$(FLOW_SCRIPTS)/load.tcl $(TOP_FLOW)/final.tcl $(TOP_FLOW)/finish.tcl $(FLOW_SCRIPTS)/gds_merge.py)
+    $(call stage_inputs,pic_top,finish,$(FLOW_LOAD_INPUTS) $(TOP_FLOW)/final.tcl $(TOP_FLOW)/finish.tcl $(FLOW_SCRIPTS)/gds_merge.py)
 	FLOW_LEVEL=pic_top FLOW_BUILD=$(TOP_BUILD) FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) \
 	FLOW_LEFS="$(LEFS_pic_top)" FLOW_LIBS="$(LIBS_pic_top)" FLOW_SDC=$(SDC_pic_top) FLOW_INPUT_DB=$< \
 	FLOW_BLOCK_GDS=$(PART_DIR)/final.gds $(PNR) -log $(TOP_BUILD)/finish.log $(TOP_FLOW)/final.tcl

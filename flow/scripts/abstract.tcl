@@ -5,8 +5,7 @@ set corner $::env(FLOW_CORNER)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef [staged $build/final_$corner.spef]
+extract_routed [staged $build/final_$corner.spef]
 settle $build/final_$corner.spef
 read_spef $build/final_$corner.spef
 report_clock_latency

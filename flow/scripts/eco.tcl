@@ -12,9 +12,8 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 proc extract {name} {
-  global build platform
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/$name.spef
+  global build
+  extract_routed $build/$name.spef
   read_spef $build/$name.spef
 }
 
@@ -27,7 +26,7 @@ proc report_state {} {
 }
 
 extract ${output}_before
-if {$port_reference_measured} {
+if {$corner in $port_reference_corners} {
   source [file join [file dirname [info script]] port_reference.tcl]
   dict for {name problem} [measure_port_reference] {
     error "eco: $problem"
@@ -64,7 +63,7 @@ if {[info exists ::env(FLOW_ECO_SIZING_ONLY)]} {
   foreach port $case_released_ports {
     unset_case_analysis [get_ports $port]
   }
-  repair_design
+  repair_design -slew_margin $eco_slew_margin
   read_sdc $::env(FLOW_SDC)
   set_propagated_clock [all_clocks]
   repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin

@@ -38,6 +38,22 @@ proc write_view {name} {
   settle $build/$name.v
 }
 
+# The router's own extraction gave nets 8 to 38% more capacitance than sign-off's from the same
+# rules file, so its repairs chased paths that sign-off passes. Every stage that times routed wires
+# takes its parasitics from the extractor that sign-off uses, on a DEF of the database.
+proc extract_routed {spef} {
+  global flow_dir
+  set def [file rootname $spef].rc.def
+  write_def $def
+  set status [catch {exec env FLOW_EXTRACT_DEF=$def FLOW_EXTRACT_SPEF=$spef {*}$::env(FLOW_EXTRACT) \
+    $flow_dir/scripts/extract.tcl >& [file rootname $spef].rc.log} message]
+  file delete $def
+  if {$status} {
+    error "extraction of $spef failed: $message"
+  }
+  exec sed -i {1,10s/^\*DATE .*/*DATE ""/} $spef
+}
+
 # Detailed routing, called again while violations are left, up to route_calls calls in all (the
 # level's setting). Before a further call the signal nets named in a violation, and those with a pin
 # within 1 um of it, lose their wires and get new global routes: the router keeps a violation that it
@@ -133,6 +149,10 @@ if {[info exists ::env(FLOW_INPUT_DB)]} {
 }
 foreach lib $::env(FLOW_LIBS) {
   read_liberty $lib
+}
+# the layout tool's own timer settings, so that it reads delays as sign-off does
+if {[info exists ::env(FLOW_TIMER_SETTINGS)] && $::env(FLOW_TIMER_SETTINGS) ne ""} {
+  source $::env(FLOW_TIMER_SETTINGS)
 }
 
 if {![info exists ::env(FLOW_INPUT_DB)]} {

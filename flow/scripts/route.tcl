@@ -36,8 +36,7 @@ check_antennas -report_file $build/6_route_antenna.rpt
 checkpoint 6_route
 
 # extraction drops the router's patches, so it comes after the checkpoint
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_route.spef
+extract_routed $build/6_route.spef
 read_spef $build/6_route.spef
 report_clock_skew
 report_clock_latency
