@@ -60,6 +60,8 @@ signoff-release-4      524bceb  pic_top   PASS       +17.6     0        +8.1    
 timer-compare-2        524bceb  both      timing     +45.9     0        +0.7     -         -       trial flow
 router-steps-1         524bceb  both      checks     -         -        -        -         -       -
 function-4             76aa1ba  both      function   -         -        -        -         -       -
+timer-compare-3        98ebaea  pic_part  slack      +44.5     0        +6.3     -         -       -
+timer-compare-3        98ebaea  pic_top   slack      +22.5     0        +9.6     -         -       -
 =====================  =======  ========  =========  ========  =======  =======  ========  ======  ===============
 
 The synthesis slacks are the synthesis tool's layout estimates. The runs were

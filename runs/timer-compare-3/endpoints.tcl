@@ -17,10 +17,11 @@ if {[info exists ::env(TIMER_SETTINGS)] && $::env(TIMER_SETTINGS) ne ""} {
   source $::env(TIMER_SETTINGS)
 }
 read_db $::env(TIMER_DB)
+# parasitics first, so that the constraints choose the port budgets' reference register on them
+read_spef $::env(TIMER_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(TIMER_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(TIMER_SPEF)
 if {[info exists ::env(TIMER_MEASURE)] && $::env(TIMER_MEASURE) ne ""} {
   source [file join [file dirname [info script]] .. .. flow scripts port_reference.tcl]
   dict for {name problem} [measure_port_reference] {
