@@ -14,7 +14,7 @@ set_propagated_clock [all_clocks]
 proc extract {name} {
   global build
   extract_routed $build/$name.spef
-  read_spef $build/$name.spef
+  read_routed $build/$name.spef
 }
 
 proc report_state {} {

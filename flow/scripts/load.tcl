@@ -54,6 +54,16 @@ proc extract_routed {spef} {
   exec sed -i {1,10s/^\*DATE .*/*DATE ""/} $spef
 }
 
+# Routed parasitics, then the constraints again, in the order sign-off reads them: the constraints
+# choose the register that the port budgets count from by its clock arrival when they are read, and
+# chosen before the parasitics it was another register (2.1 ps more hold at the partition's fast
+# corner than sign-off read on the same layout).
+proc read_routed {spef} {
+  read_spef $spef
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+}
+
 # Detailed routing, called again while violations are left, up to route_calls calls in all (the
 # level's setting). Before a further call the signal nets named in a violation, and those with a pin
 # within 1 um of it, lose their wires and get new global routes: the router keeps a violation that it

@@ -37,7 +37,7 @@ checkpoint 6_route
 
 # extraction drops the router's patches, so it comes after the checkpoint
 extract_routed $build/6_route.spef
-read_spef $build/6_route.spef
+read_routed $build/6_route.spef
 report_clock_skew
 report_clock_latency
 report_worst_slack -max
