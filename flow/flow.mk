@@ -69,13 +69,26 @@ stage_refresh = mkdir -p $(BUILD_DIR)/$(1)/stamps && new=$(call stage_stamp,$(1)
 stage_inputs = $(if $(shell $(call stage_refresh,$(1),$(2),$(3)) || echo failed),\
 	$(error cannot hash the inputs of the $(2) stage of $(1)),$(call stage_stamp,$(1),$(2)))
 
+# A stage whose outputs come out unchanged keeps their old dates, so that the stages after it do not
+# run again, and make would then run it at every call. So a stage records the content of its
+# prerequisites after each run, and runs again only when that content differs or the output that
+# make asked for is missing: a stage is redone when its inputs' content changes, not their dates.
+# Used in a recipe, where $$@ and $$^ are the rule's: $(call unchanged_inputs,LEVEL,NAME) || COMMAND,
+# then $(call record_inputs,LEVEL,NAME).
+stage_ran = $(BUILD_DIR)/$(1)/stamps/$(2).ran
+unchanged_inputs = test -f $(call stage_ran,$(1),$(2)) && test -e $@ && sha256sum $^ | cmp -s - $(call stage_ran,$(1),$(2)) && \
+	echo "$(2) of $(1): the inputs' content is that of its last run, outputs kept"
+record_inputs = mkdir -p $(BUILD_DIR)/$(1)/stamps && sha256sum $^ > $(call stage_ran,$(1),$(2))
+
 # one stage: $(call flow_stage,LEVEL,SCRIPT,INPUT_DB,LOG,ENVIRONMENT)
 define flow_stage
 mkdir -p $(BUILD_DIR)/$(1)
+$(call unchanged_inputs,$(1),$(or $(4),$(2))) || \
 FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD_DIR)/$(1) FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) \
 FLOW_LEFS="$(LEFS_$(1))" FLOW_LIBS="$(LIBS_$(1))" FLOW_NETLIST=$(NETLIST_$(1)) FLOW_SDC=$(SDC_$(1)) \
 $(if $(3),FLOW_INPUT_DB=$(3)) $(if $(PNR_SETTINGS_$(1)),FLOW_TOOL_SETTINGS=$(PNR_SETTINGS_$(1))) $(5) \
 $(PNR) -log $(BUILD_DIR)/$(1)/$(or $(4),$(2)).log $(FLOW_SCRIPTS)/$(2).tcl
+$(call record_inputs,$(1),$(or $(4),$(2)))
 endef
 
 define level_rules
@@ -116,7 +129,7 @@ $(BUILD_DIR)/$(1)/7_1_eco_slow.odb: $(BUILD_DIR)/$(1)/6_route.odb \
 	$$(call flow_stage,$(1),eco,$$<,eco_slow,FLOW_CORNER=ss FLOW_ECO_OUTPUT=7_1_eco_slow \
 	  FLOW_ECO_DRC=$(BUILD_DIR)/$(1)/6_route_drc.rpt)
 
-$(BUILD_DIR)/$(1)/7_eco.odb: $(BUILD_DIR)/$(1)/7_1_eco_slow.odb
+$(BUILD_DIR)/$(1)/7_eco.odb: $(BUILD_DIR)/$(1)/7_1_eco_slow.odb $(call stage_stamp,$(1),eco)
 	$$(call flow_stage,$(1),eco,$$<,eco_fast,FLOW_CORNER=ff FLOW_ECO_OUTPUT=7_eco \
 	  FLOW_ECO_DRC=$(BUILD_DIR)/$(1)/7_1_eco_slow_drc.rpt FLOW_LIBS="$$(FAST_LIBS_$(1))")
 

@@ -15,9 +15,11 @@ $(TOP_BUILD)/2_power_grid.odb: $(TOP_BUILD)/1_floorplan.odb \
 
 $(TOP_BUILD)/3_scan_swap.odb: $(TOP_BUILD)/2_power_grid.odb \
     $(call stage_inputs,pic_top,scan_swap,$(FLOW_LOAD_INPUTS) $(FLOW_SCRIPTS)/scan_swap.tcl)
+	$(call unchanged_inputs,pic_top,scan_swap) || \
 	FLOW_LEVEL=pic_top FLOW_BUILD=$(TOP_BUILD) FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) \
 	FLOW_LIBS="$(LIBS_pic_top)" FLOW_SDC=$(SDC_pic_top) FLOW_INPUT_DB=$< \
 	$(PNR) -log $(TOP_BUILD)/scan_swap.log $(FLOW_SCRIPTS)/scan_swap.tcl
+	$(call record_inputs,pic_top,scan_swap)
 
 $(TOP_BUILD)/4_place.odb $(TOP_BUILD)/4_place.def &: $(TOP_BUILD)/3_scan_swap.odb \
     $(call stage_inputs,pic_top,place,$(FLOW_LOAD_INPUTS) $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(TOP_FLOW)/scan.tcl)
@@ -45,17 +47,21 @@ report-pic_top: $(TOP_BUILD)/4_place_report.txt $(TOP_BUILD)/4_place.png
 # port buffers and the scan enable's tree on the placed top
 $(TOP_BUILD)/4_3_buffers.odb $(TOP_BUILD)/4_3_buffers.def &: $(TOP_BUILD)/4_place.odb \
     $(call stage_inputs,pic_top,buffers,$(FLOW_LOAD_INPUTS) $(TOP_FLOW)/buffers.tcl)
+	$(call unchanged_inputs,pic_top,buffers) || \
 	FLOW_LEVEL=pic_top FLOW_BUILD=$(TOP_BUILD) FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) \
 	FLOW_LIBS="$(LIBS_pic_top)" FLOW_SDC=$(SDC_pic_top) FLOW_INPUT_DB=$< \
 	$(PNR) -log $(TOP_BUILD)/buffers.log $(TOP_FLOW)/buffers.tcl
+	$(call record_inputs,pic_top,buffers)
 
 # The top builds its own clock trunk ahead of the register trees, balanced to the insertion that the
 # partition's slow view gives, and then routes and repairs with the shared stages.
 $(TOP_BUILD)/5_cts.odb $(TOP_BUILD)/5_cts.def &: $(TOP_BUILD)/4_3_buffers.odb $(PART_LIB_SS) \
     $(call stage_inputs,pic_top,cts,$(FLOW_LOAD_INPUTS) $(TOP_FLOW)/clock_tree.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_check.tcl)
+	$(call unchanged_inputs,pic_top,cts) || \
 	FLOW_LEVEL=pic_top FLOW_BUILD=$(TOP_BUILD) FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) \
 	FLOW_LIBS="$(LIBS_pic_top)" FLOW_SDC=$(SDC_pic_top) FLOW_INPUT_DB=$< \
 	$(PNR) -log $(TOP_BUILD)/cts.log $(TOP_FLOW)/clock_tree.tcl
+	$(call record_inputs,pic_top,cts)
 
 # hold at the fast corner, in a session of its own
 FAST_LIBS_pic_top = $(CELL_LIBS_FF) $(REGFILE_LIB) $(QUEUE_RAM_LIB) $(SENSOR_LIB_FF) $(PART_LIB_FF)
@@ -74,13 +80,13 @@ $(TOP_BUILD)/7_1_eco_slow.odb: $(TOP_BUILD)/6_route.odb \
 	$(call flow_stage,pic_top,eco,$<,eco_slow,FLOW_CORNER=ss FLOW_ECO_OUTPUT=7_1_eco_slow \
 	  FLOW_ECO_DRC=$(TOP_BUILD)/6_route_drc.rpt)
 
-$(TOP_BUILD)/7_2_eco_fast.odb: $(TOP_BUILD)/7_1_eco_slow.odb
+$(TOP_BUILD)/7_2_eco_fast.odb: $(TOP_BUILD)/7_1_eco_slow.odb $(call stage_stamp,pic_top,eco)
 	$(call flow_stage,pic_top,eco,$<,eco_fast,FLOW_CORNER=ff FLOW_ECO_OUTPUT=7_2_eco_fast \
 	  FLOW_ECO_DRC=$(TOP_BUILD)/7_1_eco_slow_drc.rpt FLOW_LIBS="$(FAST_LIBS_pic_top)")
 
 # The fast corner's hold buffers can take a slow path's last slack, which that session cannot see.
 # Setup at the slow corner is then mended by sizing alone, so that no hold buffer comes out.
-$(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/7_2_eco_fast.odb
+$(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/7_2_eco_fast.odb $(call stage_stamp,pic_top,eco)
 	$(call flow_stage,pic_top,eco,$<,eco_setup,FLOW_CORNER=ss FLOW_ECO_OUTPUT=7_eco FLOW_ECO_SIZING_ONLY=1 \
 	  FLOW_ECO_DRC=$(TOP_BUILD)/7_2_eco_fast_drc.rpt)
 
@@ -88,9 +94,11 @@ $(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/7_2_eco_fast.odb
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.gds &: \
     $(TOP_BUILD)/7_eco.odb $(PART_DIR)/final.gds \
     $(call stage_inputs,pic_top,finish,$(FLOW_LOAD_INPUTS) $(TOP_FLOW)/final.tcl $(TOP_FLOW)/finish.tcl $(FLOW_SCRIPTS)/gds_merge.py)
+	$(call unchanged_inputs,pic_top,finish) || \
 	FLOW_LEVEL=pic_top FLOW_BUILD=$(TOP_BUILD) FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) \
 	FLOW_LEFS="$(LEFS_pic_top)" FLOW_LIBS="$(LIBS_pic_top)" FLOW_SDC=$(SDC_pic_top) FLOW_INPUT_DB=$< \
 	FLOW_BLOCK_GDS=$(PART_DIR)/final.gds $(PNR) -log $(TOP_BUILD)/finish.log $(TOP_FLOW)/final.tcl
+	$(call record_inputs,pic_top,finish)
 
 $(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def $(call stage_stamp,pic_top,picture)
 	FLOW_LEFS="$(LEFS_pic_top)" FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_DEF=$< \
