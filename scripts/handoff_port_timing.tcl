@@ -113,11 +113,19 @@ if {$side eq "layout"} {
     if {![regexp {^\s+(\S+)\s*$} $line -> name]} {
       continue
     }
-    set object [get_pins -quiet $name]
-    if {$object eq ""} {
-      set object [get_ports -quiet $name]
+    # the timer finds no net of a port object, so a port's net is taken by the port's name
+    if {[get_pins -quiet $name] ne ""} {
+      set net [get_nets -quiet -of_objects [get_pins $name]]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+      if {$net eq ""} {
+        puts "ERROR no net named after the unannotated port $name"
+        exit 1
+      }
+    } else {
+      puts "ERROR unannotated driver $name is neither a pin nor a port"
+      exit 1
     }
-    set net [get_nets -quiet -of_objects $object]
     if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
       incr loaded
       puts "loaded net without parasitics: $name"
