@@ -144,17 +144,17 @@ back-pressure. It fails unless each lane had frozen edges with a valid entry
 in its entry register and in its write-back register, and unless freezes of
 one, two and three or more edges all occurred.
 
-=====================================  ============================
-frozen run on the RTL (runs/function-4)  count
-=====================================  ============================
-edges judged                           3,260
-frozen edges                           1,374
-freezes of 1, 2 and 3 or more edges    108, 119 and 252
-frozen edges with a valid entry        lane 0: 1,294 in the entry
-                                       register, 1,323 in the
-                                       write-back register; lane 1:
-                                       1,359 and 1,361
-=====================================  ============================
+=========================================  ============================
+frozen run on the RTL (runs/function-4)    count
+=========================================  ============================
+edges judged                               3,260
+frozen edges                               1,374
+freezes of 1, 2 and 3 or more edges        108, 119 and 252
+frozen edges with a valid entry            lane 0: 1,294 in the entry
+                                           register, 1,323 in the
+                                           write-back register; lane 1:
+                                           1,359 and 1,361
+=========================================  ============================
 
 With ``&& advance`` removed from the read enable, or from the write enable,
 in a copy of ``rtl/pic_lane.sv`` without its assertions, the run stopped at
@@ -397,24 +397,24 @@ captured one period after its launch or a hold path on its launch edge, and
 when a slack is negative. The walker and dispatch registers are not in this
 check and are timed only within the flat timing of the whole design.
 
-The figures below come from the layout of release 1.1, the clean build of
-commit 524bceb (runs/signoff-release-4), with the netlists and parasitics
+The figures below come from the layout of release 1.2, the clean build of
+commit cc3c135 (runs/signoff-release-5), with the netlists and parasitics
 that sign-off exported from it. Sign-off extracts one set of parasitics for all
 corners, so the FF figures differ from the SS ones in the cell models only.
 
 =========================  =====  ========  ========  ========  ========
 stage                      paths  setup SS  hold SS   setup FF  hold FF
 =========================  =====  ========  ========  ========  ========
-1 sensor register          1      539.5 ps  165.5 ps  589.1 ps  144.3 ps
-2 distribution registers   4      268.8 ps  152.4 ps  531.3 ps  75.6 ps
-3 partition stall          4      462.3 ps  139.0 ps  643.4 ps  50.8 ps
-4 lane clock-gate enables  8      381.4 ps  328.7 ps  572.4 ps  175.4 ps
+1 sensor register          1      545.8 ps  160.3 ps  592.0 ps  141.5 ps
+2 distribution registers   4      238.5 ps  152.4 ps  518.4 ps  73.3 ps
+3 partition stall          4      400.0 ps  163.3 ps  614.0 ps  58.7 ps
+4 lane clock-gate enables  8      457.1 ps  230.8 ps  598.4 ps  140.7 ps
 =========================  =====  ========  ========  ========  ========
 
-In release 1.1 the testbench's droop run read 4 cycles on the RTL, on the
+In release 1.2 the testbench's droop run read 4 cycles on the RTL and on the
 top's routed netlist with the partition's RTL (sign-off's gate-level runs),
-and on the routed netlists of both levels together, with the figure taken
-where the walker stops taking primitives (runs/signoff-release-4).
+with the figure taken where the walker stops taking primitives
+(runs/signoff-release-5).
 
 The testbench takes the droop figure at the walker, and this is the figure
 that sign-off's bench check reads, because sign-off refuses a testbench that
@@ -454,7 +454,10 @@ the top's RTL (``make check-faults-droop-lanes``) or in its routed netlist
 (``make check-faults-droop-netlist``), the walker still reads 4, the lanes of
 ``u_part2`` read 5 for the stall and for its release, and both checks fail.
 Sign-off's gate-level runs passed with this testbench on the release netlists
-(runs/function-4).
+(runs/function-4). In release 1.2 both lane checks ran in ``make check`` of
+the release build, on its RTL and on the routed netlists of both levels that
+sign-off exported, and each read 4 at the walker and at all eight lanes
+(runs/signoff-release-5).
 
 A lane that is frozen keeps every entry. A bin-state read that was issued at
 the edge before the freeze is kept at the SRAM's output, which does not
@@ -816,68 +819,73 @@ uncertainty included. Each is taken from the routed and extracted top at SS
 with propagated clocks, the partitions by their slow timing view, for every
 copy and port, and the worst copy is kept with 40 ps of margin, rounded up to
 10 ps. A copy's mean clock arrival is the arrival at its clock pin plus the
-mean insertion of the partition's own layout (226.8 ps at SS on the layout
-of release 1.1). The scan ports
+mean insertion of the partition's own layout (228.9 ps at SS on the layout
+of release 1.2). The scan ports
 keep the first cut of 250 ps, because they carry no data in functional mode
 (in shift mode every port takes 0.4 of the 5 ns period). Their figures are
 listed all the same, and because the chains run from copy to copy they hold
 the other copy's own share as well.
 
-The budgets were taken four times from routed layouts. On the top of commit
-6d9811d seven port groups had a routed figure above the partition's
-constraints of the time, which came from the placement of commit 395ff06
-(rst_n 510.4 ps against 510, entry_valid 339.5 against 290, entry_kind 324.5
-against 300, word_ready 305.9 against 280, hold_req 439.3 against 380, and the
-two scan groups). Each group's constraint was then set to the larger of its
-new budget and its earlier cut, and both levels were laid out again. On the
-top of release 1.0 (runs/signoff-release-2) the stall group reached u_part1 at
-274.6 ps against its constraint of 260 ps, and entry_index, word_last and
-hold_req kept less than the full 40 ps of margin, so these four groups took
-their budgets from that top (runs/budgets-2) and both levels were laid out
-again. The figures below come from flow/handoff/budgets.tcl (``make
-handoff``) on the routed top of release 1.1, the clean build of commit
-524bceb (runs/signoff-release-4). The present column is what the
-partition's constraints and its sign-off configuration carry. Every
-functional group lies under its constraint with the full margin. The scan
-groups' routed figures are above their functional cut and far below their
-shift budget of 2,000 ps.
+Before release 1.2 the budgets were taken four times from routed layouts. On
+the top of commit 6d9811d seven port groups had a routed figure above the
+partition's constraints of the time, which came from the placement of commit
+395ff06 (rst_n 510.4 ps against 510, entry_valid 339.5 against 290, entry_kind
+324.5 against 300, word_ready 305.9 against 280, hold_req 439.3 against 380,
+and the two scan groups). Each group's constraint was then set to the larger
+of its new budget and its earlier cut, and both levels were laid out again. On
+the top of release 1.0 (runs/signoff-release-2) the stall group reached
+u_part1 at 274.6 ps against its constraint of 260 ps, and entry_index,
+word_last and hold_req kept less than the full 40 ps of margin, so these four
+groups took their budgets from that top (runs/budgets-2) and both levels were
+laid out again. On the top of release 1.1 every functional group kept the full
+margin (runs/signoff-release-4). The figures below come from
+flow/handoff/budgets.tcl (``make handoff``) on the routed top of release 1.2,
+the clean build of commit cc3c135 (runs/signoff-release-5). The present column
+is what the partition's constraints and its sign-off configuration carry.
+Every functional group's routed figure lies under its constraint, and every
+group but word_data keeps the full margin. The worst copy of word_data
+(u_part3) reads 110.4 ps against its constraint of 150 ps, which leaves
+39.6 ps of margin, 0.4 ps short of the 40 ps that the budgets keep, so its
+budget rounds up to 160 ps. The constraint was not tightened in release 1.2
+and remains an open item. The scan groups' routed figures are above their
+functional cut and far below their shift budget of 2,000 ps.
 
 =================  =========  =======  =======  =======  =======  ======  =======
 port               direction  u_part0  u_part1  u_part2  u_part3  budget  present
 =================  =========  =======  =======  =======  =======  ======  =======
-rst_n              input      428.8    384.8    471.0    500.2    550 ps  560 ps
-stall              input      213.7    157.1    185.0    142.5    260 ps  320 ps
-entry_valid        input      247.5    241.0    276.3    283.0    330 ps  380 ps
-entry_kind         input      268.7    249.0    258.9    267.7    310 ps  370 ps
-entry_bin          input      288.9    256.1    288.8    287.6    330 ps  420 ps
-entry_index        input      340.8    328.8    317.5    274.6    390 ps  420 ps
-word_ready         input      256.2    227.8    251.4    235.9    300 ps  350 ps
-scan_in            input      464.9    492.7    479.7    417.6    250 ps  250 ps
-word_valid         output     402.6    347.0    419.8    396.3    460 ps  510 ps
-word_data          output     79.3     96.0     95.9     109.7    150 ps  150 ps
-word_bin           output     72.5     93.2     90.9     98.2     140 ps  140 ps
-word_last          output     71.7     100.0    87.5     99.1     150 ps  150 ps
-hold_req           output     425.5    135.1    272.3    341.9    470 ps  520 ps
-scan_out           output     447.3    422.7    376.2    157.1    250 ps  250 ps
+rst_n              input      401.7    447.4    481.4    410.7    530 ps  560 ps
+stall              input      162.9    162.3    240.0    149.0    280 ps  320 ps
+entry_valid        input      271.0    249.9    268.2    230.9    320 ps  380 ps
+entry_kind         input      229.4    266.0    229.9    293.4    340 ps  370 ps
+entry_bin          input      270.0    264.4    287.1    288.5    330 ps  420 ps
+entry_index        input      289.4    308.1    297.0    275.7    350 ps  420 ps
+word_ready         input      251.9    237.8    245.6    231.8    300 ps  350 ps
+scan_in            input      559.1    482.7    472.9    401.5    250 ps  250 ps
+word_valid         output     425.0    420.4    432.6    389.0    480 ps  510 ps
+word_data          output     98.4     95.9     92.3     110.4    160 ps  150 ps
+word_bin           output     83.3     95.7     79.7     92.8     140 ps  140 ps
+word_last          output     83.0     93.9     69.3     89.9     140 ps  150 ps
+hold_req           output     364.7    140.0    275.3    466.1    510 ps  520 ps
+scan_out           output     479.3    453.7    364.0    128.4    250 ps  250 ps
 =================  =========  =======  =======  =======  =======  ======  =======
 
 The copies' figures are in ps. The same run measures each copy's clock
 against its shares of the clock budget (Clocking). The partition's own layout
-gives 260.2 ps from the clock pin to its latest register or macro and 28.3 ps
+gives 257.0 ps from the clock pin to its latest register or macro and 19.4 ps
 of skew, the same for every copy, because its clock pin slew at the top is
 not carried into it.
 
 ==========  ===============  ====================  ============  ==============
 copy        clock pin        pin to registers      skew inside   both levels
 ==========  ===============  ====================  ============  ==============
-u_part0     284.5 ps         260.2 ps              28.3 ps       544.8 ps
-u_part1     284.7 ps         260.2 ps              28.3 ps       544.9 ps
-u_part2     278.8 ps         260.2 ps              28.3 ps       539.0 ps
-u_part3     279.2 ps         260.2 ps              28.3 ps       539.5 ps
+u_part0     296.1 ps         257.0 ps              19.4 ps       553.0 ps
+u_part1     292.3 ps         257.0 ps              19.4 ps       549.3 ps
+u_part2     284.8 ps         257.0 ps              19.4 ps       541.8 ps
+u_part3     284.3 ps         257.0 ps              19.4 ps       541.3 ps
 share       300 ps           300 ps                50 ps         650 ps
 ==========  ===============  ====================  ============  ==============
 
-The skew between the four clock pins is 5.9 ps, inside its 30 ps share. The
+The skew between the four clock pins is 11.7 ps, inside its 30 ps share. The
 budget column, written as the partition's constraints for integration, is
 ``pic_part_budgets.sdc`` of the hand-off.
 
