@@ -26,6 +26,7 @@ CHECK_DEF_pic_top = $(CHECK_RUN_pic_top)/layout/final.def
 check_spef = $(CHECK_RUN_$(1))/parasitics/$(SIGNOFF_SPEF_$(2)).spef
 CHECK_PARASITICS = extracted by sign-off
 CHECK_PROPAGATED = 1
+check_reference_sdc = $(CHECK_RUN_pic_top)/timing/$(1)/$(SIGNOFF_SPEF_$(2))/effective.sdc
 else
 CHECK_NETLIST_pic_part = $(BUILD_DIR)/pic_part/4_place.v
 CHECK_NETLIST_pic_top = $(BUILD_DIR)/pic_top/4_place.v
@@ -64,6 +65,7 @@ CHECK_CORNER=$(3) CHECK_LIBS="$(CHECK_LIBS_$(3))" CHECK_MODE=$(2) CHECK_CHECKS="
 CHECK_SDC=$(CHECK_SDC_$(2)) CHECK_LOG_DIR=$(dir $(5)) CHECK_PARASITICS="$(CHECK_PARASITICS)" CHECK_PROPAGATED=$(CHECK_PROPAGATED) \
 CHECK_PART_NETLIST=$(CHECK_NETLIST_pic_part) CHECK_TOP_NETLIST=$(CHECK_NETLIST_pic_top) \
 CHECK_PART_SPEF=$(call check_spef,pic_part,$(3)) CHECK_TOP_SPEF=$(call check_spef,pic_top,$(3)) \
+$(if $(check_reference_sdc),CHECK_REFERENCE_SDC=$(call check_reference_sdc,$(2),$(3))) \
 $(PNR) $(1) > $(5) 2>&1; status=$$?; grep -E '^(PASS|FAIL|ERROR|Error|note:)|\[ERROR|worst slack|failed$$' $(5); \
 test $$status -ne 0 || grep -q ' 0 failed$$' $(5) || (echo "ERROR no verdict in $(5)"; exit 1); exit $$status
 endef
@@ -196,6 +198,8 @@ check-faults-flat:
 	  ERROR missing input,$(call flat_fault_run,top_missing))
 	$(call expect_fault,$(CHECK_DIR)/faults/top_boxed/flat/func_ss.log,$(CHECK_DIR)/faults/flat_boxed.log,\
 	  ERROR cells without a timing view,$(call flat_fault_run,top_boxed))
+	$(call expect_fault,$(CHECK_DIR)/faults/top_unreferenced/flat/func_ss.log,$(CHECK_DIR)/faults/flat_unreferenced.log,\
+	  ERROR the reference register .* is not in the netlist,$(call flat_fault_run,top_unreferenced))
 
 IR_FAULTS = tests/faults/ir
 ir_fault_run = IR_FILES_pic_part=$(IR_FAULTS)/$(1) IR_FILES_pic_top=$(IR_FAULTS)/$(2) IR_NETLIST_pic_top=$(IR_FAULTS)/pic_top.v

@@ -105,13 +105,58 @@ if {$propagated} {
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow scripts port_reference.tcl]
 
-# The top's port budgets count from the register nearest the mean clock arrival over the top's own
+# The top's port budgets count from a register near the mean clock arrival over the top's own
 # registers, as in the top's sign-off timing, where the partitions are timing views. Read flat, the
 # constraints would take the mean over the partitions' registers too, and this timer would take the
-# reference on the capture side. The register is found here among the top's standard-cell
-# registers (no memories, macros or clock gates), and its early and late arrivals are handed to
-# the constraints as numbers, which are then read again.
-if {$propagated} {
+# reference on the capture side. Where sign-off's constraints of this mode and corner are given
+# (CHECK_REFERENCE_SDC), the register that they name is taken, since sign-off's own choice near the
+# mean was another register, 1.4 ps of early arrival apart, at FF on release 1.2. Otherwise the
+# register is found here among the top's standard-cell registers (no memories, macros or clock
+# gates). Its early and late arrivals are handed to the constraints as numbers, which are then read
+# again.
+proc signoff_references {path} {
+  require_files [list $path]
+  set file [open $path]
+  set references [dict create]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {\-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+      dict set references $clock $pin 1
+    }
+  }
+  close $file
+  return $references
+}
+
+if {$propagated && [info exists ::env(CHECK_REFERENCE_SDC)] && $::env(CHECK_REFERENCE_SDC) ne ""} {
+  set references [signoff_references $::env(CHECK_REFERENCE_SDC)]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    if {![dict exists $references $name]} {
+      puts "note: sign-off's constraints count no budget of $name from a register, so its budgets count as the constraints find them"
+      continue
+    }
+    set pins [dict keys [dict get $references $name]]
+    if {[llength $pins] != 1} {
+      puts "ERROR sign-off's constraints count the budgets of $name from [llength $pins] registers: [join $pins {, }]"
+      exit 1
+    }
+    set reference [lindex $pins 0]
+    if {[get_pins -quiet $reference] eq ""} {
+      puts "ERROR the reference register $reference of sign-off's constraints is not in the netlist"
+      exit 1
+    }
+    set times [rising_arrival $name [get_pins $reference]]
+    if {![llength $times]} {
+      puts "ERROR no rising arrival of $name at the reference register $reference"
+      exit 1
+    }
+    set ::port_reference_arrival($name) $times
+    puts [format "port budgets of %s: from %s, as in sign-off's constraints (early %.2f, late %.2f)" \
+      $name $reference {*}$times]
+  }
+  read_sdc $::env(CHECK_SDC)
+  set_propagated_clock [all_clocks]
+} elseif {$propagated} {
   foreach clock [all_clocks] {
     set name [get_name $clock]
     set arrivals [dict create]
