@@ -561,8 +561,14 @@ arrival, midway between early and late, lies nearest the mean of these
 midpoints over the top's registers of that clock, at the corner being timed.
 Memories, partitions and clock gates are not counted. A port is timed
 against the reference register's late arrival for setup and its early
-arrival for hold, with no reconvergence credit. Every partition port is
-registered on both sides of the boundary.
+arrival for hold, with no reconvergence credit. Several registers can lie
+within a fraction of a picosecond of the mean, and sign-off's own choice
+among them then decides. At FF on release 1.2 sign-off named
+``u_writer.g_lane[4].u_beat.full_data[131]`` (midpoint 325.75 ps) where the
+rule as written gives ``u_writer.u_pointer.grant_chunk[149]`` (325.73 ps,
+mean 325.72 ps), with early arrivals 1.4 ps apart. Flat timing therefore
+takes the register that sign-off's constraints of the same mode and corner
+name. Every partition port is registered on both sides of the boundary.
 
 Hold repair on the routed top aims at 10 ps at FF. In run 3 the router's
 extraction read 5.05 ps of hold after its last repair where sign-off read

@@ -129,8 +129,35 @@ Flat hold at FF is +5.0 ps over both levels against +9.2 ps in the top's
 sign-off run and +8.4 ps in the partition's; release 1.1 read +8.9 ps. The
 worst flat hold path runs from the input port ``prim_data[105]`` into
 ``u_walker.window_y[4]``, and the worst between registers is +6.1 ps into
-the read address of a tile-state register file. The 4.2 ps between the flat
-and the sign-off figure on these port paths was not traced. The own solve at the
+the read address of a tile-state register file.
+
+Sign-off's top run reads that port path at +10.7 ps. Two causes were found
+on it. First, the flat check chose its own register near the mean clock
+arrival (``u_writer.u_pointer.grant_chunk[149]``, early 304.15 ps at FF)
+where sign-off's constraints name ``u_writer.g_lane[4].u_beat.full_data[131]``
+at FF and ``u_dispatch.stage0[29]`` at SS. Commit 7fad73f takes the register
+that sign-off's constraints name. Rerun with it on this build
+(``make check-flat-timing-pic_top`` into a folder of its own), flat timing
+reads:
+
+.. code-block:: text
+
+   port budgets of core_clk: from u_writer.g_lane[4].u_beat.full_data[131]$_DFF_P_/CLK, as in sign-off's constraints (early 302.75, late 348.74)
+   func ss setup: worst slack 18.9 ps, TNS 0.0 ps PASS
+   func ss hold: worst slack 23.8 ps, TNS 0.0 ps PASS
+   func ff hold: worst slack 3.6 ps, TNS 0.0 ps PASS
+   shift ss setup: worst slack 2181.2 ps, TNS 0.0 ps PASS
+   shift ff hold: worst slack 3.6 ps, TNS 0.0 ps PASS
+
+Second, the same register's early arrival at FF is 302.75 ps flat, with
+the partitions' own clock trees hanging on the trunk, and about 309.7 ps in
+sign-off's top run, where the partitions are timing views (the input path
+arrives at 355.9 ps flat and 362.8 ps in sign-off for the same 53.1 ps of
+path after the port). The capture clock at ``u_walker.window_y[4]`` is the
+same in both (340.5 ps). Why the reference register's arrival differs was
+not traced further. Every flat figure stays positive, and
+``make check-faults-flat`` saw all seven bad inputs fail, one of them
+naming a reference register that the netlist lacks. The own solve at the
 specification's SRAM power reads 1.239% and 1.315% at the top (1.067% and
 1.087% in release 1.1), worst beside the clock trunk's buffer chain at x
 323.4 um; 1.677% and 1.762% summed over both levels and 0.123% and 0.298% at
