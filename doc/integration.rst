@@ -66,6 +66,10 @@ the other or time paths between them. ``hclk`` enters on the south edge beside
 the AHB-Lite pins and has a tree of its own. In shift mode (``scan_en`` high)
 both clocks run at 200 MHz.
 
+``hclk`` may stop between AHB-Lite transfers while ``hresetn`` is high. The
+core goes on, and STATUS shows the core's state a few hclk cycles after
+``hclk`` restarts.
+
 Resets
 ======
 
@@ -152,9 +156,10 @@ handshake to B response. Ten cycles of that loop are allowed for the
 master's own registers, from the AW handshake to the data beat and from the
 B response to the freed count. The B response is registered at the port and
 frees its count one core_clk cycle after its handshake, so after a full
-count the next AW and W are offered from the second cycle after that
-handshake (interface specification, Requests that meet). That leaves about
-150 cycles for the fabric. The testbench's responder answers 64 cycles after each data beat,
+count ``axi_awvalid`` and ``axi_wvalid`` rise at the second core_clk edge
+after the edge that samples the B handshake, and the fabric can take the
+next write at the third (interface specification, Requests that meet).
+That leaves about 150 cycles for the fabric. The testbench's responder answers 64 cycles after each data beat,
 at which about 55 writes are outstanding on the workload.
 
 A longer response time does not lose data. The master then waits for free

@@ -71,7 +71,8 @@ port              dir    width  description
 ================  =====  =====  =================================================
 core_clk          in     1      clock
 rst_n             in     1      synchronous reset, active low, from the top's
-                                reset tree
+                                reset tree, held low for at least 24 core_clk
+                                cycles
 stall             in     1      freeze request from the top's distribution
                                 registers (captured by the stall register)
 entry_valid       in     2      one entry a lane
@@ -109,7 +110,8 @@ Unmapped offsets read 0 and ignore writes.
 =======  ============  ======  ========  =================================================
 offset   name          access  reset     fields
 =======  ============  ======  ========  =================================================
-0x00     CONTROL       W       0         [0] START, [1] FLUSH; reads 0
+0x00     CONTROL       W       0         [0] START, [1] FLUSH, [31:2] ignored;
+                                         reads 0
 0x04     STATUS        R/W1C   0         see below
 0x08     LIST_BASE_LO  RW      0         [31:9] list_base[31:9]; [8:0] read 0
 0x0C     LIST_BASE_HI  RW      0         [7:0] list_base[39:32]
@@ -140,12 +142,14 @@ bit    name            access  meaning
                                empty
 =====  ==============  ======  ===================================================
 
-Bits 0, 2 to 5, 9 and 10 come from the core through synchronizers and are
-seen a few hclk cycles late. BUSY and REFUSED are kept on the hclk side, and
-bits 6, 7 and 11 to 31 read 0. AXI_ERROR and POOL_OVERFLOW are set as soon
-as the event is seen during a frame and cleared by the next START. POOL_USED
-and EMPTY_BOXES are copied when DONE is seen and keep that value until the
-next DONE.
+Bits 0, 2 to 5, 9 and 10 come from the core through synchronizers and are seen
+a few hclk cycles late. Each has a synchronizer of its own, so bits that
+change together at START and at DONE can be seen apart for one hclk cycle.
+Only DONE marks the lists, POOL_USED and EMPTY_BOXES as complete. BUSY and
+REFUSED are kept on the hclk side, and bits 6, 7 and 11 to 31 read 0.
+AXI_ERROR and POOL_OVERFLOW are set as soon as the event is seen during a
+frame and cleared by the next START. POOL_USED and EMPTY_BOXES are copied when
+DONE is seen and keep that value until the next DONE.
 
 While CORE_RESET is set, bits 1 to 5, 9 and 10 and the registers POOL_USED
 and EMPTY_BOXES read 0. The copies in POOL_USED and EMPTY_BOXES are cleared
@@ -163,9 +167,9 @@ depending on the phase of the two clocks, and by every read after it.
 Commands
 --------
 
-A write to CONTROL with one bit set is a command. It is sent to the core when
-it is allowed, and refused otherwise: REFUSED is set and nothing else
-happens.
+A write to CONTROL with one of bits [1:0] set is a command. It is sent to the
+core when it is allowed, and refused otherwise: REFUSED is set and nothing
+else happens.
 
 =========  =================================================================
 command    allowed when
@@ -176,24 +180,25 @@ FLUSH      not CORE_RESET, not BUSY, and the core seen in RUN
 
 A write with both bits set is refused, and a write with neither bit set has
 no effect. A START sent during INIT is taken when INIT ends. A command
-outstanding when the core reset is seen is dropped and sets REFUSED.
+outstanding when the core reset is seen is dropped and sets REFUSED one hclk
+edge after CORE_RESET first reads 1, so one read can show CORE_RESET 1 with
+BUSY and REFUSED 0.
 
 A START carries a copy of LIST_BASE, POOL_BASE and POOL_CHUNKS taken when
 CONTROL is written, and the copy stays stable until the core acknowledges
 the START. A later write to these registers is performed at once, also while the
 START is outstanding or a frame is open, and is used by the next START.
 
-The core changes FRAME_OPEN (for START) or FLUSHING (for FLUSH) no later than
-it toggles the acknowledge. Those bits cross through two flip-flops, and BUSY
-clears one hclk edge after the acknowledge has passed three, so BUSY clears
-only after the new state is seen, and a second START can never be sent into
-an open frame.
+The core changes FRAME_OPEN and the RUN level (for START) or FLUSHING (for
+FLUSH) no later than it toggles the acknowledge. Those bits cross through two
+flip-flops, and BUSY clears one hclk edge after the acknowledge has passed
+three, so BUSY clears only after the new state is seen, and a second START can
+never be sent into an open frame.
 
-FRAME_OPEN and FLUSHING cross on synchronizers of their own, so at DONE they
-can be seen apart for one hclk cycle. The FLUSH check therefore does not read
-them. The core sends one more level, set exactly while it is in RUN, through a
-synchronizer of its own, and the core seen in RUN means that level reads 1. A
-FLUSH written while DONE is being set is refused at the bus.
+Because FRAME_OPEN and FLUSHING can be seen apart at DONE, the FLUSH check
+does not read them. The core sends one more level, set exactly while it is in
+RUN, through a synchronizer of its own, and the core seen in RUN means that
+level reads 1. A FLUSH written while DONE is being set is refused at the bus.
 
 Because the status bits arrive a few hclk cycles late, a command that passes
 the check above could still reach a core that cannot act on it, for example
@@ -288,17 +293,20 @@ two writes to one 32-byte block                 This happens when words of one b
 a write with 128 outstanding                    No further write is offered until a B response
                                                 frees a count. The response is registered at
                                                 the port and frees its count one core_clk cycle
-                                                after its handshake. After a full count, the
-                                                next AW and W are offered at the third core_clk
-                                                edge after that handshake.
+                                                after its handshake. After a full count,
+                                                ``axi_awvalid`` and ``axi_wvalid`` rise at the
+                                                second core_clk edge after the edge that samples
+                                                ``axi_bvalid`` and ``axi_bready`` high, so the
+                                                fabric can take the write at the third.
 a B response in the cycle of a new write        The count is unchanged. A write is counted from
                                                 the cycle in which it leaves the write queue,
                                                 and a response from the cycle after its
                                                 handshake.
 ``axi_awready`` or ``axi_wready`` held low      AW and W carry each write in queue order. While
-                                                one channel stalls, the other goes on for at
-                                                most one more write, and no write leaves the
-                                                queue while either channel holds a second one.
+                                                one channel stalls, the other goes on, and the
+                                                counts of AW and W handshakes differ by at most
+                                                two. No write leaves the queue while either
+                                                channel holds a second one.
                                                 ``axi_awvalid`` and ``axi_wvalid`` then stay
                                                 high with their payload unchanged.
 an AXI error response                           AXI_ERROR is set. The write is not retried and
@@ -406,9 +414,12 @@ a core reset in mid-frame                       The frame is lost and the fabric
                                                 START.
 an hclk reset in mid-frame                      The core goes on. A frame in RUN can be flushed
                                                 after the release, and a flush in progress
-                                                completes. After the release STATUS shows the
-                                                core's state, and POOL_USED and EMPTY_BOXES are
-                                                copied when DONE is seen.
+                                                completes. A command outstanding when
+                                                ``hresetn`` asserts is taken or lost, depending
+                                                on timing, and REFUSED is reset. STATUS after
+                                                the release shows the core's state, and so
+                                                whether the command was taken. POOL_USED and
+                                                EMPTY_BOXES are copied when DONE is seen.
 both resets, together or overlapping            Every crossing is cleared. After both are
                                                 released, in either order, the block starts as
                                                 after power-up.

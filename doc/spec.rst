@@ -484,8 +484,11 @@ command acknowledge      core to hclk    toggle
 command verdict          core to hclk    written with the acknowledge toggle,
                                          held until the next command, read
                                          when the acknowledge is seen
-core state bits          core to hclk    two-flop synchronizers on level bits
-                                         that change one at a time
+core state bits          core to hclk    a two-flop synchronizer on each level
+                                         bit. Bits that change on one core_clk
+                                         edge (at START and at DONE) can be
+                                         seen apart for one hclk cycle, and
+                                         only DONE marks the counters complete.
 frame counters           core to hclk    held by the core while DONE is high,
                                          copied on the hclk side when DONE is
                                          seen
@@ -519,8 +522,11 @@ Reset of one domain alone
 - hclk reset: the register file returns to its reset values and
   ``ahb_hreadyout`` is low. The core finishes what it is doing: a frame in
   RUN keeps running and can be flushed after the hclk reset ends, and a flush
-  in progress completes. The sensor keeps running, and the temperature is
-  shown again from the next code after release.
+  in progress completes. A command outstanding when ``hresetn`` asserts is
+  taken by the core or never seen by it, depending on timing. REFUSED is
+  reset with the register file, and STATUS after the release shows which of
+  the two happened. The sensor keeps running, and the temperature is shown
+  again from the next code after release.
 
 An AHB-Lite access whose address phase arrives while the register file's
 internal reset is still active, in the first cycles after ``hresetn`` rises,
