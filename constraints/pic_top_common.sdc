@@ -95,10 +95,9 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 
 # resets
-# Both resets are asserted asynchronously. Each reaches its own reset synchronizers and the other
-# domain's two-flop reset indication, and hresetn also clears the AHB-Lite address-phase registers,
-# whose inputs are equal on either side of its edges because the bus is idle in reset. Each is
-# bounded to one period of its own domain and has no hold check.
+# Both resets are asserted asynchronously. Each reaches only its own reset synchronizers and the
+# other domain's two-flop reset indication. Each is bounded to one period of its own domain and has
+# no hold check.
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_period
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports hresetn] $fabric_period

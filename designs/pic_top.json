@@ -49,7 +49,7 @@
       "+test=flush,flushdone",
       "+test=pool",
       "+test=core_reset",
-      "+test=hreset",
+      "+test=hreset,hreset_bus",
       "+test=samebin"
     ]
   },

@@ -87,11 +87,11 @@ S2    One domain's reset, asserted asynchronously,  wrong data   Each domain see
       domain while they are clocked, so they can                 assertion and release. A toggle is
       go metastable and leave a crossing half                    detected after three flops, so the reset
       cleared.                                                   is seen first (specification, Crossings).
-S3    An AHB-Lite access in the first cycle after   data loss    The address phase is captured by flops      hreset                          passed
-      ``hresetn`` rises, while the register file's               outside the internal reset, and
-      internal reset is still active, completes                  ``ahb_hreadyout`` stays low until the
-      with OKAY and is lost.                                     access is performed (specification, Reset
-                                                                 of one domain alone).
+S3    An AHB-Lite access in the first cycle after   data loss    The address phase is held by flops          hreset, hreset_bus              passed
+      ``hresetn`` rises, while the register file's               without a reset, and ``ahb_hreadyout``
+      internal reset is still active, completes                  stays low until the access is performed
+      with OKAY and is lost.                                     (specification, Reset of one domain
+                                                                 alone).
 S4    A core reset in mid-traffic leaves AXI        wrong data,  The fabric's AXI port must be reset with    core_reset (the responder is    passed
       writes open in the fabric. Their B responses  hang         ``core_rst_n`` and discard its open writes  reset with ``core_rst_n``)
       reach the restarted master, which counts                   (integration notes, Reset of the AXI

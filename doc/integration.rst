@@ -75,8 +75,8 @@ Resets
 
 Both resets are active low. They may be asserted at any time and in any
 order, and each is released inside the block through its own two-flop reset
-synchronizer. Both clocks must run while a reset is asserted, because every
-flip-flop apart from the reset synchronizers has a synchronous reset.
+synchronizer. Both clocks must run while a reset is asserted, because the
+flip-flops other than the reset synchronizers are reset synchronously.
 
 Each reset pulse must last at least 8 hclk cycles (20 ns, 24 core_clk
 cycles). The figure comes from the crossings (specification, Crossings). A
@@ -191,10 +191,19 @@ block a region of at least 256 bytes.
 file's internal reset ends, two or three hclk edges after ``hresetn``
 rises. This departs from the usual practice of holding HREADYOUT high in
 reset, and the fabric must accept it. A transfer that meets the low
-``ahb_hreadyout`` is extended, not lost. An access whose address phase is
-taken in the first cycle after ``hresetn`` rises is captured outside the
-internal reset, gets wait states and is performed when the internal reset
-ends (specification, Reset of one domain alone).
+``ahb_hreadyout`` is extended, not lost. This holds for an address phase
+taken while ``hresetn`` is low or before the internal reset ends, and for a
+data phase that ``hresetn`` meets. The access gets wait states and is
+performed when the internal reset ends (specification, Reset of one domain
+alone).
+
+The address-phase registers have no reset and load from the bus at every
+hclk edge with ``ahb_hready`` high. The fabric must therefore drive
+``ahb_hready`` high whenever no data phase of the block is open, also while
+``hresetn`` is low, as an AHB-Lite interconnect does. It must not feed
+``ahb_hreadyout`` back as ``ahb_hready`` outside the block's data phases,
+since after power-up the registers would then leave reset with an unknown
+access in them.
 
 Primitive port
 ==============

@@ -394,11 +394,12 @@ Resets
 ==============================================  ================================================
 requests                                        outcome
 ==============================================  ================================================
-an access in the first cycle after hresetn      Its address phase is captured outside the
-                                                internal reset and ``ahb_hreadyout`` stays low.
-                                                The access is performed, on the reset values,
-                                                when the internal reset ends, two or three hclk
-                                                edges after ``hresetn`` rises.
+an access met by hresetn, or taken while it is  ``ahb_hreadyout`` is low from the moment
+low or in the first cycle after it rises        ``hresetn`` asserts. The address phase is held
+                                                and the access is performed, on the reset
+                                                values, when the internal reset ends, two or
+                                                three hclk edges after ``hresetn`` rises, and
+                                                completes with OKAY.
 an access in the first cycle after core_rst_n   Decided by what the hclk side sees. While
                                                 CORE_RESET still reads 1 a command is refused.
                                                 Once it reads 0 a START is sent and taken when

@@ -469,8 +469,8 @@ Clock domains and resets
 ``core_clk`` clocks the datapath and ``hclk`` the AHB-Lite register file.
 They are asynchronous. Each reset is active low and asserted asynchronously;
 its own domain releases it through a two-flop reset synchronizer. All other
-flip-flops use synchronous reset, because no ASAP7 scan flip-flop has an
-asynchronous one.
+flip-flops that have a reset use a synchronous one, because no ASAP7 scan
+flip-flop has an asynchronous one.
 
 Crossings
 ---------
@@ -528,10 +528,13 @@ Reset of one domain alone
   the two happened. The sensor keeps running, and the temperature is shown
   again from the next code after release.
 
-An AHB-Lite access whose address phase arrives while the register file's
-internal reset is still active, in the first cycles after ``hresetn`` rises,
-is captured by flip-flops outside that reset. ``ahb_hreadyout`` stays low for
-it and the access is performed when the internal reset ends.
+An AHB-Lite access is never lost to ``hresetn``. Its address phase is held
+in flip-flops without a reset, which load only at hclk edges with
+``ahb_hready`` high, so a data phase that ``hresetn`` meets keeps its access,
+and an address phase taken while the register file is in reset is captured.
+``ahb_hreadyout`` stays low and the access is performed when the internal
+reset ends. ``hresetn`` reaches only its own reset synchronizer and the
+core's two-flop reset indication.
 
 Clock gating and scan
 =====================
@@ -940,3 +943,10 @@ Changes after the freeze:
   those two bits cross on synchronizers of their own, so at DONE FLUSHING
   could read 0 for one hclk cycle while FRAME_OPEN still read 1, and a FLUSH
   written then went to an idle core instead of being refused at the bus.
+- The register file's address-phase flip-flops have no reset, where the
+  ``hresetn`` pin cleared them. Reason: a report that an AHB-Lite write whose
+  data phase ``hresetn`` met, or whose address phase was taken while
+  ``hresetn`` was low, was answered OKAY and not performed, and that the pin
+  reached these flip-flops without a synchronizer. The testbench's test
+  hreset_bus, part of the hreset run, writes POOL_CHUNKS in both ways and
+  failed on the frozen RTL with POOL_CHUNKS reading 0.

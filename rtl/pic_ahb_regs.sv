@@ -2,7 +2,6 @@ module pic_ahb_regs (
   input  logic        hclk,
   input  logic        rst_n,
   input  logic        rst_async_n,
-  input  logic        hresetn,
   input  logic        ahb_hsel,
   input  logic [7:2]  ahb_haddr,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -48,21 +47,16 @@ module pic_ahb_regs (
   localparam logic [5:0] TEMPERATURE = 6'h09;
 
   // address phase
-  // reset by the hresetn pin and not by the synchronized reset, so that an address phase taken in the
-  // first cycles after the pin rises is kept and performed when the register file leaves reset
-  // the bus is idle while the pin is low, which makes their inputs equal on either side of its release
+  // these flops have no reset: an address phase taken while the register file is in reset, or one
+  // whose data phase the reset meets, is held while ahb_hreadyout is low and performed when the
+  // internal reset ends, and the bus's own HREADY gives them a value at the first edge in reset
   logic       access_valid;
   logic       access_write;
   logic       access_word;
   logic [5:0] access_offset;
 
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
-      access_valid <= 1'b0;
-      access_write <= 1'b0;
-      access_word <= 1'b0;
-      access_offset <= 6'd0;
-    end else if (ahb_hready) begin
+    if (ahb_hready) begin
       access_valid <= ahb_hsel & ahb_htrans[1];
       access_write <= ahb_hwrite;
       access_word <= ahb_hsize == 3'd2;
@@ -184,6 +178,6 @@ module pic_ahb_regs (
   // checks
   error_is_two_cycles: assert property (@(posedge hclk) disable iff (rst_n !== 1'b1) error_first |=> (ahb_hresp && ahb_hreadyout));
   no_ready_in_reset: assert property (@(posedge hclk) !rst_async_n |-> !ahb_hreadyout);
-  bus_idle_in_reset: assert property (@(posedge hclk) !hresetn |-> !(ahb_hsel && ahb_htrans[1]));
+  okay_performs_access: assert property (@(posedge hclk) (ahb_hreadyout && !ahb_hresp && access_valid) |-> perform);
 
 endmodule

@@ -123,7 +123,6 @@ module pic_top (
     .hclk              (hclk),
     .rst_n             (hclk_reset_n),
     .rst_async_n       (hclk_reset_n),
-    .hresetn           (hresetn),
     .ahb_hsel          (ahb_hsel),
     .ahb_haddr         (ahb_haddr[7:2]),
     .ahb_htrans        (ahb_htrans),

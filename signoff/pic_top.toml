@@ -78,12 +78,6 @@ to = ["u_cdc_reset.u_core_seen.stage", "u_cdc_reset.u_hclk_seen.stage"]
 reason = "reset indications, each domain samples the other domain's reset pin through two flip-flops"
 
 [[crossing]]
-scheme = "other"
-from = ["hresetn"]
-to = ["u_ahb_regs.access_offset", "u_ahb_regs.access_valid", "u_ahb_regs.access_word", "u_ahb_regs.access_write"]
-reason = "the address-phase capture flops are cleared by the pin itself, so that an access in the first cycles after release is kept, and the bus is idle while hresetn is low, which holds their inputs at zero around the release"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_cdc_command.request", "u_cdc_command.acknowledge", "u_cdc_temperature.request", "u_cdc_temperature.acknowledge"]
 stages = 3

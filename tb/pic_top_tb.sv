@@ -953,7 +953,6 @@ module pic_top_tb;
   logic hwrite_q = 1'b0;
   logic [2:0] hsize_q = 3'd2;
   logic [31:0] hwdata_q = '0;
-  bit hready_default = 1'b0;
 
   assign ahb_hsel = hsel_q;
   assign ahb_haddr = haddr_q;
@@ -963,7 +962,17 @@ module pic_top_tb;
   assign ahb_hburst = 3'd0;
   assign ahb_hprot = 4'b0011;
   assign ahb_hwdata = hwdata_q;
-  assign ahb_hready = hready_default ? 1'b1 : ahb_hreadyout;
+
+  // interconnect, which runs through hresetn: the block's ready in its data phases, high otherwise
+  logic data_phase = 1'b0;
+
+  always @(posedge hclk) begin
+    if (ahb_hready) begin
+      data_phase <= ahb_hsel;
+    end
+  end
+
+  assign ahb_hready = data_phase ? ahb_hreadyout : 1'b1;
 
   // the ready output is low during the fabric reset
   int unsigned hclk_reset_edges = 0;
@@ -1013,10 +1022,8 @@ module pic_top_tb;
       htrans_q = 2'd2;
       hwrite_q = request_write;
       hsize_q = request_size;
-      hready_default = request_first;
       guard = 0;
-      // the bus's ready is read from its drivers, since the net itself updates only after this step
-      while (!(hready_default || ahb_hreadyout)) begin
+      while (!ahb_hready) begin
         hclk_step();
         guard++;
         if (guard > 1000) begin
@@ -1027,7 +1034,6 @@ module pic_top_tb;
       hclk_step();
 
       // data phase
-      hready_default = 1'b0;
       hsel_q = 1'b0;
       htrans_q = 2'd0;
       hwrite_q = 1'b0;
@@ -2532,16 +2538,20 @@ module pic_top_tb;
     command_sweep();
   endtask
 
-  task automatic hreset_pulse(string when, bit running);
-    int unsigned accepted_before;
-    hclk_step();
-    #(hclk_period * 0.3);
+  task automatic hreset_fall(string when);
     hresetn = 1'b0;
     shown_known = 1'b0;
     #0.01;
     if (ahb_hreadyout !== 1'b0) begin
       fail($sformatf("ahb_hreadyout high right after hresetn fell %s", when));
     end
+  endtask
+
+  task automatic hreset_pulse(string when, bit running);
+    int unsigned accepted_before;
+    hclk_step();
+    #(hclk_period * 0.3);
+    hreset_fall(when);
     accepted_before = accepted;
     repeat (12) hclk_step();
     note($sformatf("%0d primitives accepted during the fabric reset %s", accepted - accepted_before, when));
@@ -2664,6 +2674,103 @@ module pic_top_tb;
 
     for (int step = 0; step < 8; step++) begin
       first_cycle_access(step % 4, hclk_period * (0.05 + 0.125 * step));
+    end
+  endtask
+
+  // counted on the net, so that a pulse between two samples is seen
+  int unsigned ready_rises = 0;
+
+  always @(posedge ahb_hreadyout) begin
+    ready_rises++;
+  end
+
+  // ahb_hreadyout, low since hresetn fell, must rise once, when the internal reset ends at the
+  // second or third hclk edge after the release
+  task automatic hreset_release(string what, int unsigned rises_before);
+    int unsigned edges;
+    hresetn = 1'b1;
+    edges = 0;
+    while (ahb_hreadyout !== 1'b1 && edges < 4) begin
+      hclk_step();
+      edges++;
+    end
+    if (edges < 2 || edges > 3 || ready_rises != rises_before + 1) begin
+      fail($sformatf("%s: ahb_hreadyout %b %0d hclk edges after hresetn rose, %0d rises since it fell, expected one rise at the second or third edge",
+                     what, ahb_hreadyout, edges, ready_rises - rises_before));
+    end
+  endtask
+
+  // a write whose data phase hresetn meets is extended and performed when the internal reset ends
+  task automatic hreset_in_data_phase(logic [31:0] value);
+    logic [31:0] unused;
+    bit error;
+    int unsigned waits;
+    int unsigned rises_before;
+    string what;
+    what = "case 1, write to POOL_CHUNKS with hresetn falling in its data phase";
+    rises_before = ready_rises;
+    fork
+      ahb_transfer(1'b1, REG_POOL_CHUNKS, value, 3'd2, 1'b0, unused, error, waits);
+      begin
+        do begin
+          @(posedge hclk);
+        end while (!(ahb_hsel && ahb_htrans[1] && ahb_hready));
+        // before the master samples the ready of this data phase
+        #(hclk_period * 0.1);
+        hreset_fall("in the data phase of case 1");
+        repeat (10) hclk_step();
+        #(hclk_period * 0.3);
+        hreset_release(what, rises_before);
+      end
+    join
+    note($sformatf("%s: %0d wait states", what, waits));
+    if (error) begin
+      fail($sformatf("%s: got ERROR", what));
+    end
+    ahb_expect(REG_POOL_CHUNKS, 32'h00ff_ffff, value, what);
+  endtask
+
+  // a write whose address phase is taken during hresetn, at a given hclk edge before its release,
+  // is extended and performed when the internal reset ends
+  task automatic hreset_in_address_phase(int unsigned edge_before, logic [31:0] value);
+    string edge_names [4] = '{"last", "second last", "third last", "fourth last"};
+    logic [31:0] unused;
+    bit error;
+    int unsigned waits;
+    int unsigned rises_before;
+    string edge_name;
+    string what;
+    edge_name = edge_names[edge_before - 1];
+    what = $sformatf("case 2, write to POOL_CHUNKS with its address phase at the %s hclk edge before hresetn rose", edge_name);
+    ahb_write(REG_POOL_CHUNKS, 32'd0);
+    ahb_expect(REG_POOL_CHUNKS, 32'h00ff_ffff, 32'd0, {what, ", cleared before"});
+    rises_before = ready_rises;
+    hreset_pulse({"for case 2 at the ", edge_name, " edge"}, 1'b0);
+    fork
+      ahb_transfer(1'b1, REG_POOL_CHUNKS, value, 3'd2, 1'b1, unused, error, waits);
+      begin
+        @(posedge hclk);
+        if (!(ahb_hsel && ahb_htrans[1] && ahb_hready && !hresetn)) begin
+          fail($sformatf("%s: address phase not taken with HREADY high during hresetn", what));
+        end
+        repeat (edge_before - 1) @(posedge hclk);
+        #(hclk_period * 0.5);
+        hreset_release(what, rises_before);
+      end
+    join
+    note($sformatf("%s: %0d wait states", what, waits));
+    if (error || waits == 0) begin
+      fail($sformatf("%s: ERROR %b after %0d wait states, expected OKAY after at least one", what, error, waits));
+    end
+    ahb_expect(REG_POOL_CHUNKS, 32'h00ff_ffff, value, what);
+  endtask
+
+  task automatic test_hreset_bus();
+    reset_both();
+    wait_status(STATUS_READY, 1'b1, 400, "after the resets");
+    hreset_in_data_phase(32'h96a5_c3e1);
+    for (int unsigned edge_before = 1; edge_before <= 4; edge_before++) begin
+      hreset_in_address_phase(edge_before, {8'h5a, 8'(edge_before), 16'h3c96});
     end
   endtask
 
@@ -3340,6 +3447,7 @@ module pic_top_tb;
         "pool": test_pool();
         "core_reset": test_core_reset();
         "hreset": test_hreset();
+        "hreset_bus": test_hreset_bus();
         "samebin": test_samebin();
         "outstanding": test_outstanding();
         "flushdone": test_flushdone();
