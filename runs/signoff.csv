@@ -13,16 +13,16 @@ pic_part,timed_endpoints,42874
 pic_part,wire_length_um,519207
 pic_top,bench_droop_latency_cycles,4
 pic_top,bench_entries_per_cycle,8
-pic_top,cell_area_um2,15824.2
+pic_top,cell_area_um2,16017
 pic_top,core_area_um2,45114.6
 pic_top,die_area_um2,155280
-pic_top,excepted_endpoints,732
+pic_top,excepted_endpoints,696
 pic_top,exceptions,9
-pic_top,hold_slack_ns,0.007573
+pic_top,hold_slack_ns,0.00977
 pic_top,max_delays_ns,8.3333
 pic_top,period_ns,0.8333
 pic_top,power_mw,764.687
-pic_top,setup_slack_ns,0.026545
-pic_top,synth_cells,56808
-pic_top,timed_endpoints,103140
-pic_top,wire_length_um,1.28084e+06
+pic_top,setup_slack_ns,0.01485
+pic_top,synth_cells,56752
+pic_top,timed_endpoints,105092
+pic_top,wire_length_um,1.30459e+06
