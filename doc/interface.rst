@@ -394,8 +394,8 @@ Resets
 ==============================================  ================================================
 requests                                        outcome
 ==============================================  ================================================
-an access met by hresetn, or taken while it is  ``ahb_hreadyout`` is low from the moment
-low or in the first cycle after it rises        ``hresetn`` asserts. The address phase is held
+an access during or right after hresetn         ``ahb_hreadyout`` is low from the moment
+                                                ``hresetn`` asserts. The address phase is held
                                                 and the access is performed, on the reset
                                                 values, when the internal reset ends, two or
                                                 three hclk edges after ``hresetn`` rises, and
