@@ -65,6 +65,8 @@ timer-compare-3        98ebaea  pic_top   slack      +22.5     0        +9.6    
 signoff-release-5      cc3c135  pic_part  PASS       +44.5     0        +8.4     -         0       7,991.0 (cells)
 signoff-release-5      cc3c135  pic_top   PASS       +19.7     0        +9.2     -         0       15,916.7 (cells)
 function-5             21074f0  pic_top   function   -         -        -        -         -       -
+signoff-release-6      17fd154  pic_part  PASS       +44.5     0        +8.4     -         0       7,991.0 (cells)
+signoff-release-6      17fd154  pic_top   PASS       +14.9     0        +9.8     -         0       16,017.0 (cells)
 =====================  =======  ========  =========  ========  =======  =======  ========  ======  ===============
 
 The synthesis slacks are the synthesis tool's layout estimates. The runs were
