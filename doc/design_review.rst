@@ -16,8 +16,9 @@ No requirement was relaxed.
 
 Top-level testbench runs are named by their ``+test`` value and partition
 runs by their own name. The state is that of the sign-off command's function
-checks (bench, coverage and mutants) at both levels on commit ec17077, where
-every run passed, and of the first synthesis for R10.
+checks (bench, coverage, mutants and gatesim) at both levels in the release
+1.3 runs of commit 17fd154 (runs/signoff-release-6), where every run passed,
+and of the first synthesis for R10.
 
 ====  ============================================  ===========  ==========================================  ==============================  =======
 id    failing case                                  severity     fix                                         covered by                      state

@@ -4,13 +4,13 @@ Chimaera-PIC integration notes
 
 Chimaera-PIC is handed over as one hard block, ``pic_top``, which contains
 the four partitions ``u_part0`` to ``u_part3`` and the thermal and droop
-sensor ``td_sensor``. The block is a 2:1 rectangle of 557.28 um by
-278.64 um (its abstract, from the layout of release 1.2, runs/signoff-release-5). The
-partitions sit in a row along the north edge and the top's logic and SRAMs
-in a band along the south edge. A GPU with two geometry front ends places
-two copies of the block, one for each front end. The copies share nothing,
-so each needs its own clocks, resets, AXI port, AHB-Lite region, scan
-access and bumps. The block's ports and registers are specified in the interface
+sensor ``td_sensor``. The block is a 2:1 rectangle of 557.28 um by 278.64 um
+(its abstract, from the layout of release 1.3, runs/signoff-release-6). The
+partitions sit in a row along the north edge and the top's logic and SRAMs in
+a band along the south edge. A GPU with two geometry front ends places two
+copies of the block, one for each front end. The copies share nothing, so
+each needs its own clocks, resets, AXI port, AHB-Lite region, scan access and
+bumps. The block's ports and registers are specified in the interface
 specification ("Chimaera-PIC interface"), and this document states what the
 surrounding chip must provide.
 
@@ -39,9 +39,9 @@ insertion as its clock tree path, at a clock slew of 0 ps:
 ==========  ==================  ==================
 corner      core_clk, min-max   hclk, min-max
 ==========  ==================  ==================
-SS          409 to 534 ps       99 to 120 ps
-TT          327 to 420 ps       77 to 94 ps
-FF          284 to 368 ps       66 to 80 ps
+SS          414 to 532 ps       74 to 88 ps
+TT          332 to 420 ps       57 to 70 ps
+FF          289 to 368 ps       48 to 60 ps
 ==========  ==================  ==================
 
 Each range runs over the rising and falling clock edges. The model starts
@@ -49,15 +49,15 @@ at the clock pin with an ideal edge, so the chip's own driver and slew come
 on top. Sign-off's arrivals include the driving cell that the block's
 constraints assume at each clock port. On the layout of release 1.1 it added
 29 to 34 ps on hclk at SS (69 to 73 ps of slew at the pin) and 23 to 27 ps
-on core_clk (runs/signoff-release-4). On the layout of release 1.2 the 245
-registers behind the hclk ports see a mean arrival of 139.8 ps at SS
-(runs/signoff-release-5).
+on core_clk (runs/signoff-release-4). On the layout of release 1.3 the 245
+registers behind the hclk ports see a mean arrival of 120.0 ps at SS
+(runs/signoff-release-6).
 
 On the routed top at SS the trunk reaches the four partition clock pins at
-284.3 ps to 296.1 ps and the latest partition register at 553.0 ps
+289.7 ps to 296.0 ps and the latest partition register at 553.0 ps
 (specification, Partition budgets). These figures and the model's ranges
-above come from the hand-off of release 1.2, the clean build of commit
-cc3c135 (runs/signoff-release-5).
+above come from the hand-off of release 1.3, the clean build of commit
+17fd154 (runs/signoff-release-6).
 
 ``core_clk`` and ``hclk`` are asynchronous to each other, and every path
 between them ends in a synchronizer or in a register that a synchronized
@@ -259,8 +259,8 @@ The block has nine scan chains, all shifted with ``scan_en`` high. Chains 0
 to 7 are on ``core_clk`` and each runs from ``scan_in[i]`` through chain i of
 ``u_part0`` to ``u_part3`` and then through a segment of the top's registers
 to ``scan_out[i]``. Chain 8 holds the hclk registers. The lengths below are
-the shift lengths of the scan check on the routed netlists of release 1.2
-(runs/signoff-release-5).
+the shift lengths of the scan check on the routed netlists of release 1.3
+(runs/signoff-release-6).
 
 =========  ============  ===============  =================================
 chain      scan_in       scan_out         flip-flops
@@ -299,7 +299,7 @@ Placement
 
 The sensor is placed in orientation N with its signal pins on M5 at its
 north edge. The rules below are read by the final floorplan check on the
-layout of release 1.2 (runs/signoff-release-5), where the whole check passes.
+layout of release 1.3 (runs/signoff-release-6), where the whole check passes.
 
 ===============  ======================================  ======================================
 rule             as built                                reading on the layout
@@ -314,19 +314,19 @@ keep-out         4 um on each side under a placement     no cell within the keep
                                                          4.0 um
 routing over it  no signal routing below M5, with its    routing blockage on M1 to M4 over the
                  LEF obstructing M1 to M4 over the       macro, and 0 signal wires, vias or
-                 whole macro                             patches below M5 over it (of 3,305,058
-                                                         signal shapes on 96,776 nets)
+                 whole macro                             patches below M5 over it (of 3,276,783
+                                                         signal shapes on 96,463 nets)
 supply           VDD and VSS on its M5 pins, connected   no item in the floorplan checks
                  by vias to the M6 straps of the core
                  grid
 ===============  ======================================  ======================================
 
 The floorplan checks do not read the supply connection. The grid solve of
-the top's sign-off run of release 1.2 lists the sensor's VDD and VSS
-terminals, and the sensor IR check reads drops of 0.801 mV (0.127%) and
-1.929 mV (0.306%) at them at SS. The project's own solve of the same grid at
-the specification's SRAM power reads 0.778 mV (0.123%) and 1.879 mV
-(0.298%). The static drop at the sensor's supply pins must stay within 1% of
+the top's sign-off run of release 1.3 lists the sensor's VDD and VSS
+terminals, and the sensor IR check reads drops of 0.803 mV (0.127%) and
+1.977 mV (0.314%) at them at SS. The project's own solve of the same grid at
+the specification's SRAM power reads 0.779 mV (0.124%) and 1.928 mV
+(0.306%). The static drop at the sensor's supply pins must stay within 1% of
 the supply. The clock trunk from the southwest corner runs north of the
 sensor's keep-out.
 
@@ -366,13 +366,10 @@ Hand-off views
 
 ``make handoff`` writes every view into ``BUILD_DIR/handoff`` from the
 finished databases of both levels, and checks each one as it is written. The
-views of release 1.2 were built from the clean build of commit cc3c135 whose
-sign-off runs are recorded in runs/signoff-release-5, and every check passed
-(13 checks, 0 failed). On that build ``make handoff`` ran from commit
-e6e0cab, which differs from cc3c135 in the make rules of the flow and in the
-port timing check only, because the check of cc3c135 stopped on an unused
-input port without parasitics. Generated views are not kept in the
-repository.
+views of release 1.3 were built by ``make handoff`` of commit 17fd154 on its
+own clean build, whose sign-off runs are recorded in runs/signoff-release-6,
+and every check passed (13 checks, 0 failed). Generated views are not kept in
+the repository.
 
 ============================  ====================  =============================================
 view                          rule                  checked against
@@ -443,8 +440,8 @@ registers.
 Open items
 ==========
 
-These items are open in release 1.2, commit cc3c135, whose two levels are
-signed off (runs/signoff-release-5).
+These items are open in release 1.3, commit 17fd154, whose two levels are
+signed off (runs/signoff-release-6).
 
 - The droop figure of sign-off's testbench is taken where the walker stops
   taking primitives. The partitions' side of the stall (their stall
@@ -452,10 +449,5 @@ signed off (runs/signoff-release-5).
   by stage (specification, Droop stall), and is not measured by sign-off's
   simulation. The project's droop checks measure it at every lane and read
   4 cycles on the RTL and on the release's routed netlists.
-- The partition's word_data outputs keep 39.6 ps of margin under their
-  constraint of 150 ps, 0.4 ps short of the 40 ps that the budget method
-  keeps, so ``pic_part_budgets.sdc`` gives them 160 ps. The partition's
-  constraint was not tightened to that budget (specification, Partition
-  budgets).
 - The sensor's layout comes from the power team. The block's GDS carries its
   abstract only.

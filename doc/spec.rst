@@ -397,24 +397,24 @@ captured one period after its launch or a hold path on its launch edge, and
 when a slack is negative. The walker and dispatch registers are not in this
 check and are timed only within the flat timing of the whole design.
 
-The figures below come from the layout of release 1.2, the clean build of
-commit cc3c135 (runs/signoff-release-5), with the netlists and parasitics
+The figures below come from the layout of release 1.3, the clean build of
+commit 17fd154 (runs/signoff-release-6), with the netlists and parasitics
 that sign-off exported from it. Sign-off extracts one set of parasitics for all
 corners, so the FF figures differ from the SS ones in the cell models only.
 
 =========================  =====  ========  ========  ========  ========
 stage                      paths  setup SS  hold SS   setup FF  hold FF
 =========================  =====  ========  ========  ========  ========
-1 sensor register          1      545.8 ps  160.3 ps  592.0 ps  141.5 ps
-2 distribution registers   4      238.5 ps  152.4 ps  518.4 ps  73.3 ps
-3 partition stall          4      400.0 ps  163.3 ps  614.0 ps  58.7 ps
+1 sensor register          1      526.6 ps  170.2 ps  579.4 ps  149.4 ps
+2 distribution registers   4      216.4 ps  165.8 ps  510.7 ps  78.6 ps
+3 partition stall          4      438.0 ps  174.2 ps  634.3 ps  65.2 ps
 4 lane clock-gate enables  8      457.1 ps  230.8 ps  598.4 ps  140.7 ps
 =========================  =====  ========  ========  ========  ========
 
-In release 1.2 the testbench's droop run read 4 cycles on the RTL and on the
+In release 1.3 the testbench's droop run read 4 cycles on the RTL and on the
 top's routed netlist with the partition's RTL (sign-off's gate-level runs),
 with the figure taken where the walker stops taking primitives
-(runs/signoff-release-5).
+(runs/signoff-release-6).
 
 The testbench takes the droop figure at the walker, and this is the figure
 that sign-off's bench check reads, because sign-off refuses a testbench that
@@ -454,10 +454,10 @@ the top's RTL (``make check-faults-droop-lanes``) or in its routed netlist
 (``make check-faults-droop-netlist``), the walker still reads 4, the lanes of
 ``u_part2`` read 5 for the stall and for its release, and both checks fail.
 Sign-off's gate-level runs passed with this testbench on the release netlists
-(runs/function-4). In release 1.2 both lane checks ran in ``make check`` of
+(runs/function-4). In release 1.3 both lane checks ran in ``make check`` of
 the release build, on its RTL and on the routed netlists of both levels that
 sign-off exported, and each read 4 at the walker and at all eight lanes
-(runs/signoff-release-5).
+(runs/signoff-release-6).
 
 A lane that is frozen keeps every entry. A bin-state read that was issued at
 the edge before the freeze is kept at the SRAM's output, which does not
@@ -564,8 +564,8 @@ hclk               2.5 ns       5.0 ns     75 ps, 10 ps
 =================  ===========  =========  =============================
 
 Port delays count from the mean clock arrival at the registers: 300 ps for
-the primitive port, 420 ps in and 450 ps out on AXI, 1.0 ns on AHB-Lite.
-The reference register of a clock is the top's standard-cell register whose
+the primitive port, 420 ps in and 450 ps out on AXI, 1.0 ns on AHB-Lite. The
+reference register of a clock is the top's standard-cell register whose
 arrival, midway between early and late, lies nearest the mean of these
 midpoints over the top's registers of that clock, at the corner being timed.
 Memories, partitions and clock gates are not counted. A port is timed
@@ -575,9 +575,12 @@ within a fraction of a picosecond of the mean, and sign-off's own choice
 among them then decides. At FF on release 1.2 sign-off named
 ``u_writer.g_lane[4].u_beat.full_data[131]`` (midpoint 325.75 ps) where the
 rule as written gives ``u_writer.u_pointer.grant_chunk[149]`` (325.73 ps,
-mean 325.72 ps), with early arrivals 1.4 ps apart. Flat timing therefore
-takes the register that sign-off's constraints of the same mode and corner
-name. Every partition port is registered on both sides of the boundary.
+mean 325.72 ps), with early arrivals 1.4 ps apart (runs/signoff-release-5).
+Flat timing therefore takes the register that sign-off's constraints of the
+same mode and corner name. At FF on release 1.3 that is
+``u_writer.g_lane[4].u_beat.full_data[17]``, which flat timing reads at
+302.31 ps early and 347.69 ps late (runs/signoff-release-6). Every partition
+port is registered on both sides of the boundary.
 
 Hold repair on the routed top aims at 10 ps at FF. In run 3 the router's
 extraction read 5.05 ps of hold after its last repair where sign-off read
@@ -835,11 +838,11 @@ with propagated clocks, the partitions by their slow timing view, for every
 copy and port, and the worst copy is kept with 40 ps of margin, rounded up to
 10 ps. A copy's mean clock arrival is the arrival at its clock pin plus the
 mean insertion of the partition's own layout (228.9 ps at SS on the layout
-of release 1.2). The scan ports
-keep the first cut of 250 ps, because they carry no data in functional mode
-(in shift mode every port takes 0.4 of the 5 ns period). Their figures are
-listed all the same, and because the chains run from copy to copy they hold
-the other copy's own share as well.
+of releases 1.2 and 1.3). The scan ports keep the first cut of 250 ps,
+because they carry no data in functional mode (in shift mode every port takes
+0.4 of the 5 ns period). Their figures are listed all the same, and because
+the chains run from copy to copy they hold the other copy's own share as
+well.
 
 Before release 1.2 the budgets were taken four times from routed layouts. On
 the top of commit 6d9811d seven port groups had a routed figure above the
@@ -853,35 +856,33 @@ u_part1 at 274.6 ps against its constraint of 260 ps, and entry_index,
 word_last and hold_req kept less than the full 40 ps of margin, so these four
 groups took their budgets from that top (runs/budgets-2) and both levels were
 laid out again. On the top of release 1.1 every functional group kept the full
-margin (runs/signoff-release-4). The figures below come from
-flow/handoff/budgets.tcl (``make handoff``) on the routed top of release 1.2,
-the clean build of commit cc3c135 (runs/signoff-release-5). The present column
-is what the partition's constraints and its sign-off configuration carry.
-Every functional group's routed figure lies under its constraint, and every
-group but word_data keeps the full margin. The worst copy of word_data
-(u_part3) reads 110.4 ps against its constraint of 150 ps, which leaves
-39.6 ps of margin, 0.4 ps short of the 40 ps that the budgets keep, so its
-budget rounds up to 160 ps. The constraint was not tightened in release 1.2
-and remains an open item. The scan groups' routed figures are above their
-functional cut and far below their shift budget of 2,000 ps.
+margin (runs/signoff-release-4), and on the top of release 1.2 word_data kept
+39.6 ps, 0.4 ps short of it (runs/signoff-release-5). The figures below come
+from flow/handoff/budgets.tcl (``make handoff``) on the routed top of release
+1.3, the clean build of commit 17fd154 (runs/signoff-release-6). The present
+column is what the partition's constraints and its sign-off configuration
+carry. On this top every functional group lies under its constraint with the
+full margin, so no budget is above the partition's constraint. The scan
+groups' routed figures are above their functional cut and far below their
+shift budget of 2,000 ps.
 
 =================  =========  =======  =======  =======  =======  ======  =======
 port               direction  u_part0  u_part1  u_part2  u_part3  budget  present
 =================  =========  =======  =======  =======  =======  ======  =======
-rst_n              input      401.7    447.4    481.4    410.7    530 ps  560 ps
-stall              input      162.9    162.3    240.0    149.0    280 ps  320 ps
-entry_valid        input      271.0    249.9    268.2    230.9    320 ps  380 ps
-entry_kind         input      229.4    266.0    229.9    293.4    340 ps  370 ps
-entry_bin          input      270.0    264.4    287.1    288.5    330 ps  420 ps
-entry_index        input      289.4    308.1    297.0    275.7    350 ps  420 ps
-word_ready         input      251.9    237.8    245.6    231.8    300 ps  350 ps
-scan_in            input      559.1    482.7    472.9    401.5    250 ps  250 ps
-word_valid         output     425.0    420.4    432.6    389.0    480 ps  510 ps
-word_data          output     98.4     95.9     92.3     110.4    160 ps  150 ps
-word_bin           output     83.3     95.7     79.7     92.8     140 ps  140 ps
-word_last          output     83.0     93.9     69.3     89.9     140 ps  150 ps
-hold_req           output     364.7    140.0    275.3    466.1    510 ps  520 ps
-scan_out           output     479.3    453.7    364.0    128.4    250 ps  250 ps
+rst_n              input      388.2    332.7    287.0    471.3    520 ps  560 ps
+stall              input      164.9    199.1    206.7    171.7    250 ps  320 ps
+entry_valid        input      245.1    240.8    232.9    266.3    310 ps  380 ps
+entry_kind         input      260.5    244.9    286.7    271.8    330 ps  370 ps
+entry_bin          input      270.0    264.1    275.4    304.9    350 ps  420 ps
+entry_index        input      291.9    322.7    317.3    271.2    370 ps  420 ps
+word_ready         input      284.5    232.2    246.2    234.3    330 ps  350 ps
+scan_in            input      582.7    506.5    460.5    411.1    250 ps  250 ps
+word_valid         output     405.6    401.9    438.3    388.5    480 ps  510 ps
+word_data          output     95.3     101.0    94.8     101.6    150 ps  150 ps
+word_bin           output     72.4     99.6     90.6     87.5     140 ps  140 ps
+word_last          output     71.8     106.4    88.6     89.0     150 ps  150 ps
+hold_req           output     386.4    159.9    307.2    424.0    470 ps  520 ps
+scan_out           output     413.4    412.2    353.5    160.3    250 ps  250 ps
 =================  =========  =======  =======  =======  =======  ======  =======
 
 The copies' figures are in ps. The same run measures each copy's clock
@@ -893,14 +894,14 @@ not carried into it.
 ==========  ===============  ====================  ============  ==============
 copy        clock pin        pin to registers      skew inside   both levels
 ==========  ===============  ====================  ============  ==============
-u_part0     296.1 ps         257.0 ps              19.4 ps       553.0 ps
-u_part1     292.3 ps         257.0 ps              19.4 ps       549.3 ps
-u_part2     284.8 ps         257.0 ps              19.4 ps       541.8 ps
-u_part3     284.3 ps         257.0 ps              19.4 ps       541.3 ps
+u_part0     296.0 ps         257.0 ps              19.4 ps       553.0 ps
+u_part1     293.0 ps         257.0 ps              19.4 ps       549.9 ps
+u_part2     289.7 ps         257.0 ps              19.4 ps       546.7 ps
+u_part3     291.0 ps         257.0 ps              19.4 ps       547.9 ps
 share       300 ps           300 ps                50 ps         650 ps
 ==========  ===============  ====================  ============  ==============
 
-The skew between the four clock pins is 11.7 ps, inside its 30 ps share. The
+The skew between the four clock pins is 6.3 ps, inside its 30 ps share. The
 budget column, written as the partition's constraints for integration, is
 ``pic_part_budgets.sdc`` of the hand-off.
 
