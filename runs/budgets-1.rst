@@ -1,6 +1,6 @@
-=====================================================
+=======================================================
 Budgets 1: partition budgets from the routed top, twice
-=====================================================
+=======================================================
 
 The partition's port constraints came from the placed top of commit
 395ff06. The budget script (flow/handoff/budgets.tcl, ``make

@@ -1,6 +1,6 @@
-===========================================================
+=============================================================
 Release bars 1: make signoff from a clean checkout of 1f64de7
-===========================================================
+=============================================================
 
 ``make signoff SIGNOFF_FLAGS=--release`` ran in a clean clone of commit
 1f64de7 with an empty build folder: both levels were rebuilt to GDS, the

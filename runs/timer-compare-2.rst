@@ -1,6 +1,6 @@
-=========================================
+==========================================
 The router's extraction against sign-off's
-=========================================
+==========================================
 
 The router's timing read the top's worst setup 7.4 ps below sign-off's and
 the next endpoints up to 32 ps below (runs/timer-compare-1), and most of that
