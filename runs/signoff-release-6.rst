@@ -45,7 +45,9 @@ of commit 21074f0 on which its figures were recorded (sign-off's size,
 placement, routing, slack, exceptions and constraint checks with
 --record). That partial run's power check, which had no bench activity of
 its own, read 106.7 mW, so the recorded power was left at release 1.2's
-764.7 mW; the whole run read 764.6 mW.
+764.7 mW; the whole run read 764.6 mW. The CI build of commit 0d5aec8
+(``.ci/run`` with an empty home folder, exit 0 after 1,871 s) gave both
+levels' GDS byte for byte.
 
 =========================  =====================  =====================  =====================
 figure                     pic_part               pic_top                release 1.2 (top)
