@@ -193,15 +193,14 @@ rises. This departs from the usual practice of holding HREADYOUT high in
 reset, and the fabric must accept it. A transfer that meets the low
 ``ahb_hreadyout`` is extended, not lost. This holds for an address phase
 taken while ``hresetn`` is low or before the internal reset ends, and for a
-data phase that ``hresetn`` meets. The access gets wait states and is
-performed when the internal reset ends (specification, Reset of one domain
-alone).
+data phase that ``hresetn`` meets. The access gets wait states until the
+internal reset ends and then completes as any other access does (interface
+specification, Responses).
 
 The address-phase registers have no reset and load from the bus at every
-hclk edge with ``ahb_hready`` high. The fabric must therefore drive
-``ahb_hready`` high whenever no data phase of the block is open, also while
-``hresetn`` is low, as an AHB-Lite interconnect does. It must not feed
-``ahb_hreadyout`` back as ``ahb_hready`` outside the block's data phases,
+hclk edge with ``ahb_hready`` high. After power-up, ``ahb_hready`` must be
+high at one hclk edge at least while ``hresetn`` is low. The fabric must not
+feed ``ahb_hreadyout`` back as ``ahb_hready`` outside the block's data phases,
 since after power-up the registers would then leave reset with an unknown
 access in them.
 

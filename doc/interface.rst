@@ -228,9 +228,9 @@ Every access is zero-wait with an OKAY response, except
 
 - a non-word access (``ahb_hsize`` other than 2), which gets the two-cycle
   ERROR response and has no effect,
-- an access whose address phase is taken while the internal reset of the
-  register file is still active, which gets wait states until it ends and is
-  then performed.
+- an access whose address phase is taken while the register file is in
+  reset, or whose data phase ``hresetn`` meets, which gets wait states until
+  the internal reset ends and is then performed.
 
 Requests that meet
 ==================
@@ -398,8 +398,9 @@ an access during or right after hresetn         ``ahb_hreadyout`` is low from th
                                                 ``hresetn`` asserts. The address phase is held
                                                 and the access is performed, on the reset
                                                 values, when the internal reset ends, two or
-                                                three hclk edges after ``hresetn`` rises, and
-                                                completes with OKAY.
+                                                three hclk edges after ``hresetn`` rises. It
+                                                completes with OKAY, or with the two-cycle
+                                                ERROR if it is a non-word access.
 an access in the first cycle after core_rst_n   Decided by what the hclk side sees. While
                                                 CORE_RESET still reads 1 a command is refused.
                                                 Once it reads 0 a START is sent and taken when
